@@ -1,0 +1,85 @@
+{
+  "top": "acl_tree",
+  "files": [
+    "rtl/acl_clock_gate.v",
+    "rtl/acl_compare.v",
+    "rtl/acl_sram_128x64.v",
+    "rtl/acl_sram_256x64.v",
+    "rtl/acl_sram_256x128.v",
+    "rtl/acl_node_step.v",
+    "rtl/acl_rule_match.v",
+    "rtl/acl_leaf_select.v",
+    "rtl/acl_tree.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "plaster_acl_tb",
+    "files": [
+      "rtl/acl_sync.v",
+      "rtl/acl_reset_sync.v",
+      "rtl/acl_regfile_128x64.v",
+      "rtl/acl_merge_compare.v",
+      "rtl/acl_counter_bank.v",
+      "rtl/acl_merge.v",
+      "rtl/acl_byte_select.v",
+      "rtl/acl_key_crossbar.v",
+      "rtl/acl_status.v",
+      "rtl/acl_reset_host.v",
+      "rtl/acl_reset_core.v",
+      "rtl/acl_ahb_slave.v",
+      "rtl/acl_update_engine.v",
+      "rtl/plaster_acl.v",
+      "tb/plaster_acl_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_tree0",
+    "plusargs": [
+      "+test=workload",
+      "+test=rewrite",
+      "+test=counters",
+      "+test=status",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=priority",
+      "+test=errors"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/acl_model.py",
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/acl_tree/config.mk",
+    "sdc": [
+      "constraints/acl_tree.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "doc/plan.rst",
+      "doc/interface.rst"
+    ]
+  }
+}

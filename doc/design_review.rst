@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it and who were given only the requirements and the plan. They worked
+concrete cases through it and reported the faults they could show. A second
+reading of the plan found five more cases (S1 to S5). Each row gives the
+failing case, its severity, the fix now in the design and the test or run
+that covers it. Test names are runs of the system testbench
+(``tb/plaster_acl_tb.sv``, run as ``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 1,500-byte packet that hits reaches the counter add with no length,
+       because the lookup bus carries only the key and the tree results only
+       21 bits. Merge commands could not be told from tree commands either.
+     - high
+     - A 17-bit side bus (slot valid, packet length) from the lookup bus
+       register to the merge, delayed inside it, and a separate merge command
+       port from the update engine.
+     - ``counters``: byte and packet counts for several lengths in every tree;
+       ``workload``: counters checked after 12,000 lookups
+   * - R2
+     - A rule spans two macros and a command carries 128 data bits, so the
+       halves of a rewrite landed in different idle slots and a lookup between
+       them matched a rule in neither table.
+     - high
+     - A 128-bit staging register per tree. ``RULE_LOW`` loads it and
+       ``RULE_HIGH`` writes both macros of the slot in one bubble.
+     - ``rewrite``: live rules rewritten under traffic, each result equal to
+       the old or the new table and never old after new
+   * - R3
+     - A lookup reading counter 37 on the edge that writes it read old data,
+       and a bus clear was undone by a lookup that had already read the stale
+       value.
+     - medium
+     - A read compares with both updates in flight, newest first. Bus writes
+       enter the counter pipeline as updates (see S1 for the edge).
+     - ``counters``: one counter at slot distances 1, 2 and 3, and clears
+       under traffic; the regfile model returns wrong data on a same-edge
+       read and write
+   * - R4
+     - A counter read could not return in its own bubble, because the result
+       register may hold a valid lookup one edge later.
+     - medium
+     - A registered 64-bit read-data return from the merge to the update
+       engine, apart from the result bus.
+     - ``counters``: snapshots while lookups run with sparse idle slots
+   * - R5
+     - Registering the leaf row makes 17 edges, and four repeater stages would
+       then reach 21, over the limit of 20.
+     - medium
+     - The leaf stage compares straight from the macro outputs (about 440 ps
+       after them). A leaf register (latency 17) is the fallback, and at most
+       three repeater stages are allowed.
+     - Placed slow-corner timing of the edge 8 to 9 paths; latency checked on
+       every result in every run
+   * - R6
+     - A status read right after a write-one-to-clear returned the old value,
+       because the clear takes about 8 ns to cross and come back.
+     - medium
+     - A ``STATUS`` access that follows a clear waits with ``ahb_hreadyout``
+       low until the clear is visible.
+     - ``status``: clear, then read on the next transfer
+   * - R7
+     - With a valid header in every cycle, a counter read never reached the
+       counters and held the AHB bus in its data phase forever.
+     - high
+     - The AHB side never waits for a slot. Commands are posted with ``BUSY``
+       and an ERROR response when busy, and counters are read by request,
+       poll and snapshot.
+     - ``counters``: AHB transfers during the full-rate workload, every wait
+       bounded
+   * - R8
+     - A reset of one domain reset only half of each crossing. A core reset
+       lost a command that the AHB side had completed, and an AHB reset during
+       a counter read made the next read return old data.
+     - high
+     - Each reset is synchronised into both domains, both halves of every
+       crossing are held in reset while either domain is, and transfers to
+       core registers get ERROR while the core is not ready.
+     - ``core_reset`` and ``ahb_reset``: each reset alone in mid-traffic and
+       mid-command, and an access in the first cycle after each reset ends
+   * - R9
+     - The B1 deny override took three gates a comparator (45 placed) against
+       30, and a spare gate 30 um away costs 60 to 210 ps against the 50 ps
+       reserved.
+     - medium
+     - Two gates a comparator (majority of the win term, own class and
+       inverted other class), 12 in the designs and 30 placed, a 200 ps setup
+       reserve on the leaf select and the merge compare, and extra spares
+       beside them. An enable pin tied low in A0 was not taken, because A0
+       ships without the function.
+     - Slack of those stages in every full run; the B1 sign-off
+   * - R10
+     - A bottom-up count gives about 50,000 cells against 108,000.
+     - high
+     - The first synthesis decides. The planned size is corrected in the
+       documents if the design stays far off, and nothing is padded.
+     - Cell counts of the first synthesis and placement, per level (runs/)
+   * - R11
+     - With the clock entering on the west edge, the clock to the east column
+       ran about 1,000 um round the merge, leaving ``body_out`` 45 to 143 ps
+       short and 300 ps of skew between port registers.
+     - high
+     - ``clk`` enters on the north edge near x = 270 um, its trunk runs down
+       the channel between the tree columns, and every west-to-east route
+       goes through the north region. Insertion to port registers is budgeted
+       at 300 ps.
+     - Port budgets and port-register skew in the top's sign-off timing, and
+       flat timing
+   * - R12
+     - The 50 ps reserved for B1 is smaller than one spare gate.
+     - high
+     - Merged with R9.
+     - As R9
+   * - S1
+     - A bus clear applied at edge 17 is undone by a packet one slot behind
+       it: that packet reads at its edge 15, finds no matching update in
+       flight, and writes the old value plus one over the clear.
+     - high
+     - The bus write enters the counter pipeline at edge 16 in place of the
+       sum of its idle slot, so it passes through both bypass stages.
+     - ``counters``: one counter hit on every cycle with sparse idle slots
+       while it is cleared, final count checked against a consistent split
+       point
+   * - S2
+     - In B1, a deny rule that does not match could beat a permit rule that
+       does, because the majority term sees the raw class bit.
+     - high
+     - The class bit is masked with the match before the match register, and
+       a tree miss sends class 0.
+     - ``priority``: class-1 rules that do not match beside class-0 rules
+       that do; result class is 0 on every miss
+   * - S3
+     - The AHB side learned of a core reset 2.5 to 5 ns late, so a command
+       could complete with OKAY while the core was in reset, and a short
+       reset could reset one half of a crossing only.
+     - high
+     - A closed-loop handshake: the AHB side blocks core transfers first, the
+       core reset starts once that is confirmed, and it ends only after the
+       AHB side has seen it. Any pulse width gives a full reset.
+     - ``core_reset``: a pulse shorter than one ``clk`` period, and resets in
+       mid-command
+   * - S4
+     - The sizing rule would choose five rules per leaf, which needs 38 placed
+       spare gates for the deny override and a three-deep select that the
+       200 ps reserve cannot cover.
+     - medium
+     - ``RULES_PER_LEAF`` is kept at 4, and the planned cell count is
+       corrected in the documents if the total stays low.
+     - Cell counts per level (runs/); the B1 gate count
+   * - S5
+     - No format named which of the 512 counters a lookup updates, nor whether
+       a miss counts.
+     - medium
+     - Bits [8:0] of the action word name the counter, for hits and misses
+       alike.
+     - ``workload`` and ``counters``: counts checked per counter named by
+       the action word

@@ -1,0 +1,28 @@
+# Tree engine partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 40000                  # twice the estimate of 20,000
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[limits]
+ir_drop_pct = 1.5              # the partition's share of the 3% static drop
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power.macro_mw]
+fakeram_256x128 = 3.0
+fakeram_256x64 = 2.0
+fakeram7_128x64 = 1.5

@@ -1,0 +1,49 @@
+include = "signoff/plaster_acl.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/plaster_acl/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/plaster_acl/base/6_final.odb"
+gds = "build/flow/results/asap7/plaster_acl/base/6_final.gds"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "acl_tree"
+lef = "build/flow/results/asap7/acl_tree/base/acl_tree.lef"
+gds = "build/flow/results/asap7/acl_tree/base/6_final.gds"
+lib = { slow = "build/flow/results/asap7/acl_tree/base/acl_tree_slow.lib", fast = "build/flow/results/asap7/acl_tree/base/acl_tree_fast.lib" }
+
+[[macro]]
+name = "acl_merge"
+lef = "build/flow/results/asap7/acl_merge/base/acl_merge.lef"
+gds = "build/flow/results/asap7/acl_merge/base/6_final.gds"
+lib = { slow = "build/flow/results/asap7/acl_merge/base/acl_merge_slow.lib", fast = "build/flow/results/asap7/acl_merge/base/acl_merge_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/plaster_acl.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/plaster_acl.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by the flow after synthesis"
