@@ -14,6 +14,16 @@ model = ["sim/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
 
+# Model only, for the rest of the design around the bench
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.v"]
+
+# Model only, for the rest of the design around the bench
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/acl_merge.sdc"]

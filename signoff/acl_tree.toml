@@ -18,6 +18,11 @@ model = ["sim/fakeram_256x64.v"]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
 
+# Model only, for the rest of the design around the bench
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/acl_tree.sdc"]
