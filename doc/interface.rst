@@ -151,24 +151,24 @@ never matches.
 
 Rule (256 bits, held as two 128-bit halves in one slot of a leaf row):
 
-============  ====================  ===========================================
-Bits          Field                 Meaning
-============  ====================  ===========================================
-[255]         ``valid``             the slot holds a rule
-[254]         ``class``             1 for a deny rule (used by the B1 revision)
-[253:244]     ``priority``          higher wins
-[243:236]     ``action_index``      action memory address
-[235:204]     ``source_address``
-[203:198]     ``source_length``     prefix length 0 to 32 (larger acts as 32)
-[197:166]     ``destination_address``
-[165:160]     ``destination_length``
-[159:144]     ``source_port_low``
-[143:128]     ``source_port_high``
-[127:112]     ``destination_port_low``
-[111:96]      ``destination_port_high``
-[95:48]       ``other_value``
-[47:0]        ``other_mask``        1 where the bit is compared
-============  ====================  ===========================================
+=============  ===========================  ========================================
+Bits           Field                        Meaning
+=============  ===========================  ========================================
+[255]          ``valid``                    the slot holds a rule
+[254]          ``class``                    1 for a deny rule (used by the B1 revision)
+[253:244]      ``priority``                 higher wins
+[243:236]      ``action_index``             action memory address
+[235:204]      ``source_address``
+[203:198]      ``source_length``            prefix length 0 to 32 (larger acts as 32)
+[197:166]      ``destination_address``
+[165:160]      ``destination_length``
+[159:144]      ``source_port_low``
+[143:128]      ``source_port_high``
+[127:112]      ``destination_port_low``
+[111:96]       ``destination_port_high``
+[95:48]        ``other_value``
+[47:0]         ``other_mask``               1 where the bit is compared
+=============  ===========================  ========================================
 
 A rule matches a key when it is valid and all of these hold: the top
 ``source_length`` bits of the key's source address equal those of

@@ -24,6 +24,39 @@ model = ["sim/fakeram7_128x64.v"]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
 
+# Partition port budgets, derived in the constraints document
+[[timing.port]]
+name = ["tree*_result*"]
+modes = ["func"]
+input_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = ["side_*", "command_valid", "command_kind*", "command_address*", "command_data*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = ["result_*", "command_done", "read_*"]
+modes = ["func"]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/acl_merge.sdc"]

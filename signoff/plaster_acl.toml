@@ -34,6 +34,13 @@ lef = "build/flow/results/asap7/acl_merge/base/acl_merge.lef"
 gds = "build/flow/results/asap7/acl_merge/base/6_final.gds"
 lib = { slow = "build/flow/results/asap7/acl_merge/base/acl_merge_slow.lib", fast = "build/flow/results/asap7/acl_merge/base/acl_merge_fast.lib" }
 
+# Scan ports in functional mode, which the specification leaves open
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/plaster_acl.sdc"]

@@ -1,0 +1,80 @@
+# acl_merge timing constraints
+
+# Pick the mode
+set mode func
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift}} {
+    error "acl_merge.sdc: unknown mode '$mode', expected func or shift"
+}
+
+# Define the clock
+if {$mode eq "shift"} {
+    set period 10000
+} else {
+    set period 1000
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Derate for on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Derate the fakeram and fakeregfile views twice as much, because they are
+# typical only.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+
+# Hold scan_en high while shifting. In func mode it stays free, so that the
+# flow also repairs hold on the shift paths.
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# Set port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+if {$mode eq "func"} {
+    # Budget the tree results
+    set_input_delay {*}$outside -max 800 [get_ports tree*_result*]
+    set_input_delay {*}$outside -min 0 [get_ports tree*_result*]
+
+    # Budget the side bus, command port and reset
+    set_input_delay {*}$outside -max 750 [get_ports {side_* command_valid command_kind* command_address* command_data* rst_n}]
+    set_input_delay {*}$outside -min 0 [get_ports {side_* command_valid command_kind* command_address* command_data* rst_n}]
+
+    # Budget the result and the counter read
+    set merge_outputs [get_ports {result_* command_done read_*}]
+    set_output_delay {*}$outside -max 700 $merge_outputs
+    set_output_delay {*}$outside -min 0 $merge_outputs
+
+    # Budget the scan ports
+    set_input_delay {*}$outside -max 400 [get_ports {scan_en scan_in*}]
+    set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+    set_output_delay {*}$outside -max 400 [get_ports scan_out*]
+    set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+    # Keep 200 ps on the tree compare for the B1 metal revision of the
+    # priority compare, which adds a gate to every round.
+    set_max_delay 800 \
+        -from [get_cells -hier {*tree0_11* *tree1_11* *tree2_11* *tree3_11*}] \
+        -to [get_cells -hier *winner_*_12*]
+} else {
+    # Budget every port
+    set shift_inputs [all_inputs -no_clocks]
+    set_input_delay {*}$outside -max 4000 $shift_inputs
+    set_input_delay {*}$outside -min 0 $shift_inputs
+    set_output_delay {*}$outside -max 4000 [all_outputs]
+    set_output_delay {*}$outside -min 0 [all_outputs]
+}

@@ -1,0 +1,140 @@
+# plaster_acl timing constraints
+
+# Pick the mode
+set mode func
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift}} {
+    error "plaster_acl.sdc: unknown mode '$mode', expected func or shift"
+}
+
+# Define the clocks
+if {$mode eq "shift"} {
+    create_clock -name clk -period 10000 [get_ports clk]
+    create_clock -name hclk -period 10000 [get_ports hclk]
+    set_clock_uncertainty -setup 30 [get_clocks {clk hclk}]
+} else {
+    create_clock -name clk -period 1000 [get_ports clk]
+    create_clock -name hclk -period 2500 [get_ports hclk]
+    set_clock_uncertainty -setup 30 [get_clocks clk]
+    set_clock_uncertainty -setup 75 [get_clocks hclk]
+}
+set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
+
+# Derate for on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Hold scan_en high while shifting. In func mode it stays free, so that the
+# flow also repairs hold on the shift paths.
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# Set port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set host_outside [at_mean_arrival hclk]
+
+if {$mode eq "func"} {
+    # Budget the header and result ports
+    set_input_delay {*}$core_outside -max 450 [get_ports {hdr_valid hdr_vec*}]
+    set_input_delay {*}$core_outside -min 0 [get_ports {hdr_valid hdr_vec*}]
+    set_output_delay {*}$core_outside -max 450 [get_ports {res_valid res_data*}]
+    set_output_delay {*}$core_outside -min 0 [get_ports {res_valid res_data*}]
+
+    # Budget the packet body bus
+    set_input_delay {*}$core_outside -max 550 [get_ports body_in*]
+    set_input_delay {*}$core_outside -min 0 [get_ports body_in*]
+    set_output_delay {*}$core_outside -max 550 [get_ports body_out*]
+    set_output_delay {*}$core_outside -min 0 [get_ports body_out*]
+
+    # Budget the AHB-Lite slave
+    set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready}]
+    set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
+    set_input_delay {*}$host_outside -max 1100 $ahb_inputs
+    set_input_delay {*}$host_outside -min 0 $ahb_inputs
+    set_output_delay {*}$host_outside -max 1000 $ahb_outputs
+    set_output_delay {*}$host_outside -min 0 $ahb_outputs
+
+    # Clock the asynchronous resets, which are bounded below
+    set_input_delay {*}$core_outside 0 [get_ports rst_n]
+    set_input_delay {*}$host_outside 0 [get_ports hresetn]
+
+    # Budget the scan ports
+    set_input_delay {*}$core_outside -max 400 [get_ports {scan_en scan_in*}]
+    set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_in*}]
+    set_output_delay {*}$core_outside -max 400 [get_ports scan_out*]
+    set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+} else {
+    # Budget every port on its own clock
+    set host_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready hresetn}]
+    set host_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
+    set core_inputs [get_ports {hdr_valid hdr_vec* body_in* scan_in* rst_n}]
+    set core_outputs [get_ports {res_valid res_data* body_out* scan_out*}]
+    set_input_delay {*}$core_outside -max 4000 $core_inputs
+    set_input_delay {*}$core_outside -min 0 $core_inputs
+    set_output_delay {*}$core_outside -max 4000 $core_outputs
+    set_output_delay {*}$core_outside -min 0 $core_outputs
+    set_input_delay {*}$host_outside -max 4000 $host_inputs
+    set_input_delay {*}$host_outside -min 0 $host_inputs
+    set_output_delay {*}$host_outside -max 4000 $host_outputs
+    set_output_delay {*}$host_outside -min 0 $host_outputs
+}
+
+# Find the crossing points. The endpoints are the first stages of the u_sync_*
+# synchronisers and the held words that their handshakes qualify, found
+# from the netlist as the registers of one clock that the other clock's
+# registers reach. OpenSTA has no all_fanout command, so its search
+# functions are called directly (flat, endpoints or startpoints only, no
+# level limit).
+foreach clock {clk hclk} {
+    set ::crossing_registers($clock) {}
+    foreach inst [all_registers -clock $clock -cells] {
+        lappend ::crossing_registers($clock) [get_full_name $inst]
+    }
+}
+proc crossing_points {from_clock to_clock} {
+    set ends {}
+    foreach pin [sta::find_fanout_pins [all_registers -clock $from_clock -output_pins] 1 1 0 0 0 0] {
+        if {[get_full_name [$pin instance]] in $::crossing_registers($to_clock)} {
+            lappend ends $pin
+        }
+    }
+    set starts {}
+    foreach pin [sta::find_fanin_pins $ends 1 1 0 0 0 0] {
+        set inst [$pin instance]
+        if {[get_full_name $inst] in $::crossing_registers($from_clock)} {
+            lappend starts $inst
+        }
+    }
+    return [list [lsort -unique $starts] $ends]
+}
+
+# Bound every hclk to clk path to 1 ns, because the domains are asynchronous
+# and a hold check between them has no meaning.
+lassign [crossing_points hclk clk] starts ends
+set_max_delay 1000 -ignore_clock_latency -from $starts -to $ends
+set_false_path -hold -from $starts -to $ends
+
+# Bound every clk to hclk path to 1 ns, for the same reason.
+lassign [crossing_points clk hclk] starts ends
+set_max_delay 1000 -ignore_clock_latency -from $starts -to $ends
+set_false_path -hold -from $starts -to $ends
+
+# Bound the asynchronous resets to 1 ns and drop their hold check. rst_n and
+# hresetn reach only the preset pins of the acl_reset_sync instances
+# (u_reset_sync_*), which no clock defines.
+foreach port {rst_n hresetn} {
+    set ends [sta::find_fanout_pins [list [sta::get_port_pin [get_ports $port]]] 1 1 0 0 0 0]
+    set_max_delay 1000 -ignore_clock_latency -from [get_ports $port] -to $ends
+    set_false_path -hold -from [get_ports $port] -to $ends
+}

@@ -1,0 +1,175 @@
+Plaster-ACL timing constraints
+==============================
+
+Each level has one SDC file that serves both of its modes:
+``constraints/plaster_acl.sdc`` for the top, ``constraints/acl_tree.sdc`` for
+the tree engine and ``constraints/acl_merge.sdc`` for the merge partition.
+The files are in ps and fF, the units of the ASAP7 Liberty. The mode comes
+from the Tcl variable ``SIGNOFF_MODE``, or else from the environment variable
+of that name, and is ``func`` when neither is set, as in the flow.
+
+Clocks and modes
+----------------
+
+=======  ========  ========  ===========  ==========  ========
+Mode     Clock     Period    Setup unc.   Hold unc.   Levels
+=======  ========  ========  ===========  ==========  ========
+func     ``clk``   1000 ps   30 ps        8 ps        all
+func     ``hclk``  2500 ps   75 ps        8 ps        top only
+shift    ``clk``   10000 ps  30 ps        8 ps        all
+shift    ``hclk``  10000 ps  30 ps        8 ps        top only
+=======  ========  ========  ===========  ==========  ========
+
+The partitions see ``clk`` only, on their own ``clk`` port. In shift mode
+``scan_en`` is held at 1 by case analysis. In func mode it is left free
+rather than held at 0, so that the flow also repairs hold on the shift paths
+(QN to SI), which a case value would hide.
+
+Every level derates cells and nets by 5% (0.95 early, 1.05 late). The
+fakeram and fakeregfile views are typical only, so their Liberty cells take
+10% instead, set on the Liberty cells by ``set_timing_derate -cell_delay``.
+
+Port delays
+-----------
+
+Every port delay counts from the mean clock arrival at the level's
+registers. The SDC sources the sign-off procedures and passes
+``[at_mean_arrival clk]`` to each ``set_input_delay`` and
+``set_output_delay``. Before the clock tree is built this gives ``-clock
+clk``. Once the tree is built it adds a reference pin, so you must source the
+SDC again between clock tree synthesis and timing repair, after setting
+``::clock_tree_built`` to 1. Every port is driven by ``BUFx4_ASAP7_75t_R``
+and loaded with 5 fF, and every delay has ``-min 0``.
+
+Top-level budgets
+~~~~~~~~~~~~~~~~~
+
+These budgets are the specification's and are locked:
+
+===============================  ========  ==========  ==========
+Ports                            Clock     Input (ps)  Output (ps)
+===============================  ========  ==========  ==========
+``hdr_valid``, ``hdr_vec``       ``clk``   450
+``res_valid``, ``res_data``      ``clk``               450
+``body_in``                      ``clk``   550
+``body_out``                     ``clk``               550
+``ahb_*``                        ``hclk``  1100        1000
+``scan_*`` in func mode          ``clk``   400         400
+every port in shift mode         own       4000        4000
+===============================  ========  ==========  ==========
+
+``rst_n`` and ``hresetn`` carry an input delay of 0 on their own clock, so
+that no input is left without one, and are bounded as described under
+crossings below.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+A path that crosses a partition edge is split between the partition and the
+top. The split follows the top-level plan: the lookup bus leaves a register
+in the top's west column and runs up to about 500 um to the far trees, the
+tree results cross the top to the merge, and the merge result goes to the
+top's result port register near the east edge. With 1000 ps and 30 ps of
+setup uncertainty, the budgets are:
+
+==============================  ===  ==========  ===========  =========================
+Partition ports                 Dir  Outside     Inside       Path inside the partition
+==============================  ===  ==========  ===========  =========================
+tree ``lookup_*``, ``rst_n``,   in   750 ps      250 ps       input buffer, tree number
+``tree_id``                                                   compare, edge-3 register
+                                                              and clock gate enable
+tree ``tree_result``            out  800 ps      200 ps       edge-10 register, QN
+                                                              inverter, port buffer
+merge ``tree*_result``          in   800 ps      200 ps       valid and hit AND into
+                                                              the edge-11 registers
+merge ``side_*``, command       in   750 ps      250 ps       edge-3 side bus and the
+port, ``rst_n``                                               command registers
+merge ``result_*``,             out  700 ps      300 ps       edge-15 result register
+``command_done``, ``read_*``                                  to the east edge
+``scan_*`` (both)               in,  400 ps      600 ps       scan input to SI, last QN
+                                out                           to the scan output
+==============================  ===  ==========  ===========  =========================
+
+The tree and merge budgets are consistent with each other. A tree result
+path is 200 ps inside the tree, 600 ps across the top and 200 ps inside the
+merge. The tree's output delay of 800 ps is the top's 600 ps plus the
+merge's 200 ps, and the merge's input delay of 800 ps is the tree's 200 ps
+plus the top's 600 ps. The lookup bus and the side bus come from the same
+top register at edge 2, so the tree and the merge both give the top 750 ps
+for that wire. ``rst_n`` of a partition is a synchronous input from the
+top's reset fanout pipeline and is budgeted like the bus beside it. In shift
+mode every partition port is 40% of the 10 ns period, as at the top.
+
+The placed partitions meet these budgets at ideal clocks with a margin of
++4.9 ps on ``tree_result`` (QN, inverter, one buffer and the port buffer
+take 165 ps of the 170 ps), +43.6 ps on the lookup inputs and +11.2 ps on
+``result_data``. The tree result is the tightest, so a tree with more logic
+after its result register would need the top to give it more than 200 ps.
+
+Reserves
+--------
+
+The priority compare (``acl_compare``) will change in the B1 metal revision,
+which replaces ``a_wins`` by the majority of ``win``, ``a_class`` and
+``~b_class``. Each compare round then gains a gate, and a metal change can't
+resize the logic around it. The two paths through the compare rounds are
+therefore bounded at 800 ps, which keeps 200 ps of the cycle for that gate:
+
+===========  ====================================  =================================
+Level        From                                  To
+===========  ====================================  =================================
+acl_tree     slot registers ``match_9``,           result registers ``hit_10``,
+             ``class_9``, ``priority_9``,          ``class_10``, ``priority_10``,
+             ``action_9``                          ``action_10``
+acl_merge    ``tree0_11`` to ``tree3_11``          ``winner_*_12``
+===========  ====================================  =================================
+
+The bound is a ``set_max_delay 800`` in the func mode of each partition SDC.
+The top's own compare path does not exist, because both compares are inside
+the partitions.
+
+Crossings and resets at the top
+-------------------------------
+
+``clk`` and ``hclk`` are asynchronous, and no clock groups are set between
+them. Every path from the registers of one clock to the registers of the
+other is bounded by ``set_max_delay 1000 -ignore_clock_latency`` and has its
+hold check removed by ``set_false_path -hold`` on the same start and end
+points. The bound of 1 ns is the locked limit for crossings and asynchronous
+inputs.
+
+The SDC finds the start and end points in the netlist. The endpoints are the
+data pins of the other clock's registers that the first clock's registers
+reach. They are the first stages of the ``u_sync_*`` synchronisers and the
+held words that their handshakes qualify: the command word and data, the
+counter snapshot, the status copy and the status word that the clears reach. The start points are the registers of the
+first clock in their fan-in. OpenSTA has no ``all_fanout`` command, so the
+SDC calls its search functions ``sta::find_fanout_pins`` and
+``sta::find_fanin_pins`` directly.
+
+``rst_n`` and ``hresetn`` reach only the preset pins of the
+``acl_reset_sync`` instances (``u_reset_sync_*``). The paths from each port
+to those pins are bounded in the same way.
+
+Checking the constraints
+------------------------
+
+``make check-acl_tree`` and ``make check-acl_merge`` read the committed SDC
+on the placed block and fail when any query in it matches nothing, and when
+``check_setup`` reports an unconstrained endpoint, a port without a delay, an
+unclocked register, a loop or a generated clock problem. The same targets
+check the macros and the supply grid, and then the floorplan and scan
+targets.
+
+The sign-off command can judge the SDC before routing:
+
+.. code-block:: sh
+
+   signoff run signoff/acl_tree.toml --early build/flow/results/asap7/acl_tree/base/3_place.odb
+
+It judges every port delay against a ``[[timing.port]]`` entry. The locked
+partition limits hold none, and the locked top limits none for the scan
+ports in func mode. The sign-off configuration of each partition must
+therefore list the partition budgets above, with the driver and load of the
+top, and the top's configuration must list its scan ports at 400 ps, or the
+``sdc`` check fails for those ports.

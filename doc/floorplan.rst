@@ -1,0 +1,249 @@
+Plaster-ACL partition floorplans
+================================
+
+Both partitions are hardened blocks of the ASAP7 kit with their long edges
+north and south. Each outline is derived from the netlist itself: the
+floorplan script of the block sums the LEF outlines of every cell and macro
+after synthesis, divides by the starting utilization of the level and shapes
+the result as a 2:1 rectangle. The height is then raised where the macros
+need it, and both edges are rounded up to the floorplan grid.
+
+Floorplan grid
+--------------
+
+The core origin, the core edges and the south and west edges of the macros
+lie on a grid of 2.16 um in y and 0.432 um in x. In y this is a whole number
+of rows (0.27 um) and of M4 tracks (0.048 um), so every fakeram pin, which is
+on M4 at the macro's west edge, lands on a track whatever the macro's height.
+In x it is a whole number of sites (0.054 um) and of M5 tracks (0.048 um). A
+macro that is flush with an east edge keeps its own width and is placed from
+that edge. The core margin is 2.16 um on every side.
+
+Macros are placed in R0 or MY only. Their pins are on M4 at the west edge in
+R0, so a rotated macro would put horizontal pins on a horizontal edge. A
+mirrored macro (MY) has its pins on its east edge. The rows around every
+macro are cut with a keep-out of 2.16 um in x and 1.08 um in y.
+
+Tree engine
+-----------
+
+The tree engine holds eight leaf memories (``fakeram_256x128``, 16.72 by
+84 um), the level-1 node memory (``fakeram7_128x64``, 16.72 by 21.6 um) and
+the level-2 node memory (``fakeram_256x64``, 16.72 by 42 um).
+
+=============================  ==================================================
+Quantity                       Value
+=============================  ==================================================
+Cells at floorplan             1174.1 um2 (1287 flops, before the scan swap)
+Macros                         12299.2 um2
+Starting utilization           52% target, 51.7% after rounding
+Core                           227.664 by 114.480 um (aspect 1.99)
+Die                            231.984 by 118.800 um
+Routing layers                 M2 to M5, supply pins on M5
+=============================  ==================================================
+
+Derivation. 13473.3 um2 at 52% needs a core of 25910 um2. A 2:1 rectangle of
+that area is 227.6 by 113.8 um, which the grid rounds to 227.664 by
+114.480 um. The width must hold four leaf pairs, two back-to-back gaps and the
+centre column: 4 x (2 x 16.72 + 10.8) + 2 x 4.32 + 34.36 = 220.0 um at the
+narrowest channels, so the measured area sets the width. The height must hold
+a leaf, its keep-out and the level-1 memory above it, 84 + 2.16 + 21.6 =
+107.8 um, which the area also exceeds.
+
+Leaf memories stand against the south edge in four pairs, one per rule slot,
+slots 0 and 1 west of the centre column and slots 2 and 3 east of it. In each
+pair the low half is mirrored and the high half is not, so that both pin
+edges face the channel between them, where the slot's ``acl_rule_match``
+compares the rule against the key. The channel takes what the width leaves
+after the column: (227.664 - 2 x 4.32 - 34.36) / 4 - 33.44 = 12.7 um, rounded
+down to 12.528 um. The backs of neighbouring pairs are 4.32 um apart, so that
+only keep-out lies between them.
+
+The centre column (35.2 um wide) holds the level-2 memory in R0 at its east
+side, with its top level with the leaf tops (y = 44.16 to 86.16 um). The
+level-1 memory stands in MY against the north edge, directly above the slot 1
+high half, so that its pin edge is the west edge of the column. Both node
+memories therefore face the 14 um channel in the column, where the level-1
+and level-2 steps and the leaf address sit. The leaf address then fans out
+east and west at the height of the leaf address pins.
+
+The level-2 memory is not placed against the north edge, although that is
+nearer the lookup pins. There it would cut the north band from the north edge
+to the leaf band, and the rows on either side would no longer share an M2
+rail. The east half of the supply grid was then an island with no path to
+the west half, and ``check_power_grid`` failed for both supplies. Level with
+the leaf tops, it leaves the north band rows unbroken across the block.
+
+===============================  ======  ===============  =========
+Macro                            Orient  x, y (um)        Faces
+===============================  ======  ===============  =========
+``slot[0].u_leaf_low.u_macro``   MY      2.160, 2.160     channel 0
+``slot[0].u_leaf_high.u_macro``  R0      31.232, 2.160    channel 0
+``slot[1].u_leaf_low.u_macro``   MY      52.272, 2.160    channel 1
+``slot[1].u_leaf_high.u_macro``  R0      81.344, 2.160    channel 1
+``u_level1.u_macro``             MY      81.648, 95.040   column
+``u_level2.u_macro``             R0      112.320, 44.160  column
+``slot[2].u_leaf_low.u_macro``   MY      133.488, 2.160   channel 2
+``slot[2].u_leaf_high.u_macro``  R0      162.560, 2.160   channel 2
+``slot[3].u_leaf_low.u_macro``   MY      183.600, 2.160   channel 3
+``slot[3].u_leaf_high.u_macro``  R0      213.104, 2.160   channel 3
+===============================  ======  ===============  =========
+
+The top places the tree twice in its north row, mirrored about the x axis,
+so the north edge of the tree in R0 faces the top's middle channel. All
+functional pins are on the north edge on M5:
+
+====================================  ======  ==========================
+Pins                                  Edge    Span of the die width
+====================================  ======  ==========================
+``clk``, ``rst_n``, ``tree_id``,      north   0.20 to 0.58
+``lookup_*``
+``tree_result``                       north   0.74 to 0.94
+``scan_en``, ``scan_in``,             south   0.44 to 0.56
+``scan_out``
+====================================  ======  ==========================
+
+Merge partition
+---------------
+
+The merge holds the two action memories (``fakeram_256x64``) and the four
+counter banks (``fakeregfile_128x64``, 8.36 by 33.6 um).
+
+=============================  ==================================================
+Quantity                       Value
+=============================  ==================================================
+Cells at floorplan             461.7 um2 (993 flops, before the scan swap)
+Macros                         2528.1 um2
+Starting utilization           46% target, 44.8% after rounding
+Core                           114.480 by 58.320 um (aspect 1.96)
+Die                            118.800 by 62.640 um
+Routing layers                 M2 to M6, supply pins on M6
+=============================  ==================================================
+
+Derivation. 2989.8 um2 at 46% needs 6500 um2, a 2:1 rectangle of 114.0 by
+57.0 um, which the grid rounds to 114.480 by 58.320 um. The three macro pairs
+and a west strip of at least 12.96 um need 114.4 um of width, so at this
+size the macros fill the south edge almost from end to end.
+
+The 42 um action memories cannot stand above one another on a 58 um edge, so
+all six macros stand against the south edge as three facing pairs, east to
+west: the action memories, then banks 2 and 3, then banks 0 and 1. The high
+action memory is flush with the east edge. Each pair keeps an 8.64 um channel
+between its pin edges for the action address and the counter data, and the
+band above the macros (16 to 24 um) and the west strip take the rest of the
+logic.
+
+=====================================  ======  =============
+Macro                                  Orient  x, y (um)
+=====================================  ======  =============
+``u_counters.u_bank0.u_macro``         MY      15.120, 2.160
+``u_counters.u_bank1.u_macro``         R0      31.816, 2.160
+``u_counters.u_bank2.u_macro``         MY      44.496, 2.160
+``u_counters.u_bank3.u_macro``         R0      61.624, 2.160
+``u_action_low.u_macro``               MY      74.304, 2.160
+``u_action_high.u_macro``              R0      99.920, 2.160
+=====================================  ======  =============
+
+======================================  =====  ================
+Pins                                    Edge   Span of the edge
+======================================  =====  ================
+``tree0_result`` to ``tree3_result``    west   0.05 to 0.95
+``side_*`` and the command port inputs  north  0.02 to 0.48
+``clk``, ``rst_n``                      north  0.48 to 0.56
+``command_done``, ``read_*``            north  0.60 to 0.95
+``result_valid``, ``result_data``       east   0.05 to 0.95
+``scan_en``, ``scan_in``, ``scan_out``  south  0.02 to 0.10
+======================================  =====  ================
+
+Power grid
+----------
+
+Both blocks have M1 and M2 follow-pin rails and M5 straps of 0.12 um at a
+5.4 um pitch. The merge adds M6 straps of 0.288 um at 5.4 um. The straps of
+the top layer (M5 in the tree, M6 in the merge) are the block's supply pins,
+which the top joins from the layer above.
+
+The core M5 straps run on over the memories and drop onto their M4 supply
+pins through a macro grid that has only that connection. A macro grid with
+straps of its own stops the core straps at the macro's edge, and each memory
+is then an island. ``check_power_grid`` passes for VDD and VSS in both
+blocks after placement.
+
+Scan
+----
+
+The flow replaces every ``DFFHQNx1`` to ``x3`` by ``SDFHx1`` to ``x3`` of
+the same threshold voltage before placement. SDFH has only QN, as DFFHQN has,
+so the functional path is unchanged and every chain stage inverts. SE of
+every scan flop is on ``scan_en``. Flops of ``u_sync_*`` instances, and those
+named in ``SCAN_EXCLUDE``, stay plain and off the chains. The top names the
+``acl_reset_sync`` instances (``u_reset_sync_*``) there, because a flat
+netlist keeps no module names.
+
+After the first global placement the flops of each clock are ordered along a
+serpentine of 20 um wide upright strips, starting at the south-west corner,
+and cut into as many chains of equal length as ``SCAN_CHAINS`` lists for that
+clock. Both partitions have two chains on ``clk``:
+
+=========  ==================  ==================
+Block      Chain 0 (flops)     Chain 1 (flops)
+=========  ==================  ==================
+acl_tree   643                 644
+acl_merge  496                 497
+=========  ==================  ==================
+
+Placement results
+-----------------
+
+Figures after detailed placement at the slow corner (SS), with ideal clocks,
+the OCV derates and the setup uncertainty of 30 ps:
+
+===========================  ==========  =========
+Figure                       acl_tree    acl_merge
+===========================  ==========  =========
+Cells (no taps)              10304       3798
+Logic cells                  6257        940
+Flops (all scan)             1287        993
+Buffers and inverters        2749        1597
+Clock gates                  9           8
+Cell area                    1362.0 um2  578.2 um2
+Utilization                  52.4%       46.5%
+SLVT share of cells          14.1%       11.8%
+WNS                          +4.9 ps     +11.2 ps
+TNS                          0           0
+Slack of the reserved paths  +86.7 ps    +134.9 ps
+===========================  ==========  =========
+
+The reserved paths are bounded at 800 ps (see "Plaster-ACL timing
+constraints", section Reserves), so their slack against the clock is 200 ps
+more than shown.
+
+Running the flow
+----------------
+
+The flow runs the ORFS stages from the repository's root, with the settings
+of ``flow/BLOCK/config.mk`` arranged by stage and the block's own floorplan
+and power grid scripts. Output goes to ``build/flow`` under the variant name
+(``VARIANT``, default ``base``). Every OpenROAD run uses four threads
+(``THREADS``), so that two blocks can run side by side and a rerun gives the
+same database.
+
+======================  ===================================================
+Target                  Action
+======================  ===================================================
+``synth-BLOCK``         Yosys at the slow corner, when the RTL or SDC changed
+``floorplan-BLOCK``     always reruns the floorplan stage
+``place-BLOCK``         always reruns the placement stage
+``check-BLOCK``         constraints, macros and supplies, then floorplan and
+                        scan targets
+``report-BLOCK``        slack, worst paths, cell counts and the Vt mix
+``image-BLOCK``         picture of the placed block in ``runs/``
+``ci-place``            the tree from floorplan to its checks and report
+``test-checks``         both checks must fail on a broken copy of their input
+======================  ===================================================
+
+The floorplan and placement targets always rerun their stage, because the
+block's hook scripts are no prerequisites of the ORFS stages. Each stage
+saves its database, so you can restart from the stage that changed. To try
+other settings beside the committed ones, give them a variant of their own,
+for example ``make place-acl_tree VARIANT=area EXTRA="ABC_AREA=1"``.

@@ -1,0 +1,59 @@
+# acl_merge flow settings
+
+PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+FLOW_LIB     = $(PROJECT_DIR)/flow/lib
+BLOCK_DIR    = $(PROJECT_DIR)/flow/acl_merge
+
+export DESIGN_NAME     = acl_merge
+export DESIGN_NICKNAME = acl_merge
+export PLATFORM        = asap7
+
+# Design
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/, \
+	acl_merge.v acl_merge_compare.v acl_counter_bank.v acl_compare.v \
+	acl_clock_gate.v acl_sram_256x64.v acl_regfile_128x64.v)
+export SDC_FILE = $(PROJECT_DIR)/constraints/acl_merge.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# Library
+# The first threshold voltage listed gives the flops and the clock buffers.
+export CORNER       = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Synthesis
+# Leave adders and the synth pass's own ABC run to the ABC speed script,
+# which maps them faster than the stock FAx1 and HAxp5 map.
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+export ABC_AREA              ?= 0
+export SYNTH_CANONICALIZE_TCL = $(FLOW_LIB)/list_kept.tcl
+
+# Floorplan
+export CORE_UTILIZATION    = 46
+export CORE_ASPECT_RATIO   = 0.5
+export CORE_MARGIN         = 2.16
+export MACRO_ROWS_HALO_X   = 2.16
+export MACRO_ROWS_HALO_Y   = 1.08
+# The macro placer checks every macro against the core with this halo, even
+# when all are fixed and it has nothing to place, so keep it to the keep-out.
+export MACRO_PLACE_HALO    = 2.16 1.08
+export POST_FLOORPLAN_TCL  = $(BLOCK_DIR)/floorplan.tcl
+export PDN_TCL             = $(BLOCK_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M6
+
+# Placement
+export PLACE_DENSITY                  = 0.60
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL   = $(FLOW_LIB)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_LIB)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL          = $(FLOW_LIB)/global_connect.tcl
+export SCAN_CHAINS                    = clk:0 clk:1
+
+# Reports
+export RESERVE_FROM = *tree0_11* *tree1_11* *tree2_11* *tree3_11*
+export RESERVE_TO   = *winner_*_12*
