@@ -57,7 +57,8 @@
       "+test=core_reset",
       "+test=ahb_reset",
       "+test=priority",
-      "+test=errors"
+      "+test=errors",
+      "+test=walk"
     ]
   },
   "spec": "doc/interface.rst",

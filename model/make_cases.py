@@ -8,9 +8,11 @@ import sys
 
 from acl_model import (Rule, Tables, TREES, ACTIONS, COUNTERS, HEADER_BYTES,
                        PROFILE, ACTION, DEFAULT_ACTION, RULE_LOW, RULE_HIGH,
-                       command_word, profile_word, header_key, lookup,
-                       tree_lookup, field, prefix_mask, make_key_fields,
-                       SOURCE_PORT, DESTINATION_PORT)
+                       ROOT, LEVEL1, LEVEL2, command_word, profile_word,
+                       header_key, lookup, tree_lookup, field, prefix_mask,
+                       make_key_fields, decode_rule, rule_matches,
+                       SOURCE_ADDRESS, DESTINATION_ADDRESS, SOURCE_PORT,
+                       DESTINATION_PORT, OTHER)
 import kicktree
 from rules import RuleSource, PROTOCOL
 
@@ -385,6 +387,616 @@ def rewrite_set():
     return case
 
 
+# walk set
+
+# Key bit TAG_BIT + t enables the rules of tree t, so that a lookup can be
+# aimed at one tree while the others miss.
+TAG_BIT = 44
+TAG_BITS = range(TAG_BIT, TAG_BIT + TREES)
+SPECIAL_POSITIONS = (0, 143, 144, 255)
+WALK_LENGTHS = tuple(range(34)) + (63,)
+
+# Roots as (positions, count, child mask, child base). Positions of 144 and
+# above read 0, so each root reaches four index values. Trees 1 and 2 have a
+# reachable index above their last child, and tree 3 counts only two of its
+# four positions.
+WALK_ROOTS = (
+    ((144, 255, 0, 143), 4, 0x3B7D, 0x7A),
+    ((208, 40, 100, 176), 7, 0x001F, 0xFE),
+    ((160, 12, 240, 130), 5, 0x016D, 0x0B),
+    ((33, 77, 120, 192), 2, 0xF0F7, 0x3F),
+)
+LEVEL2_POOLS = (0xF0, 0x74, 0x3A, 0xEC)
+LEVEL2_POOL_SIZE = 24
+LEVEL2_COUNTS = (4, 5, 6, 7, 1, 0, 2, 3)
+LEVEL2_MASKS = (0xFFFF, 0xF000, 0x8421, 0x3333, 0x7777, 0xF00F, 0x0FF0,
+                0x5555, 0xAAAA, 0xF0F0, 0x0F0F, 0x1248)
+
+# Level-1 nodes that keys reach, in tree order, as (count, child mask,
+# positions by index bit). Together they give every index present and
+# absent, and 0 to 4 ones in each nibble below a child.
+LEVEL1_SHAPES = (
+    (4, 0xFFFF, {}), (0, 0x0003, {}), (5, 0x8421, {}), (7, 0x7777, {}),
+    (6, 0x3333, {}), (1, 0x00F1, {0: 0}), (4, 0xF000, {}),
+    (4, 0x0F0F, {}), (2, 0x1E0F, {1: 143}), (4, 0xFFFF, {2: 144}),
+    (5, 0xB6D9, {3: 144}), (3, 0x00FE, {}), (7, 0x5A5A, {3: 255}),
+)
+
+# Row pools are symmetric under b -> 255 - b, and so is the set of rows
+# that hold a trap. See trap_rule().
+ROW_POOLS = (0xF6, 0x76, 0xF6, 0x76)
+ROW_POOL_SIZE = 20
+
+
+def trap_row(number):
+    return number % 4 in (0, 3)
+
+
+def walk_node(positions, count, mask, base):
+    word = 0
+    for i, position in enumerate(positions):
+        word |= position << (8 * i)
+    return word | (count << 32) | (mask << 35) | (base << 51)
+
+
+def node_fields(word):
+    return ([field(word, 8 * i, 8) for i in range(4)], field(word, 32, 3),
+            field(word, 35, 16), field(word, 51, 8))
+
+
+def index_choices(word, fixed):
+    """Yield (index, key bits it needs, child address, present) for a node."""
+    positions, count, mask, base = node_fields(word)
+    for index in range(16):
+        need = {}
+        for bit in range(4):
+            value = (index >> bit) & 1
+            if bit >= min(count, 4) or positions[bit] >= 144:
+                if value:
+                    break
+                continue
+            known = fixed.get(positions[bit], need.get(positions[bit]))
+            if known is not None and known != value:
+                break
+            need[positions[bit]] = value
+        else:
+            ones = bin(mask & ((1 << index) - 1)).count("1")
+            yield index, need, (base + ones) % 256, (mask >> index) & 1
+
+
+class WalkPath:
+    def __init__(self, tree, steps, need, row):
+        self.tree = tree
+        self.steps = steps
+        self.need = need
+        self.row = row
+
+
+def walk_paths(tables, tree):
+    """Every reachable path of a tree, worked out from the node words."""
+    paths = []
+
+    def descend(level, word, fixed, steps):
+        for index, need, child, present in index_choices(word, fixed):
+            path_need = {**fixed, **need}
+            path_steps = steps + [(level, word, index, present)]
+            if not present:
+                paths.append(WalkPath(tree, path_steps, path_need, None))
+            elif level == 0:
+                descend(1, tables.level1[tree][child & 0x7F], path_need, path_steps)
+            elif level == 1:
+                descend(2, tables.level2[tree][child], path_need, path_steps)
+            else:
+                paths.append(WalkPath(tree, path_steps, path_need, child))
+
+    descend(0, tables.roots[tree], {}, [])
+    return paths
+
+
+def trap_rule(rule):
+    """The complement of a rule, stored invalid.
+
+    The memory models return the inverted word of the addressed entry while
+    they are not enabled, which is what the pipeline sees after a dead step.
+    A row that holds the complement of a matching rule therefore makes a dead
+    walk match if the pipeline fails to drop it. A level-2 node whose
+    positions are all below 112, inverted, steps to row 255 - base.
+    """
+    return ~rule.word() & ((1 << 256) - 1)
+
+
+class WalkBuilder:
+    def __init__(self, case):
+        self.random = case.random
+        self.rows = [dict() for _ in range(TREES)]
+        self.level1 = [dict() for _ in range(TREES)]
+        self.level2 = [dict() for _ in range(TREES)]
+        self.placed = []
+        self.priorities = self.random.sample(range(100, 900), 800)
+
+    def action(self):
+        return self.random.randrange(31)
+
+    def position(self, below, avoid=()):
+        while True:
+            position = self.random.randint(0, below - 1)
+            if position not in TAG_BITS and position not in avoid:
+                return position
+
+    def mask(self, limit):
+        kind = self.random.choice((0, 1, 2, 2, 3, 3))
+        while True:
+            if kind == 0:
+                mask = 0xFFFF
+            elif kind == 1:
+                mask = sum(1 << i for i in range(16) if self.random.random() < 0.3)
+            elif kind == 2:
+                mask = sum(1 << i for i in range(16) if self.random.random() < 0.7)
+            else:
+                nibbles = [self.random.randrange(16) for _ in range(4)]
+                mask = sum(nibble << (4 * i) for i, nibble in enumerate(nibbles))
+            if 0 < bin(mask).count("1") <= limit:
+                return mask
+            kind = self.random.choice((1, 2, 3))
+
+    def base(self, pool_start, pool_size, mask):
+        # Keep the address after the last child inside the pool too.
+        offset = self.random.randint(0, pool_size - 1 - bin(mask).count("1"))
+        return (pool_start + offset) % 256
+
+    def build_nodes(self, tree, shapes):
+        # Level-2 pool. Positions below 112 invert to 144 and above, so that
+        # an inverted node always steps to row 255 - base.
+        start = LEVEL2_POOLS[tree]
+        rows = ROW_POOLS[tree]
+        for offset in range(LEVEL2_POOL_SIZE):
+            address = (start + offset) % 256
+            count = LEVEL2_COUNTS[offset % 8]
+            if count == 0:
+                mask = self.mask(ROW_POOL_SIZE - 1) | 1
+                base = self.random.choice([number for number in range(
+                    ROW_POOL_SIZE - bin(mask).count("1")) if trap_row(number)])
+                word = walk_node((0, 0, 0, 0), 0, mask, (rows + base) % 256)
+            else:
+                positions = [self.position(112) for _ in range(4)]
+                if offset % 8 == 2:
+                    turn = offset // 8 + 1
+                    positions = list(SPECIAL_POSITIONS[turn:] + SPECIAL_POSITIONS[:turn])
+                if offset % 8 == 0:
+                    mask = LEVEL2_MASKS[(3 * tree + offset // 8) % len(LEVEL2_MASKS)]
+                else:
+                    mask = self.mask(ROW_POOL_SIZE - 1)
+                # Spread the bases so that the nodes of a group cover the rows
+                spread = (7 * offset) % (ROW_POOL_SIZE - bin(mask).count("1"))
+                word = walk_node(positions, count, mask, (rows + spread) % 256)
+            self.level2[tree][address] = word
+
+        # Level-1 nodes under the root. The ones that a key can reach take
+        # their shapes in turn, and avoid the bits that the root reads.
+        root = walk_node(*WALK_ROOTS[tree])
+        root_positions, _, root_mask, root_base = WALK_ROOTS[tree]
+        reached = [child for _, _, child, present in index_choices(root, {}) if present]
+        for offset in range(bin(root_mask).count("1")):
+            address = (root_base + offset) % 128
+            if (root_base + offset) % 256 in reached:
+                count, mask, special = shapes.pop(0)
+            else:
+                count, mask, special = (self.random.randint(4, 7),
+                                        self.mask(LEVEL2_POOL_SIZE - 1), {})
+            positions = [special.get(bit) for bit in range(4)]
+            positions = [self.position(144, root_positions) if position is None
+                         else position for position in positions]
+            self.level1[tree][address] = walk_node(
+                positions, count, mask, self.base(start, LEVEL2_POOL_SIZE, mask))
+
+        # A dead root step points after the last child. This node has no
+        # children, and its inverse is a node of count 7 that reads padding
+        # and steps to the count-0 level-2 node at pool offset 5.
+        self.level1[tree][(root_base + bin(root_mask).count("1")) % 128] = walk_node(
+            (0, 0, 0, 0), 0, 0, 255 - (start + 5) % 256)
+
+    def build_rows(self, tree):
+        tag = 1 << (TAG_BIT + tree)
+        for number in range(ROW_POOL_SIZE):
+            address = (ROW_POOLS[tree] + number) % 256
+            identifier = Rule(priority=1 + ROW_POOL_SIZE * tree + number,
+                              action_index=self.action(), other_value=tag,
+                              other_mask=tag,
+                              deny=int(self.random.random() < 0.25))
+            trap = Rule(priority=900 + ROW_POOL_SIZE * tree + number,
+                        action_index=self.action(), other_value=tag,
+                        other_mask=tag)
+            row = [None] * 4
+            row[number % 4] = identifier
+            if trap_row(number):
+                row[(number + 1 + 2 * tree) % 4] = trap_rule(trap)
+            self.rows[tree][address] = row
+            self.placed.append((identifier, tree, address, number % 4))
+
+    def free_slot(self, tree, row, slot):
+        return self.rows[tree][row][slot] is None
+
+    def place(self, rule, tree, row, slot):
+        self.rows[tree][row][slot] = rule
+        self.placed.append((rule, tree, row, slot))
+
+    def program(self):
+        lines = []
+        for tree in range(TREES):
+            for address, row in sorted(self.rows[tree].items()):
+                for slot, entry in enumerate(row):
+                    word = entry if isinstance(entry, int) else entry.word()
+                    lines.append((command_word(RULE_LOW, tree), word & ((1 << 128) - 1)))
+                    lines.append((command_word(RULE_HIGH, tree, slot, address), word >> 128))
+            for address, word in sorted(self.level2[tree].items()):
+                lines.append((command_word(LEVEL2, tree, address=address), word))
+            for address, word in sorted(self.level1[tree].items()):
+                lines.append((command_word(LEVEL1, tree, address=address), word))
+            positions, count, mask, base = WALK_ROOTS[tree]
+            lines.append((command_word(ROOT, tree), walk_node(positions, count, mask, base)))
+        return lines
+
+    # keys
+
+    def key(self, paths):
+        """A random key that follows every path given, or None."""
+        need = {}
+        tags = 0
+        for path in paths:
+            for position, value in path.need.items():
+                if need.get(position, value) != value:
+                    return None
+                need[position] = value
+            tags |= 1 << (TAG_BIT + path.tree)
+        key = self.random.getrandbits(144) & ~(0xF << TAG_BIT) | tags
+        for position, value in need.items():
+            key = key & ~(1 << position) | (value << position)
+        return key
+
+    def compare_rule(self, path, source_length, destination_length):
+        """A rule built around a key, with the keys that probe each edge."""
+        key = self.key([path])
+        tag = 1 << (TAG_BIT + path.tree)
+        source = field(key, *SOURCE_ADDRESS)
+        destination = field(key, *DESTINATION_ADDRESS)
+        source_port = field(key, *SOURCE_PORT)
+        destination_port = field(key, *DESTINATION_PORT)
+        other = field(key, *OTHER)
+        source_range = self.port_range(source_port)
+        destination_range = self.port_range(destination_port)
+        other_mask = self.random.getrandbits(TAG_BIT) & self.random.getrandbits(TAG_BIT) | tag
+        rule = Rule(priority=self.priorities.pop(), action_index=self.action(),
+                    source_address=source, source_length=source_length,
+                    destination_address=destination,
+                    destination_length=destination_length,
+                    source_port_low=source_range[0],
+                    source_port_high=source_range[1],
+                    destination_port_low=destination_range[0],
+                    destination_port_high=destination_range[1],
+                    other_value=other, other_mask=other_mask,
+                    deny=int(self.random.random() < 0.25))
+
+        # Flip the last prefix bit and the first bit past it
+        flips = []
+        for top, length in ((143, source_length), (111, destination_length)):
+            if length >= 1:
+                flips.append(top + 1 - min(length, 32))
+            if length <= 31:
+                flips.append(top - length)
+        if any(bit in path.need for bit in flips):
+            return None
+
+        # Flip one compared and one ignored bit of the other field
+        for compared in (1, 0):
+            bits = [bit for bit in range(TAG_BIT) if (other_mask >> bit) & 1 == compared
+                    and bit not in path.need]
+            if bits:
+                flips.append(self.random.choice(bits))
+
+        # Flip every bit of a full-length prefix, and one bit inside a
+        # shorter one
+        for top, length in ((143, source_length), (111, destination_length)):
+            if length >= 32:
+                flips.extend(top - offset for offset in range(31))
+            elif length >= 2:
+                flips.append(top - self.random.randrange(length - 1))
+        probes = [key] + [key ^ (1 << bit) for bit in flips if bit not in path.need]
+
+        # Step the ports to each end of their ranges
+        for position, (low, high) in ((SOURCE_PORT, source_range),
+                                      (DESTINATION_PORT, destination_range)):
+            for value in (low - 1, low, high, high + 1):
+                if 0 <= value <= 0xFFFF:
+                    probe = replace_field(key, position, value)
+                    if all((probe >> bit) & 1 == need for bit, need in path.need.items()):
+                        probes.append(probe)
+        return rule, probes
+
+    def port_range(self, value):
+        draw = self.random.random()
+        if draw < 0.3:
+            return (max(0, value - self.random.randint(0, 3)),
+                    min(0xFFFF, value + self.random.randint(0, 3)))
+        if draw < 0.4:
+            return value, value
+        if draw < 0.5:
+            return 0, self.random.randint(value, 0xFFFF)
+        if draw < 0.6:
+            return self.random.randint(0, value), 0xFFFF
+        return self.random.randint(0, value), self.random.randint(value, 0xFFFF)
+
+
+def walk_set():
+    case = CaseSet("walk", SEED + 5)
+    case.write_profiles()
+    default_index = 31
+    case.write_actions(default_index, count=32, shared=2)
+    builder = WalkBuilder(case)
+    shapes = list(LEVEL1_SHAPES)
+    for tree in range(TREES):
+        builder.build_nodes(tree, shapes)
+        builder.build_rows(tree)
+
+    # Work out the paths from the node words alone
+    nodes = Tables()
+    for tree in range(TREES):
+        positions, count, mask, base = WALK_ROOTS[tree]
+        nodes.roots[tree] = walk_node(positions, count, mask, base)
+        nodes.level1[tree] = builder.level1[tree]
+        nodes.level2[tree] = builder.level2[tree]
+    paths = [walk_paths(nodes, tree) for tree in range(TREES)]
+    live = [[path for path in tree_paths if path.row is not None] for tree_paths in paths]
+    probes = []
+
+    # Give every slot every prefix length on both addresses, spread over the
+    # trees
+    items = [(slot, length, WALK_LENGTHS[(number + 17) % len(WALK_LENGTHS)])
+             for slot in range(4) for number, length in enumerate(WALK_LENGTHS)]
+    case.random.shuffle(items)
+    for slot, source_length, destination_length in items:
+        candidates = [path for tree_paths in live for path in tree_paths
+                      if builder.free_slot(path.tree, path.row, slot)]
+        case.random.shuffle(candidates)
+        for path in candidates:
+            built = builder.compare_rule(path, source_length, destination_length)
+            if built is not None:
+                builder.place(built[0], path.tree, path.row, slot)
+                probes.extend((probe, {path.tree: path.row}) for probe in built[1])
+                break
+        else:
+            require(False, f"no row left for slot {slot} lengths {source_length}, "
+                           f"{destination_length}")
+
+    # Fill the other compare slots from paths that reach them
+    for tree in range(TREES):
+        reaching = {}
+        for path in live[tree]:
+            reaching.setdefault(path.row, []).append(path)
+        for row, entries in sorted(builder.rows[tree].items()):
+            for slot in range(4):
+                if entries[slot] is not None:
+                    continue
+                if row not in reaching:
+                    key = case.random_key()
+                    rule = Rule(priority=builder.priorities.pop(), action_index=builder.action(),
+                                source_address=field(key, *SOURCE_ADDRESS), source_length=32,
+                                other_value=1 << (TAG_BIT + tree),
+                                other_mask=1 << (TAG_BIT + tree))
+                    builder.place(rule, tree, row, slot)
+                    continue
+                for _ in range(100):
+                    built = builder.compare_rule(case.random.choice(reaching[row]),
+                                                 case.random.choice(WALK_LENGTHS),
+                                                 case.random.choice(WALK_LENGTHS))
+                    if built is not None:
+                        break
+                else:
+                    require(False, f"no rule fits tree {tree} row {row}")
+                builder.place(built[0], tree, row, slot)
+                probes.extend((probe, {tree: row}) for probe in built[1])
+
+    # Walk every reachable step of every tree, dead ones included
+    walks = []
+    for tree in range(TREES):
+        seen = set()
+        shuffled = list(paths[tree])
+        case.random.shuffle(shuffled)
+        for path in shuffled:
+            steps = {(level, word, index) for level, word, index, _ in path.steps}
+            if steps - seen or case.random.random() < 0.1:
+                seen |= steps
+                walks.append((builder.key([path]), {tree: path.row}))
+
+    # Kill a walk in one tree while another tree hits
+    for tree in range(TREES):
+        dead = [path for path in paths[tree] if path.row is None]
+        for path in case.random.sample(dead, min(24, len(dead))):
+            other = (tree + case.random.randrange(1, TREES)) % TREES
+            for _ in range(20):
+                partner = case.random.choice(live[other])
+                key = builder.key([path, partner])
+                if key is not None:
+                    walks.append((key, {tree: None, other: partner.row}))
+                    break
+
+    # Mix the walks among the compare probes. Profile 3 clears the key bytes
+    # that hold the tree enables, so it is left out.
+    lookups = probes + walks
+    case.random.shuffle(lookups)
+    case.intended = []
+    for key, rows in lookups:
+        case.add(key, case.random.randrange(3))
+        case.intended.append(rows)
+
+    case.program.extend(builder.program())
+    case.tables = Tables().apply_lines(case.program)
+    case.builder = builder
+    case.paths = paths
+    case.placed = [(rule, tree, slot) for rule, tree, _, slot in builder.placed]
+    case.walk_placed = builder.placed
+    return case
+
+
+def walk_trace(tables, tree, key):
+    """The node steps of one walk as (level, count, index, present, base, ones)."""
+    steps = []
+    words = (tables.roots[tree], tables.level1[tree], tables.level2[tree])
+    word = words[0]
+    for level in range(3):
+        positions, count, mask, base = node_fields(word)
+        index = sum(((key >> position) & 1) << bit
+                    for bit, position in enumerate(positions[:min(count, 4)])
+                    if position < 144)
+        ones = bin(mask & ((1 << index) - 1)).count("1")
+        present = (mask >> index) & 1
+        steps.append((level, word, index, present, base, ones))
+        if not present or level == 2:
+            break
+        child = (base + ones) % 256
+        word = words[level + 1][child & 0x7F if level == 0 else child]
+    return steps
+
+
+def walk_report(case):
+    tables = case.tables
+    print(f"set {case.name}: {len(case.program)} program lines, "
+          f"{len(case.headers)} lookups")
+    counts = {"lookups": len(case.headers), "misses": 0, "deaths": set(),
+              "steps": set(), "edges": set(), "other tree hits": 0}
+    for header, rows in zip(case.headers, case.intended):
+        key = header_key(tables.profiles[field(header, 16, 2)], header)
+        result = lookup(tables, header)
+        counts["misses"] += not field(result, 141, 1)
+        if any(row is None for row in rows.values()) and field(result, 141, 1):
+            counts["other tree hits"] += 1
+        for tree in rows:
+            for level, word, index, present, base, ones in walk_trace(tables, tree, key):
+                positions, count, mask, _ = node_fields(word)
+                steps = counts["steps"]
+                steps.add((level, "present" if present else "absent", index))
+                steps.add((level, "count", count))
+                if not present:
+                    counts["deaths"].add(level)
+                    continue
+                steps |= {(level, "base bit", bit) for bit in range(8) if (base >> bit) & 1}
+                if (base & 0xF) + ones >= 16:
+                    steps.add((level, "carry"))
+                if base + ones >= 256:
+                    steps.add((level, "wrap"))
+                for nibble in range(index // 4):
+                    ones_in_nibble = bin((mask >> (4 * nibble)) & 0xF).count("1")
+                    steps.add((level, "nibble", nibble, ones_in_nibble))
+                for bit, position in enumerate(positions[:min(count, 4)]):
+                    if position in SPECIAL_POSITIONS:
+                        steps.add((level, "position", position))
+
+    # Count the probes that a compare rule decides
+    aimed = {}
+    for header, rows in zip(case.headers, case.intended):
+        if len(rows) == 1:
+            key = header_key(tables.profiles[field(header, 16, 2)], header)
+            aimed.setdefault(next(iter(rows.items())), []).append(key)
+    for rule, tree, row, slot in case.walk_placed:
+        if rule.priority < 100:
+            continue
+        for key in aimed.get((tree, row), []):
+            others = [decode_rule(word).priority for index, word in
+                      enumerate(tables.leaves[tree][row])
+                      if index != slot and rule_matches(decode_rule(word), key)]
+            if others and max(others) > rule.priority:
+                continue
+            counts["edges"] |= set(probe_edges(rule, key, slot))
+    print(f"  {counts['lookups']} lookups, {counts['misses']} misses, "
+          f"deaths at levels {sorted(counts['deaths'])}, {len(counts['steps'])} "
+          f"step cases, {len(counts['edges'])} compare edges, "
+          f"{counts['other tree hits']} dead walks won by another tree")
+    return counts
+
+
+def probe_edges(rule, key, slot):
+    """Name the field edges that a key probes against a rule."""
+    edges = []
+    match = rule_matches(rule, key)
+    for name, position, address, length in (
+            ("source", SOURCE_ADDRESS, rule.source_address, rule.source_length),
+            ("destination", DESTINATION_ADDRESS, rule.destination_address,
+             rule.destination_length)):
+        difference = field(key, *position) ^ address
+        if bin(difference).count("1") != 1:
+            continue
+        bit = 31 - difference.bit_length() + 1
+        if bit == min(length, 32) - 1:
+            edges.append((slot, name, "last", length, match))
+        if bit == length:
+            edges.append((slot, name, "past", length, match))
+        if length >= 32:
+            edges.append((slot, name, "full", bit, match))
+    for name, position, low, high in (
+            ("source port", SOURCE_PORT, rule.source_port_low, rule.source_port_high),
+            ("destination port", DESTINATION_PORT, rule.destination_port_low,
+             rule.destination_port_high)):
+        value = field(key, *position)
+        for edge, target in (("low-1", low - 1), ("low", low), ("high", high),
+                             ("high+1", high + 1)):
+            if value == target:
+                edges.append((slot, name, edge, match))
+    difference = (field(key, *OTHER) ^ rule.other_value) & ((1 << TAG_BIT) - 1)
+    if bin(difference).count("1") == 1:
+        masked = bool(difference & rule.other_mask)
+        edges.append((slot, "other", "masked" if masked else "unmasked", match))
+    return edges
+
+
+def check_walk(case, counts):
+    steps = counts["steps"]
+    require(counts["deaths"] == {0, 1, 2}, "walk set lacks a dead walk at some level")
+    require(counts["other tree hits"] >= 20, "too few dead walks won by another tree")
+    for level in (1, 2):
+        for index in range(16):
+            for state in ("present", "absent"):
+                require((level, state, index) in steps,
+                        f"level {level} never steps to {state} index {index}")
+        for count in range(8):
+            require((level, "count", count) in steps, f"level {level} lacks count {count}")
+        for bit in range(8):
+            require((level, "base bit", bit) in steps, f"level {level} lacks base bit {bit}")
+        for nibble in range(3):
+            for ones in range(5):
+                require((level, "nibble", nibble, ones) in steps,
+                        f"level {level} lacks {ones} ones in nibble {nibble} below the index")
+        require((level, "carry") in steps and (level, "wrap") in steps,
+                f"level {level} child address never carries or wraps")
+        for position in SPECIAL_POSITIONS:
+            require((level, "position", position) in steps,
+                    f"level {level} never reads position {position}")
+    for position in SPECIAL_POSITIONS:
+        require((0, "position", position) in steps, f"no root reads position {position}")
+    require((0, "nibble", 0, 3) in steps and (0, "present", 12) in steps,
+            "no root steps past a full low nibble")
+
+    # Every slot sees every prefix edge and every port and mask edge
+    edges = counts["edges"]
+    for slot in range(4):
+        for name in ("source", "destination"):
+            for length in WALK_LENGTHS:
+                if length >= 1:
+                    require((slot, name, "last", length, False) in edges,
+                            f"slot {slot} {name} length {length} last bit not probed")
+                if length <= 31:
+                    require((slot, name, "past", length, True) in edges,
+                            f"slot {slot} {name} length {length} first bit past not probed")
+            for bit in range(32):
+                require((slot, name, "full", bit, False) in edges,
+                        f"slot {slot} {name} bit {bit} of a full-length prefix not probed")
+            for edge, match in (("low-1", False), ("low", True), ("high", True),
+                                ("high+1", False)):
+                require((slot, f"{name} port", edge, match) in edges,
+                        f"slot {slot} {name} port {edge} not probed")
+        require((slot, "other", "masked", False) in edges
+                and (slot, "other", "unmasked", True) in edges,
+                f"slot {slot} other mask not probed")
+
+
 def report(case):
     build_result = case.build
     print(f"set {case.name}: {len(case.program)} program lines, "
@@ -433,12 +1045,14 @@ def check_rewrite(case, counts):
 
 
 def generate(output):
-    for name, maker, check in (("main", main_set, check_main),
-                               ("priority", priority_set, check_priority),
-                               ("rewrite", rewrite_set, check_rewrite)):
+    for name, maker, summary, check in (
+            ("main", main_set, report, check_main),
+            ("priority", priority_set, report, check_priority),
+            ("rewrite", rewrite_set, report, check_rewrite),
+            ("walk", walk_set, walk_report, check_walk)):
         print(f"building {name}")
         case = maker()
-        check(case, report(case))
+        check(case, summary(case))
         print(f"writing {os.path.join(output, name)}")
         case.write(output)
     print("done")

@@ -390,6 +390,39 @@ class TestVectors(unittest.TestCase):
                 self.assertEqual(mismatch + errors, [], name)
 
 
+class TestWalkSet(unittest.TestCase):
+    """The directed walk set, against a scan of the rows its keys aim at."""
+
+    @classmethod
+    def setUpClass(cls):
+        cls.case = make_cases.walk_set()
+
+    def test_set_builds_with_its_cases(self):
+        with redirect_stdout(io.StringIO()):
+            counts = make_cases.walk_report(self.case)
+        make_cases.check_walk(self.case, counts)
+
+    def test_trees_find_what_linear_search_finds(self):
+        case = self.case
+        different = 0
+        for header, rows in zip(case.headers, case.intended):
+            placed = [(rule, tree, slot) for rule, tree, row, slot in case.walk_placed
+                      if rows.get(tree, row) == row]
+            if lookup(case.tables, header) != search_result(case.tables, placed, header):
+                different += 1
+        self.assertEqual(different, 0, f"{different} of {len(case.headers)} lookups differ")
+
+    def test_files_are_up_to_date(self):
+        with tempfile.TemporaryDirectory() as folder:
+            self.case.write(folder)
+            committed = os.path.join(make_cases.CASES, "walk")
+            files = sorted(os.listdir(committed))
+            self.assertEqual(sorted(os.listdir(os.path.join(folder, "walk"))), files)
+            match, mismatch, errors = filecmp.cmpfiles(os.path.join(folder, "walk"),
+                                                       committed, files, shallow=False)
+            self.assertEqual(mismatch + errors, [])
+
+
 def read_words(name, file_name):
     with open(os.path.join(make_cases.CASES, name, file_name)) as handle:
         return [int(line, 16) for line in handle.read().split()]

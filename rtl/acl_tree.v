@@ -442,20 +442,21 @@ module acl_tree #(parameter RULES_PER_LEAF = 4) (
   reg [9:0] priority_10;
   reg [7:0] action_10;
 
+  // Reset every field, since the fields must read 0 whenever hit is 0
   always @(posedge clk) begin
     if (reset) begin
-      valid_10 <= 1'b0;
-      hit_10   <= 1'b0;
+      valid_10    <= 1'b0;
+      hit_10      <= 1'b0;
+      class_10    <= 1'b0;
+      priority_10 <= 10'd0;
+      action_10   <= 8'd0;
     end else begin
-      valid_10 <= valid_9;
-      hit_10   <= best_hit;
+      valid_10    <= valid_9;
+      hit_10      <= best_hit;
+      class_10    <= best_class;
+      priority_10 <= best_priority;
+      action_10   <= best_action;
     end
-  end
-
-  always @(posedge clk) begin
-    class_10    <= best_class;
-    priority_10 <= best_priority;
-    action_10   <= best_action;
   end
 
   assign tree_result = {valid_10, hit_10, class_10, priority_10, action_10};

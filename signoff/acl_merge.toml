@@ -70,3 +70,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by the flow after synthesis"
+
+[[extra_bench]]
+top = "acl_merge_tb"
+files = ["tb/acl_merge_tb.sv"]
+plusargs = ["+test=unit"]

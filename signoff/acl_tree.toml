@@ -64,3 +64,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by the flow after synthesis"
+
+[[extra_bench]]
+top = "acl_tree_tb"
+files = ["tb/acl_tree_tb.sv"]
+plusargs = ["+test=unit"]

@@ -13,6 +13,10 @@ package plaster_acl_tb_rewrite_set;
 `include "tests/cases/rewrite/sizes.vh"
 endpackage
 
+package plaster_acl_tb_walk_set;
+`include "tests/cases/walk/sizes.vh"
+endpackage
+
 module plaster_acl_tb;
 
   localparam int LATENCY = 16;
@@ -50,6 +54,8 @@ module plaster_acl_tb;
   localparam int REWRITE_PROGRAM_LINES = plaster_acl_tb_rewrite_set::PROGRAM_LINES;
   localparam int REWRITE_LOOKUP_LINES = plaster_acl_tb_rewrite_set::LOOKUP_LINES;
   localparam int REWRITE_LINES = plaster_acl_tb_rewrite_set::REWRITE_LINES;
+  localparam int WALK_PROGRAM_LINES = plaster_acl_tb_walk_set::PROGRAM_LINES;
+  localparam int WALK_LOOKUP_LINES = plaster_acl_tb_walk_set::LOOKUP_LINES;
 
   // Generate both clocks
   real clk_period = 1.0;
@@ -165,6 +171,9 @@ module plaster_acl_tb;
   logic [143:0] rewrite_expected_new [REWRITE_LOOKUP_LINES];
   logic [159:0] rewrite_commands [REWRITE_LINES];
   logic [127:0] rewritten_seen[$];
+  logic [159:0] walk_program [WALK_PROGRAM_LINES];
+  logic [383:0] walk_lookups [WALK_LOOKUP_LINES];
+  logic [143:0] walk_expected [WALK_LOOKUP_LINES];
 
   // Track lookups from slot to result
 
@@ -1958,6 +1967,38 @@ module plaster_acl_tb;
     priority_pass("default action restored", 0, 1'b0, 0);
   endtask
 
+  // Check tree walks and rule compares
+
+  task automatic walk_pass(input string what, input int gap_chance);
+    int misses;
+    misses = 0;
+    for (int index = 0; index < WALK_LOOKUP_LINES; index++) begin
+      slot_t slot;
+      if (!walk_expected[index][141]) misses++;
+      slot = given_slot(walk_lookups[index], walk_expected[index]);
+      slot.index = index;
+      plan.push_back(slot);
+      if ($urandom_range(0, 99) < gap_chance) plan.push_back(idle_slot());
+    end
+    drain_lookups();
+    info($sformatf("%s: %0d lookups, %0d misses", what, WALK_LOOKUP_LINES, misses));
+  endtask
+
+  task automatic test_walk();
+    logic [159:0] lines [$];
+
+    $readmemh("tests/cases/walk/program.hex", walk_program);
+    $readmemh("tests/cases/walk/lookups.hex", walk_lookups);
+    $readmemh("tests/cases/walk/expected.hex", walk_expected);
+    foreach (walk_program[line]) lines.push_back(walk_program[line]);
+    run_program("walk", lines);
+
+    // Run back to back first, so that a dead walk follows a live one
+    walk_pass("back to back", 0);
+    walk_pass("with gaps", 30);
+    info($sformatf("hits by tree %0d %0d %0d %0d", results_tree[0], results_tree[1], results_tree[2], results_tree[3]));
+  endtask
+
   // Check ERROR responses and decoding
 
   task automatic test_errors();
@@ -2204,6 +2245,7 @@ module plaster_acl_tb;
       "ahb_reset": test_ahb_reset();
       "priority": test_priority();
       "errors": test_errors();
+      "walk": test_walk();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain_lookups();
