@@ -11,6 +11,7 @@
     "rtl/acl_regfile_128x64.v",
     "rtl/acl_node_step.v",
     "rtl/acl_rule_match.v",
+    "rtl/acl_leaf_slot.v",
     "rtl/acl_leaf_select.v",
     "rtl/acl_tree.v",
     "rtl/acl_merge_compare.v",

@@ -8,6 +8,7 @@
     "rtl/acl_sram_256x128.v",
     "rtl/acl_node_step.v",
     "rtl/acl_rule_match.v",
+    "rtl/acl_leaf_slot.v",
     "rtl/acl_leaf_select.v",
     "rtl/acl_tree.v"
   ],

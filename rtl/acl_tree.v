@@ -271,25 +271,6 @@ module acl_tree #(parameter RULES_PER_LEAF = 4) (
   wire       rule_high_write = command_7 & (data_7[141:139] == KIND_RULE_HIGH);
   wire [2:0] write_slot      = data_7[138:136];
 
-  // Rule staging register
-  wire staging_clock;
-
-  acl_clock_gate u_gate_staging (
-    .clk         (clk),
-    .enable      (reset | rule_low_write),
-    .test_enable (scan_en),
-    .gated_clk   (staging_clock)
-  );
-
-  reg [127:0] staging;
-
-  always @(posedge staging_clock) begin
-    if (reset)
-      staging <= 128'd0;
-    else
-      staging <= data_7[127:0];
-  end
-
   // Level-2 step into the leaf memories at edge 8
   wire       leaf_row_present;
   wire [7:0] leaf_row;
@@ -304,18 +285,8 @@ module acl_tree #(parameter RULES_PER_LEAF = 4) (
   wire       leaf_read    = valid_7 & ~dead_7 & leaf_row_present;
   wire [7:0] leaf_address = command_7 ? data_7[135:128] : leaf_row;
 
-  wire clock_8;
-
-  acl_clock_gate u_gate_8 (
-    .clk         (clk),
-    .enable      (valid_7),
-    .test_enable (scan_en),
-    .gated_clk   (clock_8)
-  );
-
   reg         valid_8;
   reg         dead_8;
-  reg [143:0] data_8;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -327,19 +298,8 @@ module acl_tree #(parameter RULES_PER_LEAF = 4) (
     end
   end
 
-  always @(posedge clock_8)
-    data_8 <= data_7;
-
   // Slot compares and match register at edge 9
   wire alive_8 = valid_8 & ~dead_8;
-  wire clock_9;
-
-  acl_clock_gate u_gate_9 (
-    .clk         (clk),
-    .enable      (alive_8),
-    .test_enable (scan_en),
-    .gated_clk   (clock_9)
-  );
 
   reg valid_9;
 
@@ -355,63 +315,27 @@ module acl_tree #(parameter RULES_PER_LEAF = 4) (
   genvar k;
   generate
     for (k = 0; k < RULES_PER_LEAF; k = k + 1) begin : slot
-      wire         slot_write = rule_high_write & (write_slot == k);
-      wire [127:0] high_half;
-      wire [127:0] low_half;
+      wire       match_9;
+      wire       class_9;
+      wire [9:0] priority_9;
+      wire [7:0] action_9;
 
-      // Write the staged low half with the high half
-      acl_sram_256x128 u_leaf_high (
-        .clk        (clk),
-        .enable     (leaf_read | slot_write),
-        .write      (slot_write),
-        .address    (leaf_address),
-        .write_data (data_7[127:0]),
-        .read_data  (high_half)
+      acl_leaf_slot u_slot (
+        .clk          (clk),
+        .reset        (reset),
+        .scan_en      (scan_en),
+        .data_7       (data_7),
+        .key_load     (valid_7),
+        .staging_load (rule_low_write),
+        .leaf_read    (leaf_read),
+        .slot_write   (rule_high_write & (write_slot == k)),
+        .leaf_address (leaf_address),
+        .alive_8      (alive_8),
+        .match_9      (match_9),
+        .class_9      (class_9),
+        .priority_9   (priority_9),
+        .action_9     (action_9)
       );
-
-      acl_sram_256x128 u_leaf_low (
-        .clk        (clk),
-        .enable     (leaf_read | slot_write),
-        .write      (slot_write),
-        .address    (leaf_address),
-        .write_data (staging),
-        .read_data  (low_half)
-      );
-
-      // Compare straight from the macro outputs
-      wire       rule_match;
-      wire       rule_class;
-      wire [9:0] rule_priority;
-      wire [7:0] rule_action;
-
-      acl_rule_match u_match (
-        .key           (data_8),
-        .rule          ({high_half, low_half}),
-        .match         (rule_match),
-        .match_class   (rule_class),
-        .rule_priority (rule_priority),
-        .rule_action   (rule_action)
-      );
-
-      reg       match_9;
-      reg       class_9;
-      reg [9:0] priority_9;
-      reg [7:0] action_9;
-
-      always @(posedge clk) begin
-        if (reset) begin
-          match_9 <= 1'b0;
-          class_9 <= 1'b0;
-        end else begin
-          match_9 <= rule_match & alive_8;
-          class_9 <= rule_class & alive_8;
-        end
-      end
-
-      always @(posedge clock_9) begin
-        priority_9 <= rule_priority;
-        action_9   <= rule_action;
-      end
 
       assign slot_entries[20 * k + 19:20 * k] = {match_9, class_9, priority_9, action_9};
     end

@@ -10,7 +10,7 @@ export PLATFORM        = asap7
 
 # Design
 export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/, \
-	acl_tree.v acl_node_step.v acl_rule_match.v acl_leaf_select.v \
+	acl_tree.v acl_node_step.v acl_rule_match.v acl_leaf_slot.v acl_leaf_select.v \
 	acl_compare.v acl_clock_gate.v \
 	acl_sram_128x64.v acl_sram_256x64.v acl_sram_256x128.v)
 export SDC_FILE = $(PROJECT_DIR)/constraints/acl_tree.sdc
@@ -56,6 +56,21 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL   = $(FLOW_LIB)/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_LIB)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL          = $(FLOW_LIB)/global_connect.tcl
 export SCAN_CHAINS                    = clk:0 clk:1
+
+# Clock tree
+# The tree is repaired at both corners in clock.tcl, once the SDC has been
+# read again on the built tree. The stock flow clears SDC_FILE before this
+# stage, so the path goes under a name of its own.
+export CORNERS                = slow fast
+export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 15
+export CLOCK_SDC_FILE         = $(SDC_FILE)
+export POST_CTS_TCL           = $(BLOCK_DIR)/clock.tcl
+
+# Abstract
+export ABSTRACT_SOURCE = 4_cts
 
 # Reports
 export RESERVE_FROM = *match_9* *class_9* *priority_9* *action_9*

@@ -41,7 +41,7 @@ set pair_x0 [list $core_x0 \
     [expr {$column_x1 + $pair_width + $back_gap}]]
 
 foreach inst [macros_of fakeram_256x128] {
-    if {![regexp {slot\\?\[(\d+)\\?\]\.u_leaf_(high|low)} [$inst getName] -> slot half]} {
+    if {![regexp {slot\\?\[(\d+)\\?\]\..*u_leaf_(high|low)} [$inst getName] -> slot half]} {
         error "leaf memory [$inst getName] has no slot in its name"
     }
     set x [lindex $pair_x0 $slot]
