@@ -13,4 +13,6 @@ Document                                       Contents
 `Plaster-ACL interface <interface.rst>`_       ports, formats, registers, ordering rules and resets
 `Plaster-ACL constraints <constraints.rst>`_   timing constraints by mode and the partition budgets
 `Design review <design_review.rst>`_           faults found in the plan, their fixes and their tests
+`Floorplans <floorplan.rst>`_                  outlines, macro and pin placement, power grid and scan
+`Verification <verification.rst>`_             what the testbenches check, and the surviving mutants
 =============================================  ==========================================================

@@ -585,6 +585,11 @@ module plaster_acl_tb;
         data_request.address[7:0] == STATUS && data_request.size == 3'd2 && data_request.wdata[7:0] != 0)
       last_clear_edge = hclk_edges;
     if (data_waits > longest_wait) longest_wait = data_waits;
+
+    // Check the COMMAND wait state on every write that completes with OKAY
+    if (ahb_checks && hresetn && data_request.select && data_request.write && data_request.trans[1] && !error && !data_ignored &&
+        data_request.address[7:0] == COMMAND && data_request.size == 3'd2 && data_waits != 1)
+      fail($sformatf("COMMAND write completed after %0d wait states instead of one", data_waits));
   endtask
 
   // Sample the response on the rising edge, as the slave sees it
@@ -1470,6 +1475,23 @@ module plaster_acl_tb;
     clear_then_read(32'hFFFF_FF00, status, waits);
     expect_status_bits(status, 1, 1, "after writing zeros to bits 7:0");
 
+    info("a STATUS write held behind a clear still clears its own bits");
+    single_lookup_status(TAG_TREE, status);
+    expect_status_bits(status, 1, 1, "after a hit");
+    begin
+      int ids[3];
+      ahb_result_t result;
+      ahb_push(transfer(STATUS, 1'b1, 32'h1), ids[0]);
+      ahb_push(transfer(STATUS, 1'b1, 32'h2), ids[1]);
+      ahb_push(transfer(STATUS, 1'b0, 32'h0), ids[2]);
+      for (int position = 0; position < 3; position++) begin
+        ahb_wait(ids[position], result);
+        if (result.error) fail("STATUS transfer after a clear got ERROR");
+      end
+      check_status_word(result.rdata);
+      expect_status_bits(result.rdata, 0, 0, "after clearing LOOKUP, then HIT on the next transfer");
+    end
+
     info("write of STATUS right after a clear");
     begin
       int ids[3];
@@ -1940,6 +1962,109 @@ module plaster_acl_tb;
                    profiles[0], profiles[1], profiles[2], profiles[3]));
   endtask
 
+  // Walk every select value through every key byte
+
+  function automatic logic [143:0] crossbar_key(input logic [107:0] profile, input logic [383:0] header);
+    logic [143:0] key;
+    for (int j = 0; j < 18; j++) begin
+      int select;
+      select = profile[6*j +: 6];
+      key[8*j +: 8] = select < 48 ? header[8*select +: 8] : 8'h00;
+    end
+    return key;
+  endfunction
+
+  // Match exactly one key: both prefixes at length 32, single-value port ranges, every other bit compared
+  function automatic logic [255:0] exact_rule(input logic [143:0] key, input int rank, input bit deny, input int action);
+    logic [255:0] bits;
+    bits[255] = 1'b1;
+    bits[254] = deny;
+    bits[253:244] = 10'(rank);
+    bits[243:236] = 8'(action);
+    bits[235:204] = key[143:112];
+    bits[203:198] = 6'd32;
+    bits[197:166] = key[111:80];
+    bits[165:160] = 6'd32;
+    bits[159:144] = key[79:64];
+    bits[143:128] = key[79:64];
+    bits[127:112] = key[63:48];
+    bits[111:96] = key[63:48];
+    bits[95:48] = key[47:0];
+    bits[47:0] = '1;
+    return bits;
+  endfunction
+
+  function automatic logic [63:0] pass_node(input int child);
+    logic [63:0] word;
+    word = '0;
+    word[50:35] = 16'h0001;
+    word[58:51] = 8'(child);
+    return word;
+  endfunction
+
+  task automatic write_rule_bits(input int tree, input int slot, input int row, input logic [255:0] bits);
+    table_command(command_word(KIND_RULE_LOW, tree, slot, 0), bits[127:0]);
+    table_command(command_word(KIND_RULE_HIGH, tree, slot, row), bits[255:128]);
+  endtask
+
+  task automatic test_crossbar();
+    logic [107:0] profile;
+    logic [383:0] header;
+    logic [143:0] key;
+    logic [255:0] bits;
+    logic [143:0] expected [8];
+    logic [383:0] headers [8];
+    int action;
+    int row;
+
+    info("key crossbar: every select value in every key byte, in all four profiles");
+
+    // Give each tree a straight walk to its own leaf row, with slots 2 and 3 empty
+    for (int tree = 0; tree < 4; tree++) begin
+      row = 240 + tree;
+      for (int slot = 0; slot < 2; slot++) begin
+        action = 240 + 2 * tree + slot;
+        table_command(command_word(KIND_ACTION, 0, 0, action), random128());
+      end
+      for (int slot = 2; slot < 4; slot++) write_rule_bits(tree, slot, row, 256'h0);
+      table_command(command_word(KIND_LEVEL2, tree, 0, 150 + tree), {64'h0, pass_node(row)});
+      table_command(command_word(KIND_LEVEL1, tree, 0, 100 + tree), {64'h0, pass_node(150 + tree)});
+      table_command(command_word(KIND_ROOT, tree, 0, 0), {64'h0, pass_node(100 + tree)});
+    end
+
+    // Rotate the selects by one per profile, so that 64 profiles give each key byte every value once.
+    // A header and its complement load both values into every bit of the select path.
+    for (int round = 0; round < 16; round++) begin
+      for (int number = 0; number < 4; number++) begin
+        int rotation;
+        rotation = 4 * round + number;
+        for (int j = 0; j < 18; j++) profile[6*j +: 6] = 6'((rotation + j) % 64);
+        table_command(command_word(KIND_PROFILE, 0, 0, number), {20'h0, profile});
+        for (int word = 0; word < 12; word++) header[32*word +: 32] = $urandom;
+        for (int slot = 0; slot < 2; slot++) begin
+          logic [383:0] variant;
+          variant = slot == 0 ? header : ~header;
+          variant[17:16] = 2'(number);
+          key = crossbar_key(profile, variant);
+          action = 240 + 2 * number + slot;
+          bits = exact_rule(key, 500 + 100 * slot + number, slot, action);
+          write_rule_bits(number, slot, 240 + number, bits);
+          headers[2 * number + slot] = variant;
+          expected[2 * number + slot] = {2'b00, 1'b1, 1'(slot), 2'(number), 10'(500 + 100 * slot + number), action_word[action]};
+        end
+      end
+      for (int position = 0; position < 8; position++) begin
+        slot_t slot;
+        slot = given_slot(headers[position], expected[position]);
+        slot.index = 8 * round + position;
+        plan.push_back(slot);
+        if ($urandom_range(0, 1) == 0) plan.push_back(idle_slot());
+      end
+      drain_lookups();
+      if (round % 4 == 3) info($sformatf("select rotations 0 to %0d checked", 4 * round + 3));
+    end
+  endtask
+
   task automatic test_priority();
     logic [159:0] lines [$];
     int original;
@@ -1965,6 +2090,8 @@ module plaster_acl_tb;
     priority_pass("new default action", 10, 1'b1, replacement);
     table_command(command_word(KIND_DEFAULT_ACTION, 0, 0, 0), 128'(original));
     priority_pass("default action restored", 0, 1'b0, 0);
+
+    test_crossbar();
   endtask
 
   // Check tree walks and rule compares
