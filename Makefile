@@ -2,11 +2,12 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 
-BLOCKS  := acl_tree acl_merge
-VARIANT ?= base
-WORK    ?= build/flow
-THREADS ?= 4
-EXTRA   ?=
+PARTITIONS := acl_tree acl_merge
+BLOCKS     := $(PARTITIONS) plaster_acl
+VARIANT    ?= base
+WORK       ?= build/flow
+THREADS    ?= 4
+EXTRA      ?=
 
 # DFFHQx4 has no scan twin. The platform assigns DONT_USE_CELLS itself, so
 # the full list must be given on make's command line.
@@ -21,17 +22,20 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(DONT_USE)" \
 	$(EXTRA)
 
-.PHONY: help ci-place test-checks $(foreach b,$(BLOCKS),synth-$(b) floorplan-$(b) place-$(b) check-$(b) report-$(b) image-$(b) clean-$(b))
+.PHONY: help ci-place test-checks views $(foreach b,$(BLOCKS),synth-$(b) floorplan-$(b) place-$(b) check-$(b) report-$(b) image-$(b) clean-$(b))
+.PHONY: $(foreach b,$(PARTITIONS),cts-$(b) abstract-$(b))
 
 help:
-	@echo "Targets, for BLOCK in $(BLOCKS):"
+	@echo "Targets, for BLOCK in $(BLOCKS) and PARTITION in $(PARTITIONS):"
 	@echo "  synth-BLOCK floorplan-BLOCK place-BLOCK   ORFS stages into $(WORK)"
 	@echo "  check-BLOCK                               floorplan, scan and placement checks"
 	@echo "  report-BLOCK                              slack, cell counts and Vt mix after placement"
 	@echo "  image-BLOCK                               picture of the placed block in runs/"
 	@echo "  clean-BLOCK                               remove the variant's results"
 	@echo "  ci-place                                  acl_tree through placement, then its checks"
-	@echo "  test-checks                               both checks must fail on a broken copy of their input"
+	@echo "  cts-PARTITION abstract-PARTITION          clock tree, then the LEF and Liberty views the top reads"
+	@echo "  views                                     abstracts of both partitions"
+	@echo "  test-checks                               the checks must fail on a broken copy of their input"
 	@echo "Variables: VARIANT=$(VARIANT) WORK=$(WORK) THREADS=$(THREADS) EXTRA='ORFS overrides'"
 	@echo "A new level needs flow/NAME/config.mk, an entry in BLOCKS and floorplan targets in scripts/check_floorplan.tcl."
 
@@ -47,6 +51,19 @@ $(addprefix floorplan-,$(BLOCKS)): floorplan-%:
 $(addprefix place-,$(BLOCKS)): place-%:
 	$(call orfs,$*) floorplan
 	$(call orfs,$*) do-place
+
+$(addprefix cts-,$(PARTITIONS)): cts-%:
+	$(call orfs,$*) place
+	$(call orfs,$*) do-cts
+
+# The top reads these views. Each corner is written in a session of its own.
+$(addprefix abstract-,$(PARTITIONS)): abstract-%:
+	$(call orfs,$*) cts
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl CORNERS=slow ABSTRACT_CORNER=slow RUN_LOG_NAME_STEM=abstract_slow
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl CORNERS=fast ABSTRACT_CORNER=fast RUN_LOG_NAME_STEM=abstract_fast
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl CORNERS=typical ABSTRACT_CORNER=typical RUN_LOG_NAME_STEM=abstract_typical
+
+views: $(addprefix abstract-,$(PARTITIONS))
 
 $(addprefix clean-,$(BLOCKS)): clean-%:
 	$(call orfs,$*) clean_all
@@ -68,7 +85,8 @@ ci-place:
 
 # Each check must refuse a broken copy of its input on the placed acl_tree:
 # the settings with a top routing layer of M6, and the SDC with the result
-# port misspelt.
+# port misspelt. The floorplan check must also refuse the placed top with
+# one tree turned and the clock channel widened.
 FAULT_DIR := $(WORK)/check-fault
 test-checks:
 	@mkdir -p $(FAULT_DIR)
@@ -90,4 +108,69 @@ test-checks:
 		echo "TEST PASS: the placement check refused the misspelt result port"; \
 	else \
 		echo "TEST FAIL: the placement check failed for another reason, see $(FAULT_DIR)/place.log"; exit 1; \
+	fi
+	$(call orfs,plaster_acl) run RUN_SCRIPT=$(CURDIR)/scripts/fault_top.tcl RUN_LOG_NAME_STEM=fault_top > $(FAULT_DIR)/top.log 2>&1
+	@if $(call orfs,plaster_acl) CHECK_STAGE=fault_place \
+		run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=fault_top_floorplan > $(FAULT_DIR)/top_floorplan.log 2>&1; then \
+		echo "TEST FAIL: the floorplan check passed a turned tree and a 14.8 um channel"; exit 1; \
+	elif grep -q "partition u_tree0 is R0, the target is MX" $(FAULT_DIR)/top_floorplan.log && \
+		grep -q "channel of 14.800 um between u_tree0 and u_tree2" $(FAULT_DIR)/top_floorplan.log; then \
+		echo "TEST PASS: the floorplan check refused the turned tree and the wide channel"; \
+	else \
+		echo "TEST FAIL: the floorplan check failed for another reason, see $(FAULT_DIR)/top_floorplan.log"; exit 1; \
+	fi
+
+# Reset and scan checks
+
+.PHONY: check-four-state check-scan-shift test-four-state test-scan-shift $(addprefix check-scan-shift-,$(BLOCKS))
+
+check-four-state:
+	scripts/four_state.sh
+
+$(addprefix check-scan-shift-,$(BLOCKS)): check-scan-shift-%:
+	WORK=$(WORK) VARIANT=$(VARIANT) THREADS=$(THREADS) scripts/scan_shift.sh $*
+
+check-scan-shift: $(addprefix check-scan-shift-,$(BLOCKS))
+
+# Each check must refuse a broken input: RTL in which res_valid keeps its
+# value through the core reset, or in which the status copy loses its reset,
+# and a placed acl_merge with one chain cut or one scan enable tied low.
+CHECK_FAULTS := build/checks/faults
+test-four-state:
+	@mkdir -p $(CHECK_FAULTS)
+	sed 's/^\(\s*\)res_valid <= 1.b0;/\1res_valid <= res_valid;/' rtl/plaster_acl.v > $(CHECK_FAULTS)/plaster_acl.v
+	! cmp -s rtl/plaster_acl.v $(CHECK_FAULTS)/plaster_acl.v
+	@if scripts/four_state.sh --replace $(CHECK_FAULTS)/plaster_acl.v > $(CHECK_FAULTS)/four_state_valid.log 2>&1; then \
+		echo "TEST FAIL: the four-state check passed res_valid without reset"; exit 1; \
+	elif grep -q "res_valid unknown" $(CHECK_FAULTS)/four_state_valid.log; then \
+		echo "TEST PASS: the four-state check found res_valid unknown"; \
+	else \
+		echo "TEST FAIL: the four-state check failed for another reason, see $(CHECK_FAULTS)/four_state_valid.log"; exit 1; \
+	fi
+	sed '/if (link_hold_h) begin/,/else if (copy_event)/{/copy_ack_h <= 1.b0;/d}' rtl/acl_ahb_slave.v > $(CHECK_FAULTS)/acl_ahb_slave.v
+	! cmp -s rtl/acl_ahb_slave.v $(CHECK_FAULTS)/acl_ahb_slave.v
+	@if scripts/four_state.sh --replace $(CHECK_FAULTS)/acl_ahb_slave.v > $(CHECK_FAULTS)/four_state_copy.log 2>&1; then \
+		echo "TEST FAIL: the four-state check passed a status copy without reset"; exit 1; \
+	elif grep -q "still waiting for LOOKUP" $(CHECK_FAULTS)/four_state_copy.log; then \
+		echo "TEST PASS: the four-state check found STATUS.LOOKUP stuck"; \
+	else \
+		echo "TEST FAIL: the four-state check failed for another reason, see $(CHECK_FAULTS)/four_state_copy.log"; exit 1; \
+	fi
+
+test-scan-shift:
+	@mkdir -p $(CHECK_FAULTS)
+	@if WORK=$(WORK) VARIANT=$(VARIANT) scripts/scan_shift.sh acl_merge --fault SI 1 > $(CHECK_FAULTS)/scan_cut.log 2>&1; then \
+		echo "TEST FAIL: the scan shift check passed a cut chain"; exit 1; \
+	elif grep -q "acl_merge chain 1: broken" $(CHECK_FAULTS)/scan_cut.log && \
+		grep -q "^chain 1: traced -1, measured none" $(CHECK_FAULTS)/scan_cut.log; then \
+		echo "TEST PASS: the scan shift check found chain 1 cut"; \
+	else \
+		echo "TEST FAIL: the scan shift check failed for another reason, see $(CHECK_FAULTS)/scan_cut.log"; exit 1; \
+	fi
+	@if WORK=$(WORK) VARIANT=$(VARIANT) scripts/scan_shift.sh acl_merge --fault SE 0 > $(CHECK_FAULTS)/scan_enable.log 2>&1; then \
+		echo "TEST FAIL: the scan shift check passed a flop out of shift mode"; exit 1; \
+	elif grep -q "^chain 0: traced [0-9]*, measured none" $(CHECK_FAULTS)/scan_enable.log; then \
+		echo "TEST PASS: the scan shift check found a flop out of shift mode on chain 0"; \
+	else \
+		echo "TEST FAIL: the scan shift check failed for another reason, see $(CHECK_FAULTS)/scan_enable.log"; exit 1; \
 	fi

@@ -36,6 +36,11 @@ if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
 }
 
+# Tie off the two result bits that the merge drives to zero. The merge
+# abstract has no arc for a constant output, so the result port registers of
+# these bits would otherwise have no arrival at all.
+set_case_analysis 0 [get_pins {u_merge/result_data[142] u_merge/result_data[143]}]
+
 # Set port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -43,6 +48,15 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set host_outside [at_mean_arrival hclk]
+
+# Name the scan ports of each clock. Chains 0 to 11 run through clk
+# registers and chain 12 through hclk registers.
+set core_scan_inputs {scan_en}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 12} {incr chain} {
+    lappend core_scan_inputs "scan_in\[$chain\]"
+    lappend core_scan_outputs "scan_out\[$chain\]"
+}
 
 if {$mode eq "func"} {
     # Budget the header and result ports
@@ -69,17 +83,33 @@ if {$mode eq "func"} {
     set_input_delay {*}$core_outside 0 [get_ports rst_n]
     set_input_delay {*}$host_outside 0 [get_ports hresetn]
 
-    # Budget the scan ports
-    set_input_delay {*}$core_outside -max 400 [get_ports {scan_en scan_in*}]
-    set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_in*}]
-    set_output_delay {*}$core_outside -max 400 [get_ports scan_out*]
-    set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+    # Budget the scan ports on the clock of their chain
+    set_input_delay {*}$core_outside -max 400 [get_ports $core_scan_inputs]
+    set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_inputs]
+    set_output_delay {*}$core_outside -max 400 [get_ports $core_scan_outputs]
+    set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_outputs]
+    set_input_delay {*}$host_outside -max 400 [get_ports {scan_in[12]}]
+    set_input_delay {*}$host_outside -min 0 [get_ports {scan_in[12]}]
+    set_output_delay {*}$host_outside -max 400 [get_ports {scan_out[12]}]
+    set_output_delay {*}$host_outside -min 0 [get_ports {scan_out[12]}]
+
+    # Give every path from and to the scan ports ten cycles for setup. The
+    # ports carry no information in func mode and change only around a
+    # shift, which shift mode times at 10 ns. At 1 GHz the partition budgets
+    # leave no time for the top's wires, and the scan_en net reaches every
+    # scan flop and clock gate of the three levels. Hold stays on the same
+    # edge, so the flow still repairs hold on the shift paths. Both count in
+    # cycles of the capturing clock, which is hclk for chain 12.
+    set_multicycle_path 10 -setup -end -from [get_ports {scan_en scan_in*}]
+    set_multicycle_path 9 -hold -end -from [get_ports {scan_en scan_in*}]
+    set_multicycle_path 10 -setup -end -to [get_ports scan_out*]
+    set_multicycle_path 9 -hold -end -to [get_ports scan_out*]
 } else {
     # Budget every port on its own clock
-    set host_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready hresetn}]
-    set host_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
-    set core_inputs [get_ports {hdr_valid hdr_vec* body_in* scan_in* rst_n}]
-    set core_outputs [get_ports {res_valid res_data* body_out* scan_out*}]
+    set host_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready hresetn scan_in[12]}]
+    set host_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata* scan_out[12]}]
+    set core_inputs [get_ports [list hdr_valid hdr_vec* body_in* rst_n {*}$core_scan_inputs]]
+    set core_outputs [get_ports [list res_valid res_data* body_out* {*}$core_scan_outputs]]
     set_input_delay {*}$core_outside -max 4000 $core_inputs
     set_input_delay {*}$core_outside -min 0 $core_inputs
     set_output_delay {*}$core_outside -max 4000 $core_outputs

@@ -1,5 +1,5 @@
-Plaster-ACL partition floorplans
-================================
+Plaster-ACL floorplans
+======================
 
 Both partitions are hardened blocks of the ASAP7 kit with their long edges
 north and south. Each outline is derived from the netlist itself: the
@@ -169,6 +169,141 @@ straps of its own stops the core straps at the macro's edge, and each memory
 is then an island. ``check_power_grid`` passes for VDD and VSS in both
 blocks after placement.
 
+Top level
+---------
+
+The top ``plaster_acl`` places the four trees and the merge as hardened
+blocks and holds its own logic in two columns and a north region around
+them. Its outline is derived from the measured partition outlines: the tree
+die is 231.984 by 118.8 um and the merge die 118.8 by 62.64 um.
+
+=============================  ==================================================
+Quantity                       Value
+=============================  ==================================================
+Channels between partitions    10.8 um (at most 12 um)
+West and east columns          21.6 um wide each
+North region                   51.84 um high
+Core                           647.568 by 300.240 um (aspect 2.16)
+Die                            651.888 by 304.560 um
+Routing layers                 M2 to M7, supply pins on M7
+=============================  ==================================================
+
+Derivation. The trees form a 2 by 2 array with one channel between the
+columns and one between the rows, so the array is 2 x 231.984 + 10.8 =
+474.768 um wide and 2 x 118.8 + 10.8 = 248.4 um high. The merge stands one
+channel east of the array, and the two columns take 21.6 um each, so the
+core is 21.6 + 474.768 + 10.8 + 118.8 + 21.6 = 647.568 um wide. The north
+region carries the body bus, whose 528 wires need 33.8 um of M6 tracks at
+the 0.064 um pitch, or 38.6 um once the M6 straps have taken their share.
+With the AHB slave and the update engine beside it, the region is rounded up
+to 51.84 um, and the core is 248.4 + 51.84 = 300.24 um high. Every figure is
+a whole number of floorplan grid steps, so the partitions, channels and rows
+stay on the grid.
+
+A channel of 10.8 um keeps 6.48 um of rows between the keep-outs of two
+partitions side by side, and 8.64 um (32 rows) in the middle channel. The
+channels hold only the repeaters that timing repair puts on the lookup bus
+and the tree results. Each channel is covered by a soft placement blockage,
+which keeps the top's logic out during global placement but lets repair
+buffers in.
+
+===========  ======  ==================  ===========================
+Partition    Orient  x, y (um)           Edge at the middle channel
+===========  ======  ==================  ===========================
+``u_tree1``  R0      23.760, 2.160       north (lookup edge)
+``u_tree0``  MX      23.760, 131.760     south (lookup edge)
+``u_tree3``  R0      266.544, 2.160      north (lookup edge)
+``u_tree2``  MX      266.544, 131.760    south (lookup edge)
+``u_merge``  R0      509.328, 95.040     west edge spans the channel
+===========  ======  ==================  ===========================
+
+The lookup edge of every tree faces the middle channel (y = 120.96 to
+131.76 um), so the lookup bus runs along that channel from the west column
+and the tree results leave at its east end. The merge is centred on the
+channel, so its west edge, where the tree results enter, faces the channel
+from both rows. The merge drives the result from its east edge into the
+east column.
+
+================  ====================  ====================  ==============================================
+Region            x (um)                y (um)                Contents
+================  ====================  ====================  ==============================================
+west column       2.160 to 23.760       2.160 to 302.400      header and body input registers, key crossbar,
+                                                              profiles, lookup bus register
+clock channel     255.744 to 266.544    2.160 to 250.560      ``clk`` trunk
+middle channel    23.760 to 509.328     120.960 to 131.760    lookup bus, side bus, tree results
+merge channel     498.528 to 509.328    2.160 to 250.560      tree results
+north region      23.760 to 628.128     250.560 to 302.400    AHB slave, update engine, reset control,
+                                                              body bus
+east column       628.128 to 649.728    2.160 to 302.400      result port register, core status word,
+                                                              body output registers
+================  ====================  ====================  ==============================================
+
+The body bus registers are placed by the flow before global placement and
+fixed there, in the north part of each column (10.8 um wide, from
+y = 207.36 um to the core edge) beside the body pins, with every other slot
+of a row left free. The first stage is in the west column and the second in
+the east column, so the whole west-to-east crossing is the
+register-to-register path, in the north region, and the port paths stay
+short. The areas east of the array
+above and below the merge (118.8 by 92.88 um each) hold no planned logic and
+are left for spare cells and decap.
+
+The merge owns M1 to M6, so no top route crosses it from west to east. The
+abstracts of the partitions block their own layers over the whole outline
+(M1 to M5 for a tree, M1 to M6 for the merge), so top routes cross a tree
+on M6 and M7 only and the merge on M7 only.
+
+=======================================  =====  ===================
+Pins                                     Edge   Span (um)
+=======================================  =====  ===================
+``hdr_valid``, ``hdr_vec``               west   10.0 to 200.6
+``body_in``                              west   210.6 to 300.6
+``res_valid``, ``res_data``              east   75.0 to 177.7
+``body_out``                             east   210.6 to 300.6
+``clk``, ``rst_n``                       north  258.1 to 264.1
+``ahb_*``, ``hclk``, ``hresetn``         north  281.1 to 478.5
+``scan_en``, ``scan_in``, ``scan_out``   south  241.1 to 281.1
+=======================================  =====  ===================
+
+``clk`` and ``rst_n`` are placed over the clock channel, where the clock
+trunk runs down to the middle channel and the tree clock pins.
+
+Top power grid
+~~~~~~~~~~~~~~
+
+=====  ==========================  ========  ===================================
+Layer  Width, pitch (um)           Dir.      Extent
+=====  ==========================  ========  ===================================
+M1     0.018 at 0.54 (follow-pin)  horiz.    the top's rows
+M2     0.018 at 0.54 (follow-pin)  horiz.    the top's rows
+M5     0.12 at 5.4                 vert.     the top's rows, never a partition
+M6     0.288 at 5.4                horiz.    the top's rows and the trees
+M7     0.544 at 10.8               vert.     everywhere, supply pins
+=====  ==========================  ========  ===================================
+
+The grid stops at the obstructions of each abstract, so M5 runs over no
+partition and M6 runs over no merge. A macro grid for each partition has
+connections only: the tree M5 pins drop from the M6 straps, and the merge
+M6 pins from the M7 straps. The M6 to M7 cuts are spaced at 0.078 um,
+because the default via array breaks the V6 spacing rule.
+
+Placed at the slow corner with ideal clocks, the top has these figures (see
+the run record "plaster_acl: first placement"):
+
+===========================  ===========================================
+Figure                       plaster_acl
+===========================  ===========================================
+Cells of its own (no taps)   26186
+Logic cells                  12585
+Flops                        2805 (2779 scan, 26 synchroniser stages)
+Buffers and inverters        10771
+Clock gates                  5
+Cell area                    3437.5 um2
+SLVT share of cells          14.6%
+WNS                          -0.8 ps
+TNS                          -0.8 ps
+===========================  ===========================================
+
 Scan
 ----
 
@@ -191,6 +326,11 @@ Block      Chain 0 (flops)     Chain 1 (flops)
 acl_tree   643                 644
 acl_merge  496                 497
 =========  ==================  ==================
+
+The top stitches its own flops into chains 10 and 11 on ``clk`` (1223 and
+1224 flops) and chain 12 on ``hclk`` (332 flops). Chains 0 to 9 run from
+each ``scan_in`` port straight to the partition that owns them and back to
+``scan_out``.
 
 Placement results
 -----------------
@@ -224,9 +364,18 @@ Running the flow
 The flow runs the ORFS stages from the repository's root, with the settings
 of ``flow/BLOCK/config.mk`` arranged by stage and the block's own floorplan
 and power grid scripts. Output goes to ``build/flow`` under the variant name
-(``VARIANT``, default ``base``). Every OpenROAD run uses four threads
-(``THREADS``), so that two blocks can run side by side and a rerun gives the
-same database.
+(``VARIANT``, default ``base``). Every OpenROAD run uses a fixed number of
+threads (``THREADS``, default four), so that a rerun gives the same
+database. The top was run with ``THREADS=8``.
+
+The top reads the partitions as abstracts from the same ``build/flow``, so
+you must build them first with ``make views``. Each partition goes through
+clock tree synthesis, and its LEF and Liberty views are written from that
+database (``ABSTRACT_SOURCE = 4_cts``), so the top can start before the
+partitions are routed. The views are written one corner per session, from
+the SDC without its port drivers, because ``write_timing_model`` would count
+the driver of the clock port into every arc. The LEF blocks every layer that
+the partition routes over its whole outline.
 
 ======================  ===================================================
 Target                  Action
@@ -238,8 +387,11 @@ Target                  Action
                         scan targets
 ``report-BLOCK``        slack, worst paths, cell counts and the Vt mix
 ``image-BLOCK``         picture of the placed block in ``runs/``
+``cts-PARTITION``       clock tree and its repair at both corners
+``abstract-PARTITION``  LEF and slow and fast Liberty of the partition
+``views``               abstracts of both partitions
 ``ci-place``            the tree from floorplan to its checks and report
-``test-checks``         both checks must fail on a broken copy of their input
+``test-checks``         the checks must fail on a broken copy of their input
 ======================  ===================================================
 
 The floorplan and placement targets always rerun their stage, because the

@@ -48,3 +48,39 @@ As for the tree, clocks are ideal, only the slow corner is loaded, nothing is
 routed and the IR drop was not analysed. The counter banks share one write
 data bus across both bank pairs, and whether their channels of 8.64 um
 route has not been tried.
+
+Clock tree
+----------
+
+``make cts-acl_merge`` (three threads) built the tree on the placed block and
+repaired it at both corners, with the SDC read again after the tree. The tree
+has 134 clock buffers, 37 of them delay buffers. Repair found 1370 hold
+endpoints, most of them the write data of the action memories and counter
+banks, which see the typical-only view of the fakeram at the fast corner. The
+first two runs stopped in hold repair::
+
+   [INFO RSZ-0032] Inserted 1092 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+The stock limit is 20% of the cells (1092 buffers). At 40% the run stopped
+again at 2184 buffers with hold at -7.2 ps. ``clock.tcl`` now passes
+``-max_buffer_percent 60``, and the third run finished in 36 s.
+
+==============================  =========  =========  =========
+Figure after the tree           Run 1      Run 2      Run 3
+==============================  =========  =========  =========
+Buffer limit                    20%        40%        60%
+Hold buffers                    1092       2184       2370
+Result                          stopped    stopped    written
+WNS at SS, propagated clocks    not timed  not timed  -53.9 ps
+Worst hold (both corners)       -34.7 ps   -7.2 ps    -7.2 ps
+Area added by hold repair       +2.5%      +4.9%      +5.3%
+==============================  =========  =========  =========
+
+The worst setup path is the command port into the enable of
+``u_command_gate``, the same gate-against-register skew as in the tree: the
+gate is at 111 ps in the tree and the registers at about 290 ps, 211 ps of
+setup skew. The hold that is left is on the tree result input registers
+(``tree2_11[18]``, -7.2 ps), whose input budget has a minimum of 0 from the
+mean arrival. At the top these inputs come from the tree's result register
+with its clock-to-output, so the top has margin on them.

@@ -124,3 +124,51 @@ chains were traced in the netlist but not flushed in simulation. The early
 sign-off run passes its lock, placement, exceptions and constrained checks,
 and fails ``sdc`` only because the partition's sign-off configuration has no
 ``[[timing.port]]`` entries.
+
+Clock tree
+----------
+
+``make cts-acl_tree`` (four threads, 2 min 40 s) built the tree on the
+placed block of run 3 and then repaired it at both corners, with the SDC read
+again after the tree (``flow/acl_tree/clock.tcl``). The tree builder used
+``BUFx24`` throughout: 173 clock buffers, of which 43 are delay buffers that
+balance the ten gated branches against the memory clock pins. Repair found
+14 setup endpoints and 1579 hold endpoints, and inserted 13 setup buffers and
+281 hold buffers. The run was made before the buffer limit in
+``clock.tcl`` was raised to 60%, and it did not reach the stock limit of 20%.
+
+==============================  ==============
+Figure after the tree           acl_tree
+==============================  ==============
+WNS at SS, propagated clocks    -181.3 ps
+TNS                             -888.8 ps
+Worst hold (both corners)       -19.9 ps
+Setup skew (worst path)         271.9 ps
+Hold buffers                    281
+Cell area                       13892 um2 (53%)
+==============================  ==============
+
+The setup misses come from the skew between the clock gates and their
+registers, and not from the logic. The gates sit near the root of the tree,
+at 146 to 153 ps, while the registers they feed are at about 370 to 395 ps.
+The worst path is a lookup input into the enable of ``u_gate_3``::
+
+   750.0 1118.7 v input external delay
+                  u_gate_3.u_icg/ENA (ICGx1_ASAP7_75t_R)     1228.4
+   1000.0 clock clk, 145.6 clock network delay (propagated)
+   -69.1 1046.5   library setup time
+                            -181.9   slack (VIOLATED)
+
+The input budget of 750 ps counts from the mean arrival at the registers
+(368.7 ps), so an input that goes straight into a gate enable loses the
+whole 223 ps of insertion below the gate. The next misses are the leaf
+memory addresses of slot 0 (``addr_in[1]``, -101 ps), whose memory clock pins
+are reached earlier than the level-2 register that drives them. The hold
+misses left are the level-1 memory address (-19.9 ps) and two
+``data_3`` bits of the lookup input register (-12 ps).
+
+Not settled by this run: the gated branches need their gates cloned nearer
+the leaves, or the tree built with less insertion below each gate, before
+the block can close with propagated clocks. The RTL of the tree result
+register has changed since this run (every result field is now reset), so
+the tree must be run again from synthesis before its views are final.

@@ -26,13 +26,13 @@ model = ["sim/fakeregfile_128x64.v"]
 name = "acl_tree"
 lef = "build/flow/results/asap7/acl_tree/base/acl_tree.lef"
 gds = "build/flow/results/asap7/acl_tree/base/6_final.gds"
-lib = { slow = "build/flow/results/asap7/acl_tree/base/acl_tree_slow.lib", fast = "build/flow/results/asap7/acl_tree/base/acl_tree_fast.lib" }
+lib = { slow = "build/flow/results/asap7/acl_tree/base/acl_tree_slow.lib", fast = "build/flow/results/asap7/acl_tree/base/acl_tree_fast.lib", typical = "build/flow/results/asap7/acl_tree/base/acl_tree_typical.lib" }
 
 [[macro]]
 name = "acl_merge"
 lef = "build/flow/results/asap7/acl_merge/base/acl_merge.lef"
 gds = "build/flow/results/asap7/acl_merge/base/6_final.gds"
-lib = { slow = "build/flow/results/asap7/acl_merge/base/acl_merge_slow.lib", fast = "build/flow/results/asap7/acl_merge/base/acl_merge_fast.lib" }
+lib = { slow = "build/flow/results/asap7/acl_merge/base/acl_merge_slow.lib", fast = "build/flow/results/asap7/acl_merge/base/acl_merge_fast.lib", typical = "build/flow/results/asap7/acl_merge/base/acl_merge_typical.lib" }
 
 # Scan ports in functional mode, which the specification leaves open
 [[timing.port]]

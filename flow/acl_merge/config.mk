@@ -54,6 +54,24 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_LIB)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL          = $(FLOW_LIB)/global_connect.tcl
 export SCAN_CHAINS                    = clk:0 clk:1
 
+# Clock tree
+# The tree is repaired at both corners in clock.tcl, once the SDC has been
+# read again on the built tree. The stock flow clears SDC_FILE before this
+# stage, so the path goes under a name of its own.
+export CORNERS                = slow fast
+export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 15
+export CLOCK_SDC_FILE         = $(SDC_FILE)
+export POST_CTS_TCL           = $(BLOCK_DIR)/clock.tcl
+
+# Abstract
+# The views are written one corner per session, and sign-off also reads a
+# typical one.
+export ABSTRACT_SOURCE   = 4_cts
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # Reports
 export RESERVE_FROM = *tree0_11* *tree1_11* *tree2_11* *tree3_11*
 export RESERVE_TO   = *winner_*_12*

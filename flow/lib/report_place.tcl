@@ -88,6 +88,11 @@ if {[info exists ::env(RESERVE_FROM)]} {
     puts "reserved paths: slack $reserve_slack ps against 800 ps, so [expr {$reserve_slack + 200}] ps against the clock"
 }
 
+# Report the paths of the level's own interfaces
+if {[info exists ::env(REPORT_PATHS_TCL)]} {
+    source $::env(REPORT_PATHS_TCL)
+}
+
 # Keep the figures for the run records
 set figures [open $::env(REPORTS_DIR)/place_figures.txt w]
 foreach {key value} [list cells [dict get $counts all] logic [dict get $counts logic] \

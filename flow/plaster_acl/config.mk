@@ -1,0 +1,64 @@
+# plaster_acl flow settings
+
+PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+FLOW_LIB     = $(PROJECT_DIR)/flow/lib
+BLOCK_DIR    = $(PROJECT_DIR)/flow/plaster_acl
+VIEWS        = $(WORK_HOME)/results/asap7
+
+export DESIGN_NAME     = plaster_acl
+export DESIGN_NICKNAME = plaster_acl
+export PLATFORM        = asap7
+
+# Design
+# The partitions come in as hardened blocks, so only the top's own RTL is read.
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/, \
+	plaster_acl.v acl_reset_host.v acl_reset_core.v acl_reset_sync.v acl_sync.v \
+	acl_ahb_slave.v acl_update_engine.v acl_key_crossbar.v acl_byte_select.v \
+	acl_status.v acl_clock_gate.v)
+export SDC_FILE = $(PROJECT_DIR)/constraints/plaster_acl.sdc
+
+export ADDITIONAL_LEFS = $(VIEWS)/acl_tree/$(FLOW_VARIANT)/acl_tree.lef \
+	$(VIEWS)/acl_merge/$(FLOW_VARIANT)/acl_merge.lef
+export ADDITIONAL_LIBS = $(VIEWS)/acl_tree/$(FLOW_VARIANT)/acl_tree_slow.lib \
+	$(VIEWS)/acl_merge/$(FLOW_VARIANT)/acl_merge_slow.lib
+
+# Library
+# The first threshold voltage listed gives the flops and the clock buffers.
+export CORNER         = WC
+export ASAP7_USE_VT   = LVT RVT SLVT
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
+	$(VIEWS)/acl_tree/$(FLOW_VARIANT)/acl_tree_fast.lib \
+	$(VIEWS)/acl_merge/$(FLOW_VARIANT)/acl_merge_fast.lib
+
+# Synthesis
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+export ABC_AREA              ?= 0
+export SYNTH_CANONICALIZE_TCL = $(FLOW_LIB)/list_kept.tcl
+
+# Floorplan
+# floorplan.tcl replaces the stock outline with one derived from the
+# partition outlines, so the utilization below only starts the stage.
+export CORE_UTILIZATION    = 20
+export CORE_MARGIN         = 2.16
+export MACRO_ROWS_HALO_X   = 2.16
+export MACRO_ROWS_HALO_Y   = 1.08
+export MACRO_PLACE_HALO    = 2.16 1.08
+export POST_FLOORPLAN_TCL  = $(BLOCK_DIR)/floorplan.tcl
+export PDN_TCL             = $(BLOCK_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+# Placement
+export PLACE_DENSITY                  = 0.60
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL   = $(BLOCK_DIR)/place.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_LIB)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL          = $(BLOCK_DIR)/repair.tcl
+export SCAN_CHAINS                    = clk:10 clk:11 hclk:12
+export SCAN_EXCLUDE                   = *u_reset_sync_*
+
+# Reports
+export REPORT_PATHS_TCL = $(BLOCK_DIR)/report_paths.tcl
