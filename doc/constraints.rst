@@ -23,7 +23,8 @@ shift    ``hclk``  10000 ps  30 ps        8 ps        top only
 The partitions see ``clk`` only, on their own ``clk`` port. In shift mode
 ``scan_en`` is held at 1 by case analysis. In func mode it is left free
 rather than held at 0, so that the flow also repairs hold on the shift paths
-(QN to SI), which a case value would hide.
+(QN to SI), which a case value would hide. At the top its setup is relaxed
+instead, as described under "Scan ports at the top".
 
 Every level derates cells and nets by 5% (0.95 early, 1.05 late). The
 fakeram and fakeregfile views are typical only, so their Liberty cells take
@@ -44,19 +45,22 @@ and loaded with 5 fF, and every delay has ``-min 0``.
 Top-level budgets
 ~~~~~~~~~~~~~~~~~
 
-These budgets are the specification's and are locked:
+The budgets of the functional ports are the specification's and are
+locked. The specification leaves the scan ports open in func mode, so their
+budgets are the project's own.
 
-===============================  ========  ==========  ==========
-Ports                            Clock     Input (ps)  Output (ps)
-===============================  ========  ==========  ==========
-``hdr_valid``, ``hdr_vec``       ``clk``   450
-``res_valid``, ``res_data``      ``clk``               450
-``body_in``                      ``clk``   550
-``body_out``                     ``clk``               550
-``ahb_*``                        ``hclk``  1100        1000
-``scan_*`` in func mode          ``clk``   400         400
-every port in shift mode         own       4000        4000
-===============================  ========  ==========  ==========
+==================================================  =====  ========  ==========  ===========
+Ports                                               Mode   Clock     Input (ps)  Output (ps)
+==================================================  =====  ========  ==========  ===========
+``hdr_valid``, ``hdr_vec``                          func   ``clk``   450
+``res_valid``, ``res_data``                         func   ``clk``               450
+``body_in``                                         func   ``clk``   550
+``body_out``                                        func   ``clk``               550
+``ahb_*``                                           func   ``hclk``  1100        1000
+``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]``  func   ``clk``   400         400
+``scan_in[12]``, ``scan_out[12]``                   func   ``hclk``  400         400
+every port                                          shift  own       4000        4000
+==================================================  =====  ========  ==========  ===========
 
 ``rst_n`` and ``hresetn`` carry an input delay of 0 on their own clock, so
 that no input is left without one, and are bounded as described under
@@ -66,9 +70,9 @@ Partition budgets
 ~~~~~~~~~~~~~~~~~
 
 A path that crosses a partition edge is split between the partition and the
-top. The split follows the top-level plan: the lookup bus leaves a register
-in the top's west column and runs up to about 500 um to the far trees, the
-tree results cross the top to the merge, and the merge result goes to the
+top. The split follows the top-level plan: the lookup and side buses leave
+one register in the top's west column and run up to about 560 um, to the
+merge, the tree results cross the top to the merge, and the merge result goes to the
 top's result port register near the east edge. With 1000 ps and 30 ps of
 setup uncertainty, the budgets are:
 
@@ -100,10 +104,15 @@ for that wire. ``rst_n`` of a partition is a synchronous input from the
 top's reset fanout pipeline and is budgeted like the bus beside it. In shift
 mode every partition port is 40% of the 10 ns period, as at the top.
 
-The placed partitions meet these budgets at ideal clocks with a margin of
-+4.9 ps on ``tree_result`` (QN, inverter, one buffer and the port buffer
-take 165 ps of the 170 ps), +43.6 ps on the lookup inputs and +11.2 ps on
-``result_data``. The tree result is the tightest, so a tree with more logic
+The scan budgets are single-cycle inside each partition. The top does not
+split a cycle with them, because it gives every path to and from its own scan
+ports ten cycles in func mode, and that covers its wires to the partition
+scan pins. The partitions can keep their 600 ps.
+
+In their first placement the partitions met these budgets at ideal clocks
+with a margin of +4.9 ps on ``tree_result`` (QN, inverter, one buffer and the
+port buffer take 165 ps of the 170 ps), +43.6 ps on the lookup inputs and
++11.2 ps on ``result_data``. The tree result is the tightest, so a tree with more logic
 after its result register would need the top to give it more than 200 ps.
 
 Reserves
@@ -127,6 +136,65 @@ acl_merge    ``tree0_11`` to ``tree3_11``          ``winner_*_12``
 The bound is a ``set_max_delay 800`` in the func mode of each partition SDC.
 The top's own compare path does not exist, because both compares are inside
 the partitions.
+
+Scan ports at the top
+---------------------
+
+In func mode the top SDC gives every path from ``scan_en`` and ``scan_in``,
+and every path to ``scan_out``, ten cycles for setup, with hold on the same
+edge:
+
+.. code-block:: tcl
+
+   set_multicycle_path 10 -setup -end -from [get_ports {scan_en scan_in*}]
+   set_multicycle_path 9 -hold -end -from [get_ports {scan_en scan_in*}]
+   set_multicycle_path 10 -setup -end -to [get_ports scan_out*]
+   set_multicycle_path 9 -hold -end -to [get_ports scan_out*]
+
+A single cycle cannot be met. The ``scan_en`` net reaches every scan flop and
+clock gate of the three levels from the south edge, and the partitions take
+600 ps of the cycle for their own scan paths, which leaves the top no time
+for its wires. Timed in one cycle, the first placement of the top missed by
+542 ps at an SE pin and by 81 ps at ``scan_out[9]``. The counts are in cycles
+of the capturing clock, 10 ns for ``clk`` and 25 ns for ``hclk``. The hold
+multiplier of 9 puts the hold check back on the launch edge, so the flow
+still repairs hold on the shift paths.
+
+The multicycle is safe because no functional value travels on these paths:
+
+- In func mode ``scan_en`` is 0, so no scan flop captures its SI pin and
+  every clock gate follows its functional enable. A late value on a
+  ``scan_in`` path or a chain stage is never stored.
+- ``scan_out`` carries no information in func mode.
+- ``scan_en`` is static in functional operation. It changes only around a
+  shift, and the shift itself is timed by shift mode at 10 ns.
+
+Note that shift mode holds ``scan_en`` at 1 by case analysis, so the
+transitions of ``scan_en`` are timed only by this multicycle. For the ``clk``
+registers ten cycles are one shift period. For the ``hclk`` registers they
+are 25 ns, so after changing ``scan_en`` the tester must wait 25 ns before
+the next ``hclk`` edge.
+
+No testbench checks the timing of ``scan_en``, because the testbenches hold
+it at 0 in every run. The argument above therefore rests on the tester and is
+a known weakness of the verification. Sign-off reports the multicycles as
+needing the project's own proof, which is this argument.
+
+Chain 12 runs through the ``hclk`` registers, so ``scan_in[12]`` and
+``scan_out[12]`` are budgeted on ``hclk`` and the other scan ports on
+``clk``. Budgeted on ``clk``, chain 12 was timed against the wrong clock and
+missed by 438 ps at ``scan_out[12]``.
+
+Constant result bits
+--------------------
+
+The merge drives ``result_data[143:142]`` to zero, as the result format
+requires, and its abstract has no arc for a constant output. The result port
+registers of ``res_data[143:142]`` would then have no arrival and show as
+unconstrained endpoints. The top SDC holds ``u_merge/result_data[142]`` and
+``u_merge/result_data[143]`` at 0 by case analysis in both modes, and the
+merge's sign-off configuration allows the two constant outputs for the same
+reason.
 
 Crossings and resets at the top
 -------------------------------

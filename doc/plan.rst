@@ -48,6 +48,13 @@ slot has a comparator for the two prefixes, the four port bounds, the masked
 other bits and the valid bit. The class bit is ANDed with the match before the
 match register, so a rule that does not match carries class 0.
 
+Each slot is a kept module (``acl_leaf_slot``) with its own copy of the key,
+loaded at edge 8 from the stage-7 data bus, and its own copy of the staging
+register. A single key register and a single staging register sent about 430
+nets into each 12.5 um compare channel, and global routing did not converge.
+With the copies about 180 nets enter a channel. The function, the latency and
+the interface are unchanged.
+
 The leaf select is a tournament of two-input compares (slot 0 against 1, slot
 2 against 3, then the winners). The higher priority wins, and a tie goes to
 the lower slot. A walk that ended on a clear child-mask bit, or a row with no
@@ -75,9 +82,9 @@ an idle slot (no header taken at edge 1). The lookup bus doubles as the tree
 update bus. In an idle slot it carries a tree command in place of a key, and
 the command rides its bubble down to the stage of its memory, so a write
 cannot meet a lookup in the same memory. A rule is written in two commands.
-The low half goes into a 128-bit staging register in the tree, and the high
-half then writes both macros of the slot in one bubble, so no lookup sees half
-a rule. Profiles are written in the top.
+The low half goes into the 128-bit staging register, which every slot of the
+tree copies, and the high half then writes both macros of the slot in one
+bubble, so no lookup sees half a rule. Profiles are written in the top.
 
 The merge has a separate command port, holds one command and fires it when an
 idle slot reaches the stage of its memory. At 400 Gb/s, minimum frames (84
@@ -99,7 +106,8 @@ Edge  Level               Work
 5     tree                level-1 node word register
 6     tree                level-1 step, level-2 address into its memory
 7     tree                level-2 node word register
-8     tree                level-2 step, row address into the leaf macros
+8     tree                level-2 step, row address into the leaf macros,
+                          key copy in each slot
 9     tree                all slots compared from the macro outputs, match
                           register
 10    tree                leaf select, tree result register
@@ -160,28 +168,39 @@ ICG, and synchronisers use ``acl_sync``.
 Levels and sizes
 ----------------
 
-===============  ===============  ================================  ===============  ======  ===========  ============
-Level            Module           Instances                         Cells (planned)  Layers  Utilization  Outline (um)
-===============  ===============  ================================  ===============  ======  ===========  ============
-top              ``plaster_acl``  1                                 10,000 own       M1-M7   not set      600 x 300
-tree engine      ``acl_tree``     4 (``u_tree0`` to ``u_tree3``)    20,000 each      M1-M5   52%          230 x 130
-merge partition  ``acl_merge``    1 (``u_merge``)                   18,000           M1-M6   46%          50 x 236
-===============  ===============  ================================  ===============  ======  ===========  ============
+===============  ===============  ================================  ================  ======  ===========  =================
+Level            Module           Instances                         Cells (measured)  Layers  Utilization  Die (um)
+===============  ===============  ================================  ================  ======  ===========  =================
+top              ``plaster_acl``  1                                 26,186 own        M1-M7   not set      651.888 x 304.560
+tree engine      ``acl_tree``     4 (``u_tree0`` to ``u_tree3``)    10,304 each       M1-M5   52%          231.984 x 118.800
+merge partition  ``acl_merge``    1 (``u_merge``)                   3,798             M1-M6   46%          118.800 x 62.640
+===============  ===============  ================================  ================  ======  ===========  =================
 
-The planned 108,000 placed cells are estimates. A bottom-up count of the logic
-above gives about half:
+The cell counts are the placed cells without taps of the first placement of
+each level (run records "acl_tree: first placement", "acl_merge: first
+placement" and "plaster_acl: first placement"). Together they make about
+71,200 placed cells with ``RULES_PER_LEAF`` at 4, against the first estimate
+of 108,000. The planned size is corrected to the measured one, and nothing is
+padded.
 
-- A tree has about 1,330 flops (mostly the key beside the walk), about 2,700
-  cells of node steps and about 600 per comparator, about 10,000 cells with
-  buffers. Each further rule per leaf adds about 900.
-- The merge has about 950 flops and a 64-bit counter adder with its bypass,
-  about 3,000 cells.
-- The top has about 2,800 flops and a 144-bit 48-to-1 crossbar, about 11,800
-  cells with the body bus repeaters.
+=======  ==============  ===============  ========
+Level    First estimate  Bottom-up count  Measured
+=======  ==============  ===============  ========
+tree     20,000          about 10,000     10,304
+merge    18,000          about 3,000      3,798
+top      10,000          about 11,800     26,186
+total    108,000         about 54,800     71,200
+=======  ==============  ===============  ========
 
-The measured counts of the first synthesis are recorded in runs/ and in the
-README. If the design is far from the plan, the planned size is corrected in
-the documents, and the design is not padded or cut.
+The trees and the merge are near the bottom-up count. The top is more than
+twice its count, because 10,771 of its cells are buffers and inverters.
+
+The tree engine has since grown by the key and staging copies of its slots
+(see "Leaf compare and select"). It has about 13,000 cells, from the placement
+run that followed the change. That figure is an estimate and is not yet in a
+run record. From the larger netlist (1,479.3 um\ :sup:`2` of cells) the tree
+floorplan derives a core of 230.256 by 116.640 um, so the top outline will
+grow when the tree views are written again.
 
 ``RULES_PER_LEAF`` stays at 4. At 5 the B1 deny override would need four
 comparators per tree, 4 x 8 + 6 = 38 placed spare gates against the limit of
@@ -191,31 +210,39 @@ would exceed the 200 ps reserve.
 Outline derivation
 ~~~~~~~~~~~~~~~~~~
 
-Utilization counts cells, taps and macros over the core area. A partition's
-core area is its macro area plus its cell area, divided by its starting
-utilization. Cell area is taken at 0.16 um\ :sup:`2` per placed cell, an
-estimate that allows for scan flops (0.36 um\ :sup:`2`) and upsizing at the
-slow corner.
+Utilization counts cells, taps and macros over the core area. The floorplan
+script of each partition takes the cell and macro area of its synthesised
+netlist, divides it by the starting utilization and shapes the result as a
+rectangle of about 2:1 with its long edges north and south. Both edges are
+then rounded up to the floorplan grid, and the core margin is 2.16 um on
+every side. The grid, the macro positions and the minimum widths are given in
+"Plaster-ACL floorplans".
 
-=======  ================  ==========================  ================  ============
-Level    Macros (um2)      Cells (um2, estimate)       Core (um2)        Outline (um)
-=======  ================  ==========================  ================  ============
-tree     12,299            3,200                       29,800 at 52%     230 x 130
-merge    2,528             2,880                       11,760 at 46%     50 x 236
-=======  ================  ==========================  ================  ============
+=======  ============  ===========  =============  =================  =================
+Level    Macros (um2)  Cells (um2)  Core (um2)     Core (um)          Die (um)
+=======  ============  ===========  =============  =================  =================
+tree     12,299.2      1,174.1      25,910 at 52%  227.664 x 114.480  231.984 x 118.800
+merge    2,528.1       461.7        6,500 at 46%   114.480 x 58.320   118.800 x 62.640
+=======  ============  ===========  =============  =================  =================
 
-The tree height is a leaf macro (84 um) under the level-2 macro (42 um) with
-keep-outs, about 130 um, and the width follows from the area. The eight leaf
-macros take 133.8 um of the width, which leaves about 96 um for four
-comparator channels of about 20 um and the gaps between pairs.
+The cell area is that of the netlist before the scan swap, about
+0.14 um\ :sup:`2` per cell. Rounding leaves the tree at 51.7% and the merge at
+44.8%, and placement brings them to 52.4% and 46.5%. The area also sets the
+tree height, because a leaf with the level-1 memory above it needs only
+107.8 um.
 
-The merge macros are stacked over 218 um of its east edge. The merge is 236 um
-high, so that it faces both tree rows and leaves 64 um above it for the body
-bus.
+The merge is a 2:1 block of 118.8 by 62.64 um on the axis of the middle
+channel, not the tall strip of 50 by 236 um that the estimate gave. Its
+measured area at 46% gives 118.8 by 62.6 um as a 2:1 rectangle, and the
+requirement asks for rectangles of about 2:1 with their long edges north and
+south. Its six macros stand in three facing pairs along the south edge.
+Centred on the middle channel, its west edge still faces the channel from
+both tree rows.
 
-Once you have the measured areas of the first synthesis, recompute the
-outlines, the spare area and the SLVT share from them. At the bottom-up count
-a tree would be about 205 um wide.
+The top outline is derived from the partition dies in "Plaster-ACL
+floorplans", section "Top level". Channels of 10.8 um, two columns of 21.6 um
+and a north region of 51.84 um give a core of 647.568 by 300.240 um and a die
+of 651.888 by 304.560 um.
 
 Clocks, modes and resets
 ------------------------
@@ -246,7 +273,7 @@ depth takes the core reset to the registers of the top and the ``rst_n`` pin
 of each partition, so the lookup path enters and leaves reset on one cycle.
 Cycle counts are given in "Plaster-ACL interface", section "Resets".
 
-The ``clk`` pin is on the north edge near x = 270 um, over the channel between
+The ``clk`` pin is on the north edge near x = 261 um, over the channel between
 the tree columns. Its trunk runs down that channel into the middle channel,
 where the tree clock pins are, and along the north region to both columns and
 the merge. Insertion to the port registers is budgeted at 300 ps at the slow
@@ -257,63 +284,71 @@ Floorplan
 
 ::
 
-               north edge: AHB-Lite, hclk and hresetn, clk and rst_n at x = 270
-   +-----+-------------------------------------------------------------+----+
-   |     |  north region: AHB slave, register file, update engine,     |    |
-   |     |  crossings, body bus on M6 and its repeaters                |    |
-   |     +----------------------+---+----------------------+           |    |
-   |     |      leaf band       |   |      leaf band       |           |    |
-   |     |  u_tree0 (MX)        | c |  u_tree2 (MX)        |  +-----+  |    |
-   |west |      node band       | l |      node band       |  |     |  |east|
-   |     +----------------------+ k +----------------------+  | u_  |  |    |
-   |     |  middle channel: lookup bus, side bus, results     |merge|  |    |
-   |     +----------------------+   +----------------------+  |     |  |    |
-   |     |      node band       |   |      node band       |  | R0  |  |    |
-   |     |  u_tree1 (R0)        |   |  u_tree3 (R0)        |  |     |  |    |
-   |     |      leaf band       |   |      leaf band       |  |     |  |    |
-   +-----+----------------------+---+----------------------+--+-----+--+----+
+                    north edge: clk and rst_n at x = 261, AHB-Lite, hclk, hresetn
+   +-----+-------------------------------------------------------------+-----+
+   |     |  north region: AHB slave, update engine, reset control,     |     |
+   |     |  body bus on M6                                             |     |
+   |     +--------------------+---+--------------------+---+-----------+     |
+   |     |     leaf band      |   |     leaf band      |   |  spare    |     |
+   |     |  u_tree0 (MX)      | c |  u_tree2 (MX)      | m |           |     |
+   |     |     node band      | l |     node band      | e +-----------+     |
+   |west +--------------------+ k +--------------------+ r |           |east |
+   |     |  middle channel: lookup bus, side bus, tree   | g |  u_merge  |     |
+   |     |  results                                      | e |  (R0)     |     |
+   |     +--------------------+   +--------------------+   |           |     |
+   |     |     node band      |   |     node band      |   +-----------+     |
+   |     |  u_tree1 (R0)      |   |  u_tree3 (R0)      |   |           |     |
+   |     |     leaf band      |   |     leaf band      |   |  spare    |     |
+   +-----+--------------------+---+--------------------+---+-----------+-----+
                           south edge: scan_en, scan_in, scan_out
 
-The top is 600 by 300 um, with its long edges north and south. The regions
-below follow from the estimated outlines.
+The top die is 651.888 by 304.560 um, with its long edges north and south.
+The regions below are those that the flow placed from the measured partition
+outlines.
 
-================  ============  ==========  ===================================================
-Region            x (um)        y (um)      Contents
-================  ============  ==========  ===================================================
-west column       0 to 24       0 to 300    header and body input registers, key crossbar,
-                                            profiles, lookup bus register
-``u_tree1``       36 to 266     0 to 130    R0
-``u_tree3``       278 to 508    0 to 130    R0
-middle channel    36 to 520     130 to 142  lookup bus, side bus, tree results
-``u_tree0``       36 to 266     142 to 272  MX
-``u_tree2``       278 to 508    142 to 272  MX
-clock channel     266 to 278    0 to 272    ``clk`` trunk
-``u_merge``       520 to 570    0 to 236    R0
-over ``u_merge``  508 to 582    236 to 272  body bus, clock to the east column
-north region      24 to 582     272 to 300  AHB slave, register file, update engine, crossings,
-                                            body bus repeaters
-east column       582 to 600    0 to 300    result and body output registers, core status word
-================  ============  ==========  ===================================================
+================  ==================  ====================  ===============================================
+Region            x (um)              y (um)                Contents
+================  ==================  ====================  ===============================================
+west column       2.160 to 23.760     2.160 to 302.400      header and body input registers, key crossbar,
+                                                            profiles, lookup bus register
+``u_tree1``       23.760 to 255.744   2.160 to 120.960      R0
+``u_tree3``       266.544 to 498.528  2.160 to 120.960      R0
+middle channel    23.760 to 509.328   120.960 to 131.760    lookup bus, side bus, tree results
+``u_tree0``       23.760 to 255.744   131.760 to 250.560    MX
+``u_tree2``       266.544 to 498.528  131.760 to 250.560    MX
+clock channel     255.744 to 266.544  2.160 to 250.560      ``clk`` trunk
+merge channel     498.528 to 509.328  2.160 to 250.560      tree results
+``u_merge``       509.328 to 628.128  95.040 to 157.680     R0
+spare areas       509.328 to 628.128  2.160 to 95.040,      spare cells and decap
+                                      157.680 to 250.560
+north region      23.760 to 628.128   250.560 to 302.400    AHB slave, update engine, reset control,
+                                                            body bus
+east column       628.128 to 649.728  2.160 to 302.400      result port register, core status word,
+                                                            body output registers
+================  ==================  ====================  ===============================================
 
-The channels are 12 um, the most the top allows. The lookup edge of each tree
-faces the middle channel, so the north row is mirrored about the x axis. Tree
-results leave at the east end of the lookup edge and enter the merge on its
-west edge, and the merge drives the result from its east edge.
+The channels are 10.8 um, under the 12 um that the top allows. Soft
+blockages keep the top's own logic out of them and let the repeaters of
+timing repair in. The lookup edge of each tree faces the middle channel, so
+the north row is mirrored about the x axis. Tree results leave at the east
+end of the lookup edge and enter the merge on its west edge, and the merge
+drives the result from its east edge.
 
 The merge owns M1 to M6 and the top's M7 runs north-south over it, so no top
 route crosses the merge from west to east. The body bus and the clock to the
 east column therefore run through the north region. The body bus runs on M6,
-with M7 for its turns and its repeaters in the north region. Over the merge
-its 528 wires need about 34 um of M6 tracks, which the 64 um above the merge
-provides. The body pins are placed on the northern part of the west and east
-edges. Top routes over the trees use M6 and M7.
+with M7 for its turns, and its 528 wires need 38.6 um of the 51.84 um region
+once the M6 straps have taken their share. Its registers are fixed in the
+north part of each column beside the body pins, so the whole crossing is a
+register-to-register path. Top routes over the trees use M6 and M7.
 
 Inside a tree the leaf macros are paired by slot. The two halves of slot *k*
 face each other across a channel, the west one mirrored (MY) so that both pin
-edges face it, and comparator *k* sits in that channel. The four pairs form
-the south band. The node SRAMs, the root, the node steps and the lookup bus
-registers form the north band at the lookup edge. Row addresses and write data
-reach the leaf band on M5 over the macros.
+edges face it, and slot *k* with its key and staging copies sits in that
+channel. The four pairs form the south band. The node memories face a channel
+in the centre column between slots 1 and 2, and the root, the node steps and
+the lookup bus registers form the north band at the lookup edge. Row
+addresses and write data reach the leaf band on M5 over the macros.
 
 Power
 -----
@@ -335,8 +370,8 @@ result     east     ``res_valid``, ``res_data``         output 450 ps
 body in    west     ``body_in``                         input 550 ps
 body out   east     ``body_out``                        output 550 ps
 AHB-Lite   north    ``ahb_*``                           input 1.1 ns, output 1.0 ns
-scan       south    ``scan_en``, ``scan_in``,           40% of the shift period
-                    ``scan_out``
+scan       south    ``scan_en``, ``scan_in``,           400 ps in ten cycles (func), 40%
+                    ``scan_out``                        of the period (shift)
 =========  =======  ==================================  ==================================
 
 Timing is closed at the slow corner (SS, 0.63 V, 100 C) and the fast corner.
@@ -344,7 +379,7 @@ The setup uncertainty is 30 ps on ``clk`` and 75 ps on ``hclk``, and the hold
 uncertainty is 8 ps. On-chip variation is 5%, and the fakeram views are
 derated by a further 10% because they are typical only. SLVT cells may be at
 most 28% of the cells of each level. The budgets at the partition pins are
-derived from these in "Plaster-ACL constraints".
+derived from these in "Plaster-ACL timing constraints".
 
 Scan, spares and the B1 hooks
 -----------------------------
@@ -399,7 +434,8 @@ Leaf rows in crowded channels
   Each comparator reads only the two macros whose pin edges face its channel.
   Soft blockages keep other cells out of the channels if the placer crowds
   them. If the leaf stage misses at the slow corner after placement, the
-  register on the leaf macro outputs is added.
+  register on the leaf macro outputs is added. With the slot copies the
+  tree still overflows at global route over the slot 1 memories.
 
 Merge compare at the end of four return paths
   The tree results are registered at the west edge of the merge, so the wires

@@ -57,6 +57,11 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+[[allow]]
+what = "constant_output"
+names = ["result_data[142]", "result_data[143]"]
+reason = "the two reserved bits of the result are zero by the interface specification"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/acl_merge.sdc"]

@@ -1,0 +1,266 @@
+Plaster-ACL runs
+================
+
+Every flow run of the three levels so far is listed below, one row per run.
+Timing is at the slow corner, with ideal clocks up to placement and
+propagated clocks after the clock tree. Worst hold covers both corners.
+Overflow is the total of the global-route congestion report at the iteration
+named. No run has reached detailed routing, so no DRC count exists yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 9 9 18 10 10 8 12 6 10 12
+
+   * - Date
+     - Level
+     - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS
+     - Worst hold (ps)
+     - Overflow
+     - DRC
+     - Cells or area
+     - Record
+   * - 2026-12-21
+     - acl_tree
+     - place 1
+     - placement, supply grid split (PSM-0069)
+     - -14.5
+     - -27.3 ps
+     - not run
+     - not run
+     - not run
+     - not measured
+     - acl_tree: first placement
+   * - 2026-12-21
+     - acl_tree
+     - place 2
+     - placement, macro off the core and open supplies
+     - -9.9
+     - -20.8 ps
+     - not run
+     - not run
+     - not run
+     - 10,292 cells
+     - acl_tree: first placement
+   * - 2026-12-21
+     - acl_tree
+     - place 3
+     - placement, checks pass
+     - +4.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 10,304 cells
+     - acl_tree: first placement
+   * - 2026-12-21
+     - acl_tree
+     - area
+     - placement with the ABC area script
+     - -41.5
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - 11,270 cells
+     - acl_tree: first placement
+   * - 2026-12-21
+     - acl_tree
+     - clock tree
+     - clock tree and its repair
+     - -181.3
+     - -888.8 ps
+     - -19.9
+     - not run
+     - not run
+     - 13,892 um2
+     - acl_tree: first placement
+   * - 2026-12-21
+     - acl_merge
+     - place 1
+     - placement
+     - +25.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 3,794 cells
+     - acl_merge: first placement
+   * - 2026-12-21
+     - acl_merge
+     - place 2
+     - placement, checks pass
+     - +11.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 3,798 cells
+     - acl_merge: first placement
+   * - 2026-12-21
+     - acl_merge
+     - clock tree 1
+     - clock tree, stopped in hold repair (RSZ-0060)
+     - not timed
+     - not timed
+     - -34.7
+     - not run
+     - not run
+     - +2.5% area
+     - acl_merge: first placement
+   * - 2026-12-21
+     - acl_merge
+     - clock tree 2
+     - clock tree, stopped in hold repair (RSZ-0060)
+     - not timed
+     - not timed
+     - -7.2
+     - not run
+     - not run
+     - +4.9% area
+     - acl_merge: first placement
+   * - 2026-12-21
+     - acl_merge
+     - clock tree 3
+     - clock tree and its repair
+     - -53.9
+     - not recorded
+     - -7.2
+     - not run
+     - not run
+     - +5.3% area
+     - acl_merge: first placement
+   * - 2026-12-21
+     - plaster_acl
+     - place 1
+     - placement
+     - -542.2
+     - -602.5 ns
+     - -14.3
+     - not run
+     - not run
+     - 26,448 cells
+     - plaster_acl: first placement
+   * - 2026-12-21
+     - plaster_acl
+     - place 2
+     - global placement diverged (GPL-0305)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - plaster_acl: first placement
+   * - 2026-12-21
+     - plaster_acl
+     - place 3
+     - placement
+     - -243.1
+     - -5.47 ns
+     - -13,177
+     - not run
+     - not run
+     - 26,187 cells
+     - plaster_acl: first placement
+   * - 2026-12-21
+     - plaster_acl
+     - place 4
+     - placement, checks pass
+     - -0.8
+     - -0.8 ps
+     - -15.0
+     - not run
+     - not run
+     - 26,186 cells
+     - plaster_acl: first placement
+   * - 2026-12-21
+     - acl_tree
+     - r1
+     - global route, not converged after 30 extra iterations
+     - -130.5
+     - -457.4 ps
+     - +1.5
+     - 26,240 at iteration 10, 28,110 at 20
+     - not run
+     - not recorded
+     - none yet
+   * - 2026-12-21
+     - acl_tree
+     - r2
+     - global route, not converged
+     - -170.6
+     - -1,160.9 ps
+     - -14.9
+     - 14,986 at iteration 10, 8,541 at 20
+     - not run
+     - not recorded
+     - none yet
+   * - 2026-12-21
+     - acl_tree
+     - r3
+     - global route, stopped at iteration 15
+     - -144.7 (-43.3 at placement)
+     - -2,316.6 ps
+     - -34.4
+     - 25,480 at iteration 10, 25,752 at 15
+     - not run
+     - 11,982 cells
+     - none yet
+   * - 2026-12-21
+     - acl_tree
+     - r4
+     - placement, clock tree repair stopped, abandoned
+     - -587.9 (placement)
+     - -68,382.5 ps
+     - not run
+     - not run
+     - not run
+     - 13,644 cells
+     - none yet
+   * - 2026-12-21
+     - acl_tree
+     - r5
+     - in progress
+     - in progress
+     - in progress
+     - in progress
+     - in progress
+     - in progress
+     - in progress
+     - none yet
+
+Tree engine global route
+------------------------
+
+Runs r1 to r5 take the tree engine through the clock tree into global
+routing. They have no record of their own yet, and their figures come from
+the flow reports of each run. The WNS, TNS and hold of a route run are those
+after the clock tree, unless the cell says otherwise.
+
+Run r1 routed the tree as placed in the first placement run. Global routing
+did not converge in 30 extra iterations, and the horizontal overflow lay over
+the leaf memories of slots 1 and 2. A single key register and a single
+staging register sent about 430 nets into each compare channel.
+
+Run r2 added the key and staging copies of each slot (``acl_leaf_slot``),
+which cut that to about 180 nets a channel. The overflow fell from 14,986 at
+iteration 10 to 8,541 at iteration 20 but stayed, concentrated over the slot
+1 memories and the gap beside the level-1 memory. With the copies the tree
+floorplan derives a core of 230.256 by 116.640 um.
+
+Run r3 moved the level-1 memory below the level-2 memory in the centre
+column. The overflow stayed over the slot 1 memories, because the placer put
+key copies of slot 0 in channel 1. Run r4 fenced each slot into its own
+channel, which squeezed the node steps, and was abandoned at -587.9 ps.
+Run r5 places the key and staging copies of each slot by hand in their
+channel.
+
+Not checked
+-----------
+
+No run has been through detailed routing, so DRC, parasitic extraction and
+the static IR drop are not known at any level. The top was placed on
+abstracts of the tree engine from before its slot copies.
