@@ -60,6 +60,17 @@ if {$mode eq "func"} {
     set_output_delay {*}$outside -max 400 [get_ports scan_out*]
     set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
+    # Give every path from and to the scan ports ten cycles for setup, as the
+    # top does. The ports carry no information in func mode and change only
+    # around a shift, which shift mode times at 10 ns. Without it, scan_en
+    # at the test enable of a clock gate near the clock root missed setup by
+    # 90 ps after the clock tree. Hold stays on the same edge, so the flow
+    # still repairs hold on the shift paths.
+    set_multicycle_path 10 -setup -end -from [get_ports {scan_en scan_in*}]
+    set_multicycle_path 9 -hold -end -from [get_ports {scan_en scan_in*}]
+    set_multicycle_path 10 -setup -end -to [get_ports scan_out*]
+    set_multicycle_path 9 -hold -end -to [get_ports scan_out*]
+
     # Keep 200 ps on the leaf select for the B1 metal revision of the
     # priority compare, which adds a gate to every round.
     set_max_delay 800 \

@@ -72,7 +72,6 @@ module acl_merge (
 
   reg counter_command_15;
 
-  wire command_clk;
   wire winner_clk;
   wire stage13_clk;
   wire stage14_clk;
@@ -98,18 +97,15 @@ module acl_merge (
     reset_n <= rst_n;
   end
 
-  // Pending command
-  acl_clock_gate u_command_gate (
-    .clk(clk),
-    .enable(command_valid),
-    .test_enable(scan_en),
-    .gated_clk(command_clk)
-  );
-
-  always @(posedge command_clk) begin
-    pending_kind <= command_kind;
-    pending_address <= command_address;
-    pending_data <= command_data;
+  // Pending command. It is loaded through an enable rather than a clock
+  // gate, because command_valid comes from a port and would reach a gate
+  // that the clock tree puts near its root, too late.
+  always @(posedge clk) begin
+    if (command_valid) begin
+      pending_kind <= command_kind;
+      pending_address <= command_address;
+      pending_data <= command_data;
+    end
   end
 
   // Claim an idle slot at the stage of the command's memory

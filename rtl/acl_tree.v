@@ -36,15 +36,10 @@ module acl_tree #(parameter RULES_PER_LEAF = 4) (
   // only when their stage holds a lookup, or a command that still needs them.
 
   // Lookup bus register at edge 3
+  // The input register is not gated, because an enable decoded from the
+  // ports would reach a clock gate that the clock tree puts near its root,
+  // and the input budget leaves no time for that.
   wire command_here = lookup_command & (lookup_data[143:142] == tree_id);
-  wire clock_3;
-
-  acl_clock_gate u_gate_3 (
-    .clk         (clk),
-    .enable      (lookup_valid | command_here),
-    .test_enable (scan_en),
-    .gated_clk   (clock_3)
-  );
 
   reg         valid_3;
   reg         command_3;
@@ -60,7 +55,7 @@ module acl_tree #(parameter RULES_PER_LEAF = 4) (
     end
   end
 
-  always @(posedge clock_3)
+  always @(posedge clk)
     data_3 <= lookup_data;
 
   wire root_write   = command_3 & (data_3[141:139] == KIND_ROOT);

@@ -137,19 +137,12 @@ module plaster_acl (
     .clear_transfer    (clear_transfer)
   );
 
-  // Header port register
+  // Header port register. It is not gated, because hdr_valid would reach a
+  // clock gate near the root of the clock tree too late for its budget.
   reg         header_valid;
   reg [383:0] header;
-  wire        header_clock;
 
-  acl_clock_gate u_header_gate (
-    .clk         (clk),
-    .enable      (hdr_valid),
-    .test_enable (scan_en),
-    .gated_clk   (header_clock)
-  );
-
-  always @(posedge header_clock) begin
+  always @(posedge clk) begin
     header <= hdr_vec;
   end
 

@@ -52,7 +52,7 @@ export MAX_ROUTING_LAYER   = M5
 
 # Placement
 export PLACE_DENSITY                  = 0.60
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL   = $(FLOW_LIB)/scan_swap.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL   = $(BLOCK_DIR)/place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_LIB)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL          = $(FLOW_LIB)/global_connect.tcl
 export SCAN_CHAINS                    = clk:0 clk:1
@@ -70,7 +70,10 @@ export CLOCK_SDC_FILE         = $(SDC_FILE)
 export POST_CTS_TCL           = $(BLOCK_DIR)/clock.tcl
 
 # Abstract
-export ABSTRACT_SOURCE = 4_cts
+# The views are written one corner per session, and sign-off also reads a
+# typical one.
+export ABSTRACT_SOURCE   = 4_cts
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Reports
 export RESERVE_FROM = *match_9* *class_9* *priority_9* *action_9*

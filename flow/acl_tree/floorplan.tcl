@@ -14,13 +14,13 @@ set level2_width [master_width fakeram_256x64]
 set level2_height [master_height fakeram_256x64]
 
 # Leave a compare channel between the pin edges of each leaf pair. The centre
-# column holds the level-2 memory and the channel that both node memories
-# face. The level-1 memory stands above the leaf band, west of the column.
+# column holds both node memories, one above the other, and the channel that
+# they face.
 set channel_min 10.8
 set column_channel_min 9.0
 set column_min [expr {$level2_width + 4 * $halo_x + $column_channel_min}]
 set min_width [expr {4 * (2 * $leaf_width + $channel_min) + 2 * $back_gap + $column_min}]
-set min_height [expr {$leaf_height + 2 * $halo_y + $level1_height}]
+set min_height [expr {$leaf_height + 2 * $halo_y}]
 
 # Size the core
 lassign [size_core $::env(CORE_UTILIZATION) $::env(CORE_ASPECT_RATIO) $::env(CORE_MARGIN) \
@@ -53,17 +53,19 @@ foreach inst [macros_of fakeram_256x128] {
     }
 }
 
-# Place the node memories, pin edges on the column channel. The level-2 memory
-# is level with the leaf tops rather than against the north edge, so that
-# the north band rows run unbroken across the block and tie the east and
-# west halves of the supply grid together.
+# Place the node memories in the column, pin edges on the column channel.
+# Both stay below the leaf tops, so that the north band is left whole as the
+# highway that carries the stage-7 data bus to all four compare channels, and
+# its rows tie the east and west halves of the supply grid together. The
+# level-1 memory first stood in the north band over slot 1 and left a 9 um
+# gap, which the west-bound bus overflowed at global route.
 set level2 [macros_of fakeram_256x64]
 set level2_x [snap_down [expr {$column_x1 - $back_gap - $level2_width}] $::grid_x]
 place_at $level2 $level2_x [expr {$core_y0 + $leaf_height - $level2_height}] R0
 
 set level1 [macros_of fakeram7_128x64]
-set level1_x [snap_down [expr {$column_x0 - $level1_width}] $::grid_x]
-place_at $level1 $level1_x [expr {$core_y1 - $level1_height}] MY
+set level1_x [snap_down [expr {$column_x1 - $back_gap - $level1_width}] $::grid_x]
+place_at $level1 $level1_x $core_y0 R0
 
 # Place the pins by edge
 set die_width [expr {$core_x1 + $core_x0}]

@@ -1,0 +1,26 @@
+# acl_tree placement setup
+
+source [file join [file dirname [info script]] .. lib scan_swap.tcl]
+source [file join [file dirname [info script]] .. lib place_column.tcl]
+
+set block [ord::get_db_block]
+
+# Set each slot's key and staging copies in the north end of its own compare
+# channel, where the stage-7 bus comes in from the north band, and fix them. Left to the placer, part of a slot's key copy drifted toward the
+# stage-7 bus in the column, into the next channel, and its wires then
+# crossed a leaf memory on M2 and M4, which the memory blocks (horizontal
+# overflow at global route). A fence region instead squeezed the node steps
+# out of the channels and cost 500 ps.
+foreach slot {0 1 2 3} {
+    set low [$block findInst "slot\\\[$slot\\\].u_slot/u_leaf_low.u_macro"]
+    set high [$block findInst "slot\\\[$slot\\\].u_slot/u_leaf_high.u_macro"]
+    if {$low eq "NULL" || $high eq "NULL"} {
+        error "slot $slot has no leaf memory pair"
+    }
+    set x0 [[$low getBBox] xMax]
+    set x1 [[$high getBBox] xMin]
+    set y1 [[$low getBBox] yMax]
+    set y0 [expr {$y1 - round(32.4 * [$block getDbUnitsPerMicron])}]
+    place_column "slot $slot channel" $x0 $y0 $x1 $y1 \
+        [list "slot\\\\\\\[$slot\\\\\\\].u_slot/key_8*" "slot\\\\\\\[$slot\\\\\\\].u_slot/staging*"]
+}
