@@ -186,7 +186,7 @@ named. No run has reached detailed routing, so no DRC count exists yet.
      - 26,240 at iteration 10, 28,110 at 20
      - not run
      - not recorded
-     - none yet
+     - acl_tree: global route
    * - 2026-12-21
      - acl_tree
      - r2
@@ -197,7 +197,7 @@ named. No run has reached detailed routing, so no DRC count exists yet.
      - 14,986 at iteration 10, 8,541 at 20
      - not run
      - not recorded
-     - none yet
+     - acl_tree: global route
    * - 2026-12-21
      - acl_tree
      - r3
@@ -208,7 +208,7 @@ named. No run has reached detailed routing, so no DRC count exists yet.
      - 25,480 at iteration 10, 25,752 at 15
      - not run
      - 11,982 cells
-     - none yet
+     - acl_tree: global route
    * - 2026-12-21
      - acl_tree
      - r4
@@ -219,25 +219,46 @@ named. No run has reached detailed routing, so no DRC count exists yet.
      - not run
      - not run
      - 13,644 cells
-     - none yet
+     - acl_tree: global route
    * - 2026-12-21
      - acl_tree
      - r5
-     - in progress
-     - in progress
-     - in progress
-     - in progress
-     - in progress
-     - in progress
-     - in progress
-     - none yet
+     - global route, 30 extra iterations, not converged
+     - -126.5 (clock tree)
+     - -5,881.5 ps
+     - -15.5
+     - 2,255 (iteration 20)
+     - not run
+     - 12,281 cells
+     - acl_tree: global route
+   * - 2026-12-21
+     - acl_tree
+     - r6a
+     - global route, converged
+     - -150.5 (clock tree)
+     - -327.7 ps
+     - not recorded
+     - 0 (171 at iteration 10)
+     - not run
+     - 11,853 cells
+     - acl_tree: global route
+   * - 2026-12-21
+     - acl_tree
+     - r6b
+     - global route, stopped
+     - -107.2 (clock tree)
+     - -422.5 ps
+     - not recorded
+     - 2,784 (iteration 15)
+     - not run
+     - 11,830 cells
+     - acl_tree: global route
 
 Tree engine global route
 ------------------------
 
-Runs r1 to r5 take the tree engine through the clock tree into global
-routing. They have no record of their own yet, and their figures come from
-the flow reports of each run. The WNS, TNS and hold of a route run are those
+Runs r1 to r6b take the tree engine through the clock tree into global
+routing. Their figures come from the flow reports of each run. The WNS, TNS and hold of a route run are those
 after the clock tree, unless the cell says otherwise.
 
 Run r1 routed the tree as placed in the first placement run. Global routing
@@ -255,8 +276,11 @@ Run r3 moved the level-1 memory below the level-2 memory in the centre
 column. The overflow stayed over the slot 1 memories, because the placer put
 key copies of slot 0 in channel 1. Run r4 fenced each slot into its own
 channel, which squeezed the node steps, and was abandoned at -587.9 ps.
-Run r5 places the key and staging copies of each slot by hand in their
-channel.
+Runs r5 and r6a set the key and staging copies of each slot by hand in
+their channel, r5 at its south end and r6a at its north end, where the
+stage-7 bus comes in. Run r6a routed with no overflow. Run r6b, which moved
+the level-1 memory to the north-west corner, did not, and was stopped. The
+record "acl_tree: global route" gives the details.
 
 Not checked
 -----------

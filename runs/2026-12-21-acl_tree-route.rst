@@ -1,0 +1,73 @@
+acl_tree: global route
+======================
+
+The first placed tree engine did not route. Seven runs (r1 to r6b, each
+from synthesis to global route with ``make`` on the stock flow, six threads)
+found the cause and cured it at global route, before any detailed routing.
+
+Compare channels starved
+------------------------
+
+Run r1 took the tree as first placed. Global routing ran all 30 extra
+iterations and ended with horizontal overflow over the leaf memories of
+slots 1 and 2 (26,240 at iteration 10, 28,110 at iteration 20)::
+
+   violation type: Horizontal congestion
+           srcs: net:_03108_ net:slot\[1\].high_half\[112\] net:net4138
+           comment: capacity:0 usage:3 overflow:3
+
+A leaf memory blocks M2 and M4, the only horizontal layers of the tree, so
+every net reaches a compare channel from the north band and runs down it on
+M3 and M5. Each 12.5 um channel took the stage-8 key (144 nets), the high
+write data (128) and the staging register (128), about 430 vertical nets
+against about 450 tracks. Run r2 gave each slot its own copies of the key
+and of the staging register in a kept module, ``acl_leaf_slot``, loaded from
+the one stage-7 data bus, so about 180 nets enter a channel. The overflow
+fell to 8,541 at iteration 20 but stayed over slot 1, where the level-1
+memory stood in the north band and left a 9 um gap for the whole west-bound
+bus.
+
+Run r3 moved the level-1 memory under the level-2 memory in the centre
+column. Part of the key copy of slot 0 was then placed in channel 1 (its
+flops spread from x = 21 to 102 um), pulled toward the bus in the column,
+and its wires crossed the slot 1 memories. Fencing each slot into its
+channel (r4) squeezed the node steps out of the channels and cost 575 ps at
+placement, so it was dropped.
+
+Fix
+---
+
+The flow now sets the 272 key and staging flops of each slot by hand in its
+channel and fixes them before global placement (``flow/acl_tree/place.tcl``).
+At the south end of the channel (r5) the overflow fell to 2,255. At the
+north end (r6a), where the bus comes in from the north band, global routing
+converged::
+
+   [INFO GRT-0096] Final congestion report:
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              447881         79705           17.80%             0 /  0 /  0
+   M3              549363        165411           30.11%             0 /  0 /  0
+   M4              426916         76427           17.90%             0 /  0 /  0
+   M5              400968         69928           17.44%             0 /  0 /  0
+
+Moving the level-1 memory to the north-west corner instead (r6b) left 2,784.
+
+===========================  =========  =========  =========  =========  =========
+Figure                       r1         r2         r5         r6a        r6b
+===========================  =========  =========  =========  =========  =========
+Overflow at iteration 10     26,240     14,986     4,255      171        3,226
+Final overflow               not done   not done   not done   0          not done
+Placed WNS (ps, ideal)       +4.9       not run    -12.5      +18.0      -16.5
+Clock tree WNS (ps)          -130.5     -170.6     -126.5     -150.5     -107.2
+Cells                        10,304     not run    12,281     11,853     11,830
+===========================  =========  =========  =========  =========  =========
+
+The clock tree misses come from two enables that reach clock gates near the
+clock root: the input register's gate, whose enable is decoded from the
+lookup ports (-94.9 ps in r5), and ``scan_en`` at the test enable of the
+slot gates (-90.4 ps). The RTL no longer gates the input register, and the
+scan ports have the func-mode multicycle of the top. Runs after that change
+are not in this record.
+
+Not checked: detailed routing, DRC and extraction. The r1 to r6b databases
+used the RTL before that change.
