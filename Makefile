@@ -78,6 +78,11 @@ $(addprefix report-,$(BLOCKS)): report-%:
 $(addprefix image-,$(BLOCKS)): image-%:
 	QT_QPA_PLATFORM=offscreen $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/lib/image.tcl IMAGE=$(CURDIR)/runs/$*-place.png RUN_LOG_NAME_STEM=image
 
+# Continuous integration: the README's test command
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
 ci-place:
 	$(MAKE) --no-print-directory floorplan-acl_tree
 	$(MAKE) --no-print-directory place-acl_tree

@@ -271,6 +271,28 @@ module plaster_acl (
     .scan_out       (scan_out[7:6])
   );
 
+  // Merge command port register. The command crosses from the update engine
+  // in the north region to the merge east of the tree array, too far for one
+  // cycle, so it takes a register stage on the way. The update engine waits
+  // for command_done, so the extra cycle changes nothing else.
+  reg         merge_port_valid;
+  reg [1:0]   merge_port_kind;
+  reg [8:0]   merge_port_address;
+  reg [127:0] merge_port_data;
+
+  always @(posedge clk) begin
+    if (core_reset)
+      merge_port_valid <= 1'b0;
+    else
+      merge_port_valid <= merge_command_valid;
+  end
+
+  always @(posedge clk) begin
+    merge_port_kind    <= merge_command_kind;
+    merge_port_address <= merge_command_address;
+    merge_port_data    <= merge_command_data;
+  end
+
   // Merge partition
   acl_merge u_merge (
     .clk             (clk),
@@ -281,10 +303,10 @@ module plaster_acl (
     .tree3_result    (tree3_result),
     .side_valid      (side_valid),
     .side_length     (side_length),
-    .command_valid   (merge_command_valid),
-    .command_kind    (merge_command_kind),
-    .command_address (merge_command_address),
-    .command_data    (merge_command_data),
+    .command_valid   (merge_port_valid),
+    .command_kind    (merge_port_kind),
+    .command_address (merge_port_address),
+    .command_data    (merge_port_data),
     .command_done    (merge_command_done),
     .read_valid      (merge_read_valid),
     .read_data       (merge_read_data),

@@ -1,10 +1,13 @@
 include = "signoff/acl_merge.limits.toml"
 design = "designs/acl_merge.json"
 
+[vars]
+flow = "build/flow"                # the flow's work folder; CI builds in its own
+
 [files]
-synth = "build/flow/results/asap7/acl_merge/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/acl_merge/base/6_final.odb"
-gds = "build/flow/results/asap7/acl_merge/base/6_final.gds"
+synth = "$flow/results/asap7/acl_merge/base/1_2_yosys.v"
+odb = "$flow/results/asap7/acl_merge/base/6_final.odb"
+gds = "$flow/results/asap7/acl_merge/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

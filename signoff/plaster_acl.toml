@@ -1,10 +1,13 @@
 include = "signoff/plaster_acl.limits.toml"
 design = "design.json"
 
+[vars]
+flow = "build/flow"                # the flow's work folder; CI builds in its own
+
 [files]
-synth = "build/flow/results/asap7/plaster_acl/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/plaster_acl/base/6_final.odb"
-gds = "build/flow/results/asap7/plaster_acl/base/6_final.gds"
+synth = "$flow/results/asap7/plaster_acl/base/1_2_yosys.v"
+odb = "$flow/results/asap7/plaster_acl/base/6_final.odb"
+gds = "$flow/results/asap7/plaster_acl/base/6_final.gds"
 
 [[macro]]
 name = "fakeram7_128x64"
@@ -24,15 +27,15 @@ model = ["sim/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "acl_tree"
-lef = "build/flow/results/asap7/acl_tree/base/acl_tree.lef"
-gds = "build/flow/results/asap7/acl_tree/base/6_final.gds"
-lib = { slow = "build/flow/results/asap7/acl_tree/base/acl_tree_slow.lib", fast = "build/flow/results/asap7/acl_tree/base/acl_tree_fast.lib", typical = "build/flow/results/asap7/acl_tree/base/acl_tree_typical.lib" }
+lef = "$flow/results/asap7/acl_tree/base/acl_tree.lef"
+gds = "$flow/results/asap7/acl_tree/base/6_final.gds"
+lib = { slow = "$flow/results/asap7/acl_tree/base/acl_tree_slow.lib", fast = "$flow/results/asap7/acl_tree/base/acl_tree_fast.lib", typical = "$flow/results/asap7/acl_tree/base/acl_tree_typical.lib" }
 
 [[macro]]
 name = "acl_merge"
-lef = "build/flow/results/asap7/acl_merge/base/acl_merge.lef"
-gds = "build/flow/results/asap7/acl_merge/base/6_final.gds"
-lib = { slow = "build/flow/results/asap7/acl_merge/base/acl_merge_slow.lib", fast = "build/flow/results/asap7/acl_merge/base/acl_merge_fast.lib", typical = "build/flow/results/asap7/acl_merge/base/acl_merge_typical.lib" }
+lef = "$flow/results/asap7/acl_merge/base/acl_merge.lef"
+gds = "$flow/results/asap7/acl_merge/base/6_final.gds"
+lib = { slow = "$flow/results/asap7/acl_merge/base/acl_merge_slow.lib", fast = "$flow/results/asap7/acl_merge/base/acl_merge_fast.lib", typical = "$flow/results/asap7/acl_merge/base/acl_merge_typical.lib" }
 
 # Scan ports in functional mode, which the specification leaves open
 [[timing.port]]

@@ -1,0 +1,87 @@
+# Plaster-ACL
+
+Plaster-ACL is the ingress ACL classifier of one 400 Gb/s pipe of a switch
+ASIC. It takes one 384-bit header vector per cycle of a 1.0 GHz clock, builds
+a 144-bit key through a byte crossbar, searches four bit-selecting decision
+trees at once, picks the best matching rule, reads its 128-bit action,
+counts the packet and returns a 144-bit result exactly 16 cycles later. A
+528-bit packet-body bus crosses the block through two register stages, and
+an AHB-Lite slave on its own clock writes the tables and reads the 512
+counters. It is built in the ASAP7 kit as three hardened levels: the top
+`plaster_acl`, four tree engines `acl_tree` and one merge partition
+`acl_merge`, with 46 SRAM macros.
+
+![Top level after placement](runs/plaster_acl-small.png)
+
+The design is **not signed off**. This revision holds the full RTL of all
+three levels, its testbenches and model, the constraints and a flow that
+places every level on its designed floorplan. Clock trees exist for the
+partitions only; nothing is routed yet, and no `signoff` run has covered
+layout, timing or decks. The RTL is not frozen.
+
+## Targets and results
+
+Every figure names the run that made it. Figures at placement use ideal
+clocks at the slow corner (SS, 0.63 V, 100 C) with 5% OCV derates and the
+setup uncertainty, and rest on the typical-only SRAM views, derated by 10%,
+so they are estimates.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Lookup rate | 1.0 G lookups/s | 1000 results per 1000 cycles | bench `+test=workload`, `signoff --only bench` |
+| Latency, header to result | at most 20 cycles, fixed | 16, checked on every result | every bench run |
+| Core clock at SS | 1.0 ns | placed: tree +4.9 ps, merge +11.2 ps, top -0.8 ps | runs/2026-12-21-*-place.rst |
+| Partitions after clock tree | 1.0 ns | tree -181 ps, merge -54 ps (open) | runs/2026-12-21-plaster_acl-place.rst |
+| SLVT share per level | at most 28% | tree 14.1%, merge 11.8%, top 14.6% | same placement runs |
+| Starting utilization | 52% tree, 46% merge | 51.7%, 44.8% | doc/floorplan.rst |
+| Top outline | about 2:1, channels at most 12 um | 651.9 x 304.6 um (2.14:1), 10.8 um channels | runs/2026-12-21-plaster_acl-place.rst |
+| Placed cells | about 108,000 planned | 71,200 (tree 10,304 x 4, merge 3,798, top 26,186) | placement runs; see R10 in doc/design_review.rst |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 29, 18; tree 30, 19; merge 30, 19 | doc/verification.rst |
+| Line and branch coverage | 90% | tree 100%, merge 100% | `signoff --only coverage` |
+| Static IR drop | 3% in all, 1.5% per level | not measured | |
+| Spares | 2% of cell area, within 30 um | not placed | |
+| I/O budgets, hold, port skew | see doc/constraints.rst | not timed after a top clock tree | |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | the RTL, one module per file |
+| `sim/` | simulation models of the four SRAM masters |
+| `tb/` | the system testbench and the partition benches |
+| `model/` | the Python reference model, table builder and vector writer |
+| `tests/cases/` | vectors written by `model/make_cases.py` |
+| `constraints/` | SDC of every level, both modes |
+| `flow/` | the flow library (`flow/lib`) and each level's setup, floorplan, power grid and clock files |
+| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `doc/` | the plan, interface specification, constraints, floorplans, verification and the review table |
+| `runs/` | run records, layout pictures and report excerpts |
+| `scripts/` | the project's own checks and the CI driver |
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off:
+only `SIGNOFF PASS` is signed off. It also uses OpenROAD with the
+OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7 platform, Yosys, Verilator,
+Icarus Verilog, KLayout and Python 3.
+
+## Building and testing
+
+| Command | What it does |
+|---|---|
+| `make ci` | the CI checks, about 20 minutes: model, function and mutants of every level, four-state reset check, the tree engine through placement with its floorplan, scan and early sign-off checks, and the constraints of the merge and the top on their netlists |
+| `make place-acl_tree` | synthesis, floorplan and placement of one level (also `acl_merge`, `plaster_acl`) |
+| `make cts-acl_tree`, `make views` | a partition's clock tree, and the partitions' abstracts for the top |
+| `make check-acl_tree` | floorplan, scan and placement checks of a placed level |
+| `make check-four-state`, `make check-scan-shift` | the project's own reset and scan shift simulations |
+| `python3 model/make_cases.py` | rewrites the vectors in `tests/cases/` |
+| `signoff run signoff/acl_tree.toml --only design,bench` | the testbench on the RTL |
+
+Make `build/` a link to a folder outside the checkout before long runs; the
+flow writes every stage's database there.
+
+## Documents
+
+Start with `doc/plan.rst` for the design and `doc/interface.rst` for what is
+seen at the ports and registers. `doc/design_review.rst` keeps the review
+findings with their tests.
