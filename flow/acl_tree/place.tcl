@@ -24,3 +24,13 @@ foreach slot {0 1 2 3} {
     place_column "slot $slot channel" $x0 $y0 $x1 $y1 \
         [list "slot\\\\\\\[$slot\\\\\\\].u_slot/key_8*" "slot\\\\\\\[$slot\\\\\\\].u_slot/staging*"]
 }
+
+# Set the stage-6 and stage-7 data registers in the north band over the
+# centre column, where the bus to the four channels and the level-2 step
+# start. Left to the placer, up to 42 of them went into channel 1, and the
+# bus then crossed the slot 1 memories.
+set west [$block findInst "slot\\\[1\\\].u_slot/u_leaf_high.u_macro"]
+set east [$block findInst "slot\\\[2\\\].u_slot/u_leaf_low.u_macro"]
+set top [[$block getCoreArea] yMax]
+place_column "stage-7 bus" [[$west getBBox] xMax] [expr {[[$west getBBox] yMax] + round(2.16 * [$block getDbUnitsPerMicron])}] \
+    [[$east getBBox] xMin] $top {data_6* data_7*}
