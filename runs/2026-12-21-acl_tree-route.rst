@@ -69,5 +69,37 @@ slot gates (-90.4 ps). The RTL no longer gates the input register, and the
 scan ports have the func-mode multicycle of the top. Runs after that change
 are not in this record.
 
-Not checked: detailed routing, DRC and extraction. The r1 to r6b databases
-used the RTL before that change.
+Runs after the change
+---------------------
+
+Run r7 took the tree with that change through the clock tree in the main
+work folder: setup +1.0 ps and hold +15.0 ps after repair, so both clock
+gate misses are gone. Its global route did not converge, though: the
+overflow went 8,296, 1,387, 1,295 and 6,727 at iterations 10 to 25, over
+the slot 1 memories. Up to 42 of the stage-6 and stage-7 data registers
+had been placed in channel 1 (from x = 76 um), and the bus to the four
+channels crossed the slot 1 memories from there. In r6a only 13 had, which
+is why r6a converged and r7 did not.
+
+Run r8 sets those 288 registers by hand in the north band over the centre
+column. The overflow then stayed between 677 and 2,286 from iteration 5 to
+25, now over the slot 2 memories and channel 2, and the run was stopped at
+iteration 25. Hold after the clock tree was -26.1 ps in r8.
+
+=============================  ==========  ==========
+Figure                         r7          r8
+=============================  ==========  ==========
+Placed WNS (ps, ideal)         +15.4       +13.9
+Cells                          11,862      11,897
+SLVT share                     15.7%       15.7%
+Leaf select reserve (ps)       241.6       244.3
+Clock tree WNS / hold (ps)     +1.0/+15.0  +0.9/-26.1
+Overflow at iteration 25       6,727       1,071
+=============================  ==========  ==========
+
+The tree engine is therefore not yet routable as placed: global route
+overflow stays near 1,000 around one pair of compare channels. The next
+step is to study the channel next to the column (capacity against demand
+per gcell) before any detailed routing.
+
+Not checked: detailed routing, DRC and extraction.

@@ -159,11 +159,39 @@ corner too.
 Run times were 2 min 18 s from synthesis to the power grid and 10 min 16 s
 for placement, of which global placement took 5 min 18 s.
 
+Placement on the new views
+--------------------------
+
+After the partitions lost the clock gates whose enables come from their
+ports, their clock tree databases met setup (tree +1.0 ps, merge -0.9 ps),
+and the top was placed again on their views. It then missed by 113 ps on
+the merge command port::
+
+   u_merge/command_data[30] (acl_merge)  877.78  991.14 -113.36 (VIOLATED)
+   u_update_engine.command_data[30]$_DFFE_PP_/D  943.48 1048.29 -104.81 (VIOLATED)
+
+The command register in the update engine held its value through a mux
+whose inverter the repair had put near the merge, so both its own hold loop
+and the merge pin crossed the die. A register stage now sits on the command
+port in the top, and the update engine waits for ``command_done`` as
+before. Placed again (place 5):
+
+======================================  ==========  ==========
+Figure                                  place 4     place 5
+======================================  ==========  ==========
+WNS / TNS at SS (ps, ideal)             -0.8/-0.8   +0.8/0
+Own cells (no taps)                     26,186      25,905
+SLVT share                              14.6%       12.2%
+Lookup bus to the trees (ps)            +12.2       +20.9
+Key crossbar (ps)                       -0.8        +0.8
+Tree results to the merge (ps)          +364.2      +370.9
+======================================  ==========  ==========
+
 Not checked
 -----------
 
-Clocks are ideal at the top, and the partitions' abstracts come from their
-clock tree databases, which miss setup by 181 ps (tree) and 54 ps (merge).
+Clocks are ideal at the top. Place 5 read the tree views of run r7, whose
+global route does not converge (see "acl_tree: global route").
 Hold at the top (-15 ps on the merge result into ``res_data``) is left to the
 clock tree stage. Nothing is routed, the static IR drop was not analysed, and
 the scan chains were traced in the netlist but not flushed in simulation.

@@ -253,11 +253,55 @@ named. No run has reached detailed routing, so no DRC count exists yet.
      - not run
      - 11,830 cells
      - acl_tree: global route
+   * - 2026-12-21
+     - acl_tree
+     - r7
+     - global route, not converged
+     - +1.0 (clock tree)
+     - 0
+     - +15.0
+     - 6,727 (iteration 25)
+     - not run
+     - 11,862 cells
+     - acl_tree: global route
+   * - 2026-12-21
+     - acl_tree
+     - r8
+     - global route, stopped at iteration 25
+     - +0.9 (clock tree)
+     - 0
+     - -26.1
+     - 1,071 (iteration 25)
+     - not run
+     - 11,897 cells
+     - acl_tree: global route
+   * - 2026-12-21
+     - acl_merge
+     - r7
+     - clock tree, command register without a clock gate
+     - -0.9 (clock tree)
+     - -1.7 ps
+     - -7.4
+     - not run
+     - not run
+     - 4,077 cells
+     - none; figures from the flow report
+   * - 2026-12-21
+     - plaster_acl
+     - place 5
+     - placement on the r7 views, merge command port register
+     - +0.8
+     - 0
+     - +0.5
+     - not run
+     - not run
+     - 25,905 cells
+     - plaster_acl: first placement
 
 Tree engine global route
 ------------------------
 
-Runs r1 to r6b take the tree engine through the clock tree into global
+Runs r1 to r8 take the tree engine through the clock tree into global
 routing. Their figures come from the flow reports of each run. The WNS, TNS and hold of a route run are those
 after the clock tree, unless the cell says otherwise.
 

@@ -16,31 +16,39 @@ counters. It is built in the ASAP7 kit as three hardened levels: the top
 The design is **not signed off**. This revision holds the full RTL of all
 three levels, its testbenches and model, the constraints and a flow that
 places every level on its designed floorplan. Clock trees exist for the
-partitions only; nothing is routed yet, and no `signoff` run has covered
-layout, timing or decks. The RTL is not frozen.
+partitions only. Nothing is routed: the tree engine's global route still
+leaves about 1,000 of overflow. No `signoff` run has covered layout, timing
+or decks, and every such check stands in `signoff/pending`. The RTL is not
+frozen.
 
 ## Targets and results
 
-Every figure names the run that made it. Figures at placement use ideal
-clocks at the slow corner (SS, 0.63 V, 100 C) with 5% OCV derates and the
-setup uncertainty, and rest on the typical-only SRAM views, derated by 10%,
-so they are estimates.
+Every figure names the run that made it (the runs are listed in
+`runs/README.rst`, all on 2026-12-21). Timing is at the slow corner (SS) with
+5% OCV derates and the setup uncertainty, ideal clocks at placement and
+propagated clocks after a clock tree, with placement parasitics. It rests on
+the typical-only SRAM views, derated by 10%, so these figures are estimates. Runs
+tree r7 and merge r7 were made at commit 43e4c22, tree r8 at a939412, top
+place 5 at 0e623aa, and the bench, mutant and coverage figures at 0e623aa.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lookup rate | 1.0 G lookups/s | 1000 results per 1000 cycles | bench `+test=workload`, `signoff --only bench` |
+| Lookup rate | 1.0 G lookups/s | 1000 results per 1000 cycles | bench `+test=workload` |
 | Latency, header to result | at most 20 cycles, fixed | 16, checked on every result | every bench run |
-| Core clock at SS | 1.0 ns | placed: tree +4.9 ps, merge +11.2 ps, top -0.8 ps | runs/2026-12-21-*-place.rst |
-| Partitions after clock tree | 1.0 ns | tree -181 ps, merge -54 ps (open) | runs/2026-12-21-plaster_acl-place.rst |
-| SLVT share per level | at most 28% | tree 14.1%, merge 11.8%, top 14.6% | same placement runs |
-| Starting utilization | 52% tree, 46% merge | 51.7%, 44.8% | doc/floorplan.rst |
-| Top outline | about 2:1, channels at most 12 um | 651.9 x 304.6 um (2.14:1), 10.8 um channels | runs/2026-12-21-plaster_acl-place.rst |
-| Placed cells | about 108,000 planned | 71,200 (tree 10,304 x 4, merge 3,798, top 26,186) | placement runs; see R10 in doc/design_review.rst |
+| Core clock at SS, placed | 1.0 ns | tree +15.4 ps, merge -6.0 ps, top +0.8 ps | tree r7, merge r7, top place 5 (runs/README.rst) |
+| Core clock at SS, after the partitions' clock trees | 1.0 ns | tree +1.0 ps, merge -0.9 ps; top not yet | tree r7, merge r7 |
+| Hold after the partitions' clock trees | 8 ps uncertainty | tree +15.0 ps, merge -7.4 ps | tree r7, merge r7 |
+| Reserve on leaf select and merge compare | 200 ps | tree 241.6 ps, merge 321.3 ps | tree r7, merge r7 |
+| SLVT share per level | at most 28% | tree 15.7%, merge 10.9%, top 12.2% | tree r7, merge r7, top place 5 |
+| Starting utilization | 52% tree, 46% merge | 51.2%, 44.8% | `make check-acl_tree`, doc/floorplan.rst |
+| Top outline | about 2:1, channels at most 12 um | 653.6 x 304.6 um core, 10.8 um channels | top place 5 |
+| Placed cells | about 108,000 planned | about 77,400 (tree 11,862 x 4, merge 4,077, top 25,905) | same runs; R10 in doc/design_review.rst |
+| Global route | no overflow | tree: 1,071 left at iteration 25 (r8); merge, top not routed | runs/2026-12-21-acl_tree-route.rst |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | top 29, 18; tree 30, 19; merge 30, 19 | doc/verification.rst |
-| Line and branch coverage | 90% | tree 100%, merge 100% | `signoff --only coverage` |
+| Line and branch coverage | 90% | top 99.8%, 99.5%; tree 100%; merge 100% | `signoff --only coverage` |
 | Static IR drop | 3% in all, 1.5% per level | not measured | |
 | Spares | 2% of cell area, within 30 um | not placed | |
-| I/O budgets, hold, port skew | see doc/constraints.rst | not timed after a top clock tree | |
+| I/O budgets, port skew | doc/constraints.rst | not timed with a clock tree at the top | |
 
 ## Layout of the repository
 
