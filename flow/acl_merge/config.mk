@@ -75,3 +75,8 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Reports
 export RESERVE_FROM = *tree0_11* *tree1_11* *tree2_11* *tree3_11*
 export RESERVE_TO   = *winner_*_12*
+
+# Layout
+# The kit ships no layout of its register file, so the merge of the final
+# GDS must accept an empty cell for every fakeram and fakeregfile master.
+export GDS_ALLOW_EMPTY = fake.*
