@@ -7,7 +7,8 @@ concrete cases through it and reported the faults they could show. A second
 reading of the plan found five more cases (S1 to S5). Each row gives the
 failing case, its severity, the fix now in the design and the test or run
 that covers it. Test names are runs of the system testbench
-(``tb/plaster_acl_tb.sv``, run as ``+test=NAME``).
+(``tb/plaster_acl_tb.sv``, run as ``+test=NAME``) unless a partition bench
+is named.
 
 .. list-table::
    :header-rows: 1
@@ -131,15 +132,18 @@ that covers it. Test names are runs of the system testbench
        sum of its idle slot, so it passes through both bypass stages.
      - ``counters``: one counter hit on every cycle with sparse idle slots
        while it is cleared, final count checked against a consistent split
-       point
+       point; the merge's own bench (``tb/acl_merge_tb.sv``): a counter write
+       with a lookup of the same counter exactly one slot behind it
    * - S2
      - In B1, a deny rule that does not match could beat a permit rule that
        does, because the majority term sees the raw class bit.
      - high
      - The class bit is masked with the match before the match register, and
        a tree miss sends class 0.
-     - ``priority``: class-1 rules that do not match beside class-0 rules
-       that do; result class is 0 on every miss
+     - the tree engine's own bench (``tb/acl_tree_tb.sv``): a class-1 rule
+       that does not match beside a class-0 rule that does, in every slot
+       order, and class 0 whenever hit is 0; ``priority``: result class 0 on
+       every miss
    * - S3
      - The AHB side learned of a core reset 2.5 to 5 ns late, so a command
        could complete with OKAY while the core was in reset, and a short

@@ -109,7 +109,7 @@ top     ``plaster_acl.v:212``, ``core_reset`` stuck   ``lookup_valid`` is not cl
         at 0 for ``lookup_valid``                     edge of a core reset
 top     ``acl_counter_bank.v:118``, ``access`` stuck  counter bank 3 is read on cycles with no      not visible
         at 1 in the bank 3 read enable                access
-tree    ``acl_tree.v:44``, ``command_here`` stuck at  the stage-3 data register loads on every      not visible
+tree    ``acl_tree.v:44``, ``command_here`` stuck at  the stage-3 data register loads on every      gone with the gate
         1 in the enable of ``u_gate_3``               cycle
 merge   ``acl_counter_bank.v:49``, ``command_write``  every counter bank read enable is asserted    not visible
         stuck at 1 in ``access``                      on every cycle
@@ -171,18 +171,26 @@ lookup bus on every cycle. On the cycles that the gate would otherwise keep
 closed, ``valid_3`` and ``command_3`` are 0 on the next cycle, so no stage
 reads ``data_3`` until a later lookup or command loads it again.
 
+The tree engine's input register later lost its clock gate, because its
+enable came from the ports too late for a gate near the clock root, so this
+mutant no longer exists.
+
 Results
 -------
 
 Caught mutants, out of 30 drawn over all modules and 20 in control logic:
 
-=========  ===========  ==========  ===============  ==============
-Level      All, before  All, after  Control, before  Control, after
-=========  ===========  ==========  ===============  ==============
-top        27           29          18               18
-tree       30           30          19               19
-merge      30           30          19               19
-=========  ===========  ==========  ===============  ==============
+=========  ===========  ==========  ===============  ==============  ============  ===============
+Level      All, before  All, after  Control, before  Control, after  All, latest   Control, latest
+=========  ===========  ==========  ===============  ==============  ============  ===============
+top        27           29          18               18              29           18
+tree       30           30          19               19              30           20
+merge      30           30          19               19              30           19
+=========  ===========  ==========  ===============  ==============  ============  ===============
 
-The mutants that remain are the five listed above as not visible, and the
+The latest columns come from the CI run at commit ce6bbf8, after the input
+registers lost their clock gates and the merge command port gained its
+register stage.
+
+The mutants that remain are the four listed above as not visible, and the
 mutants that sign-off proves equivalent or sets aside.
