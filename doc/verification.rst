@@ -180,13 +180,13 @@ Results
 
 Caught mutants, out of 30 drawn over all modules and 20 in control logic:
 
-=========  ===========  ==========  ===============  ==============  ============  ===============
-Level      All, before  All, after  Control, before  Control, after  All, latest   Control, latest
-=========  ===========  ==========  ===============  ==============  ============  ===============
-top        27           29          18               18              29           18
-tree       30           30          19               19              30           20
-merge      30           30          19               19              30           19
-=========  ===========  ==========  ===============  ==============  ============  ===============
+=====  ===========  ==========  ===============  ==============  ===========  ===============
+Level  All, before  All, after  Control, before  Control, after  All, latest  Control, latest
+=====  ===========  ==========  ===============  ==============  ===========  ===============
+top    27           29          18               18              29           18
+tree   30           30          19               19              30           20
+merge  30           30          19               19              30           19
+=====  ===========  ==========  ===============  ==============  ===========  ===============
 
 The latest columns come from the CI run at commit ce6bbf8, after the input
 registers lost their clock gates and the merge command port gained its
