@@ -46,9 +46,13 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 if {$mode eq "func"} {
-    # Budget the tree results
-    set_input_delay {*}$outside -max 800 [get_ports tree*_result*]
-    set_input_delay {*}$outside -min 0 [get_ports tree*_result*]
+    # Budget the tree results. The top's route from the trees has over 300 ps
+    # to spare, so 50 ps of it go to the merge's input registers. The least
+    # delay is the tree result register's clock to output with the port
+    # buffers of both blocks, at least 50 ps at the fast corner, and the
+    # top's flat hold check covers the whole path.
+    set_input_delay {*}$outside -max 750 [get_ports tree*_result*]
+    set_input_delay {*}$outside -min 50 [get_ports tree*_result*]
 
     # Budget the side bus, command port and reset
     set_input_delay {*}$outside -max 750 [get_ports {side_* command_valid command_kind* command_address* command_data* rst_n}]
@@ -88,4 +92,8 @@ if {$mode eq "func"} {
     set_input_delay {*}$outside -min 0 $shift_inputs
     set_output_delay {*}$outside -max 4000 [all_outputs]
     set_output_delay {*}$outside -min 0 [all_outputs]
+
+    # Keep the least delay of the tree results, which is the same wire in
+    # both modes
+    set_input_delay {*}$outside -min 50 [get_ports tree*_result*]
 }

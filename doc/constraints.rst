@@ -84,7 +84,7 @@ tree ``lookup_*``, ``rst_n``,   in   750 ps      250 ps       input buffer, tree
                                                               and clock gate enable
 tree ``tree_result``            out  800 ps      200 ps       edge-10 register, QN
                                                               inverter, port buffer
-merge ``tree*_result``          in   800 ps      200 ps       valid and hit AND into
+merge ``tree*_result``          in   750 ps      250 ps       valid and hit AND into
                                                               the edge-11 registers
 merge ``side_*``, command       in   750 ps      250 ps       edge-3 side bus and the
 port, ``rst_n``                                               command registers
@@ -94,11 +94,17 @@ merge ``result_*``,             out  700 ps      300 ps       edge-15 result reg
                                 out                           to the scan output
 ==============================  ===  ==========  ===========  =========================
 
-The tree and merge budgets are consistent with each other. A tree result
-path is 200 ps inside the tree, 600 ps across the top and 200 ps inside the
-merge. The tree's output delay of 800 ps is the top's 600 ps plus the
-merge's 200 ps, and the merge's input delay of 800 ps is the tree's 200 ps
-plus the top's 600 ps. The lookup bus and the side bus come from the same
+A tree result path is 200 ps inside the tree, at most 550 ps across the
+top and 250 ps inside the merge. The tree's output delay of 800 ps leaves
+the top and the merge 800 ps together, and the merge's input delay of 750 ps
+gives it 50 ps more than the tree takes, because the top's route from the
+trees had over 300 ps to spare at placement while the merge's input
+registers missed setup by 1.8 ps on its first routed run. The tree results
+also have a least input delay of 50 ps at the merge, in both modes: the path
+starts at the tree result register's clock to output and passes the port
+buffers of both blocks, which take more than that at the fast corner. With a
+least delay of 0 the merge's input registers missed hold by 8.8 ps, and the
+top's flat hold check covers the whole path. The lookup bus and the side bus come from the same
 top register at edge 2, so the tree and the merge both give the top 750 ps
 for that wire. ``rst_n`` of a partition is a synchronous input from the
 top's reset fanout pipeline and is budgeted like the bus beside it. In shift

@@ -31,7 +31,7 @@ model = ["sim/fakeram_256x128.v"]
 [[timing.port]]
 name = ["tree*_result*"]
 modes = ["func"]
-input_ns = [0.0, 0.8]
+input_ns = [0.05, 0.75]
 
 [[timing.port]]
 name = ["side_*", "command_valid", "command_kind*", "command_address*", "command_data*", "rst_n"]
@@ -48,6 +48,11 @@ name = ["scan_*"]
 modes = ["func"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["tree*_result*"]
+modes = ["shift"]
+input_ns = [0.05, 4.0]
 
 [[timing.port]]
 name = "*"

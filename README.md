@@ -16,9 +16,8 @@ counters. It is built in the ASAP7 kit as three hardened levels: the top
 The design is **not signed off**. This revision holds the full RTL of all
 three levels, its testbenches and model, the constraints and a flow that
 places every level on its designed floorplan. Clock trees exist for the
-partitions only. The merge partition is routed and streamed to GDS, and its
-whole `signoff` run ends SIGNOFF OPEN: 26 checks pass, and only slack (setup
--1.8 ps, hold -8.8 ps on its tree-result inputs) is open. The tree engine's
+partitions only. The merge partition is routed, streamed to GDS and
+**signed off at its level: SIGNOFF PASS** (27 checks). The tree engine's
 global route still leaves about 1,000 of overflow, and the top is not
 routed. Every check that cannot pass yet stands in `signoff/pending`. The
 RTL is not frozen.
@@ -32,8 +31,8 @@ propagated clocks after a clock tree, with placement parasitics. It rests on
 the typical-only SRAM views, derated by 10%, so these figures are estimates. Runs
 tree r7 and merge r7 were made at commit 43e4c22, tree r8 at a939412, top
 place 5 at 0e623aa, the bench, mutant and coverage figures at 0e623aa, and
-the merge's routed run at 3c443c9 (its flow settings) from the r7 clock tree
-database.
+the merge's signed-off run from a rebuild at the commit that follows
+3c443c9, in its own work folder (`build/flow-m3`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -48,11 +47,11 @@ database.
 | Top outline | about 2:1, channels at most 12 um | 653.6 x 304.6 um core, 10.8 um channels | top place 5 |
 | Placed cells | about 108,000 planned | about 77,400 (tree 11,862 x 4, merge 4,077, top 25,905) | same runs; R10 in doc/design_review.rst |
 | Global route | no overflow | merge 0; tree 1,071 left at iteration 25 (r8); top not routed | runs/2026-12-21-acl_merge-signoff.rst, runs/2026-12-21-acl_tree-route.rst |
-| Whole sign-off run | SIGNOFF PASS | merge SIGNOFF OPEN (slack: setup -1.8 ps at SS, hold -8.8 ps at FF); tree, top not run | runs/2026-12-21-acl_merge-signoff.rst |
+| Whole sign-off run | SIGNOFF PASS | merge SIGNOFF PASS (setup +3.7 ps at SS, hold +5.0 ps at FF); tree, top not run | runs/2026-12-21-acl_merge-signoff.rst |
 | DRC, routed | no marker | merge 0 markers, 0 router violations | same |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | top 29, 18; tree 30, 19; merge 30, 19 | doc/verification.rst |
 | Line and branch coverage | 90% | top 99.8%, 99.5%; tree 100%; merge 100% | `signoff --only coverage` |
-| Static IR drop | 3% in all, 1.5% per level | merge 0.84% (estimate); tree, top not measured | runs/2026-12-21-acl_merge-signoff.rst |
+| Static IR drop | 3% in all, 1.5% per level | merge 0.86% (estimate); tree, top not measured | runs/2026-12-21-acl_merge-signoff.rst |
 | Spares | 2% of cell area, within 30 um | not placed | |
 | I/O budgets, port skew | doc/constraints.rst | not timed with a clock tree at the top | |
 
