@@ -23,7 +23,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	$(EXTRA)
 
 .PHONY: help ci-place test-checks views $(foreach b,$(BLOCKS),synth-$(b) floorplan-$(b) place-$(b) check-$(b) report-$(b) image-$(b) clean-$(b))
-.PHONY: $(foreach b,$(PARTITIONS),cts-$(b) abstract-$(b))
+.PHONY: $(foreach b,$(PARTITIONS),cts-$(b) abstract-$(b)) $(foreach b,$(BLOCKS),final-$(b))
 
 help:
 	@echo "Targets, for BLOCK in $(BLOCKS) and PARTITION in $(PARTITIONS):"
@@ -34,9 +34,11 @@ help:
 	@echo "  clean-BLOCK                               remove the variant's results"
 	@echo "  ci-place                                  acl_tree through placement, then its checks"
 	@echo "  cts-PARTITION abstract-PARTITION          clock tree, then the LEF and Liberty views the top reads"
+	@echo "  final-BLOCK                               routing, fill, final report and GDS"
+	@echo "  signoff                                   every level from a clean work folder to GDS, then sign-off"
 	@echo "  views                                     abstracts of both partitions"
 	@echo "  test-checks                               the checks must fail on a broken copy of their input"
-	@echo "Variables: VARIANT=$(VARIANT) WORK=$(WORK) THREADS=$(THREADS) EXTRA='ORFS overrides'"
+	@echo "Variables: VARIANT=$(VARIANT) WORK=$(WORK) THREADS=$(THREADS) VIEW_STAGE=$(VIEW_STAGE) EXTRA='ORFS overrides'"
 	@echo "A new level needs flow/NAME/config.mk, an entry in BLOCKS and floorplan targets in scripts/check_floorplan.tcl."
 
 $(addprefix synth-,$(BLOCKS)): synth-%:
@@ -56,12 +58,19 @@ $(addprefix cts-,$(PARTITIONS)): cts-%:
 	$(call orfs,$*) place
 	$(call orfs,$*) do-cts
 
+# Route, fill, extract, report and stream out
+$(addprefix final-,$(BLOCKS)): final-%:
+	$(call orfs,$*) finish
+
 # The top reads these views. Each corner is written in a session of its own.
+# CI builds them from the clock tree stage; sign-off from the routed block.
+VIEW_STAGE ?= 4_cts
+view_prerequisite = $(if $(filter 6_final,$(VIEW_STAGE)),finish,cts)
 $(addprefix abstract-,$(PARTITIONS)): abstract-%:
-	$(call orfs,$*) cts
-	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl CORNERS=slow ABSTRACT_CORNER=slow RUN_LOG_NAME_STEM=abstract_slow
-	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl CORNERS=fast ABSTRACT_CORNER=fast RUN_LOG_NAME_STEM=abstract_fast
-	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl CORNERS=typical ABSTRACT_CORNER=typical RUN_LOG_NAME_STEM=abstract_typical
+	$(call orfs,$*) $(view_prerequisite)
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl ABSTRACT_SOURCE=$(VIEW_STAGE) CORNERS=slow ABSTRACT_CORNER=slow RUN_LOG_NAME_STEM=abstract_slow
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl ABSTRACT_SOURCE=$(VIEW_STAGE) CORNERS=fast ABSTRACT_CORNER=fast RUN_LOG_NAME_STEM=abstract_fast
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl ABSTRACT_SOURCE=$(VIEW_STAGE) CORNERS=typical ABSTRACT_CORNER=typical RUN_LOG_NAME_STEM=abstract_typical
 
 views: $(addprefix abstract-,$(PARTITIONS))
 
@@ -82,6 +91,20 @@ $(addprefix image-,$(BLOCKS)): image-%:
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# Every level from an empty work folder to GDS, the sign-off command at every
+# level, then the project's own checks. It takes hours.
+.PHONY: signoff
+signoff:
+	WORK=$(WORK) scripts/signoff.sh
+
+# Spare cells and the B1 hooks of one level, on its routed database
+.PHONY: $(foreach b,$(BLOCKS),check-spares-$(b) check-b1-$(b))
+$(addprefix check-spares-,$(BLOCKS)): check-spares-%:
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/scripts/check_spares.tcl RUN_LOG_NAME_STEM=check_spares
+
+$(addprefix check-b1-,$(BLOCKS)): check-b1-%:
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/scripts/check_b1_hooks.tcl RUN_LOG_NAME_STEM=check_b1_hooks
 
 ci-place:
 	$(MAKE) --no-print-directory floorplan-acl_tree
@@ -128,9 +151,27 @@ test-checks:
 # Reset and scan checks
 
 .PHONY: check-four-state check-scan-shift test-four-state test-scan-shift $(addprefix check-scan-shift-,$(BLOCKS))
+.PHONY: check-staging-proof test-staging-proof
 
 check-four-state:
 	scripts/four_state.sh
+
+# The hold waiver on the leaf memories' low half rests on this proof
+check-staging-proof:
+	scripts/prove_staging.sh
+
+# The proof must fail on RTL in which a rule write may meet a reset
+test-staging-proof:
+	@mkdir -p $(CHECK_FAULTS)
+	sed 's/command_7 & ~reset & (data_7/command_7 \& (data_7/' rtl/acl_tree.v > $(CHECK_FAULTS)/acl_tree.v
+	! cmp -s rtl/acl_tree.v $(CHECK_FAULTS)/acl_tree.v
+	@if scripts/prove_staging.sh --replace $(CHECK_FAULTS)/acl_tree.v > $(CHECK_FAULTS)/staging.log 2>&1; then \
+		echo "TEST FAIL: the staging proof passed a rule write during reset"; exit 1; \
+	elif grep -q "model found: FAIL" build/checks/staging/slot0.log; then \
+		echo "TEST PASS: the staging proof found a counterexample"; \
+	else \
+		echo "TEST FAIL: the staging proof failed for another reason, see $(CHECK_FAULTS)/staging.log"; exit 1; \
+	fi
 
 $(addprefix check-scan-shift-,$(BLOCKS)): check-scan-shift-%:
 	WORK=$(WORK) VARIANT=$(VARIANT) THREADS=$(THREADS) scripts/scan_shift.sh $*

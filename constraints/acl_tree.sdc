@@ -31,6 +31,16 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_128x64}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_128x64}]
 
+# Waive hold from the rule staging registers to the low leaf memories. A
+# staging register changes only on an edge that ends a RULE_LOW command or
+# starts a reset, and a leaf memory writes only on an edge that ends a
+# RULE_HIGH command outside reset, so no memory takes its write data on an
+# edge at which the staging register changes. In shift mode the memories
+# hold nothing that a test needs.
+set_false_path -hold \
+    -from [get_cells -hier *u_slot/staging*] \
+    -to [get_pins -hier *u_leaf_low.u_macro/wd_in*]
+
 # Hold scan_en high while shifting. In func mode it stays free, so that the
 # flow also repairs hold on the shift paths.
 if {$mode eq "shift"} {
@@ -45,10 +55,12 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 if {$mode eq "func"} {
-    # Budget the lookup bus
+    # Budget the lookup bus. Its least delay is the top register's clock to
+    # output and the repeaters to the tree, as derived for the tree results
+    # at the merge.
     set lookup_inputs [get_ports {lookup_* rst_n tree_id*}]
     set_input_delay {*}$outside -max 750 $lookup_inputs
-    set_input_delay {*}$outside -min 0 $lookup_inputs
+    set_input_delay {*}$outside -min 50 $lookup_inputs
 
     # Budget the tree result
     set_output_delay {*}$outside -max 800 [get_ports tree_result*]
@@ -77,10 +89,11 @@ if {$mode eq "func"} {
         -from [get_cells -hier {*match_9* *class_9* *priority_9* *action_9*}] \
         -to [get_cells -hier {*hit_10* *class_10* *priority_10* *action_10*}]
 } else {
-    # Budget every port
+    # Budget every port, the lookup bus with its least delay as in func mode
     set shift_inputs [all_inputs -no_clocks]
     set_input_delay {*}$outside -max 4000 $shift_inputs
     set_input_delay {*}$outside -min 0 $shift_inputs
+    set_input_delay {*}$outside -min 50 [get_ports {lookup_* rst_n tree_id*}]
     set_output_delay {*}$outside -max 4000 [all_outputs]
     set_output_delay {*}$outside -min 0 [all_outputs]
 }

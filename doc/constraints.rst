@@ -104,7 +104,13 @@ also have a least input delay of 50 ps at the merge, in both modes: the path
 starts at the tree result register's clock to output and passes the port
 buffers of both blocks, which take more than that at the fast corner. With a
 least delay of 0 the merge's input registers missed hold by 8.8 ps, and the
-top's flat hold check covers the whole path. The lookup bus and the side bus come from the same
+top's flat hold check covers the whole path. The lookup bus, ``rst_n`` and
+the tree number have the same least delay of 50 ps at the tree, in both
+modes, for the same reason: each starts at a top register's clock to
+output and passes its repeaters and the tree's port buffer. With a least
+delay of 0 the tree's input registers missed hold by 28.5 ps after the clock
+tree (run r11), and repair could not add delay on the lookup nets, which
+also feed the command decode with 12.5 ps of setup to spare. The lookup bus and the side bus come from the same
 top register at edge 2, so the tree and the merge both give the top 750 ps
 for that wire. ``rst_n`` of a partition is a synchronous input from the
 top's reset fanout pipeline and is budgeted like the bus beside it. In shift
@@ -124,11 +130,11 @@ after its result register would need the top to give it more than 200 ps.
 Reserves
 --------
 
-The priority compare (``acl_compare``) will change in the B1 metal revision,
-which replaces ``a_wins`` by the majority of ``win``, ``a_class`` and
-``~b_class``. Each compare round then gains a gate, and a metal change can't
-resize the logic around it. The two paths through the compare rounds are
-therefore bounded at 800 ps, which keeps 200 ps of the cycle for that gate:
+The B1 metal revision masks each hit ahead of the priority compare with a
+majority gate fed by the class bits and their NOR, which puts two gates in
+front of the compare, and a metal change can't resize the logic around them.
+The paths through the compare stage are therefore bounded at 800 ps, which
+keeps 200 ps of the cycle for those gates:
 
 ===========  ====================================  =================================
 Level        From                                  To
@@ -142,6 +148,53 @@ acl_merge    ``tree0_11`` to ``tree3_11``          ``winner_*_12``
 The bound is a ``set_max_delay 800`` in the func mode of each partition SDC.
 The top's own compare path does not exist, because both compares are inside
 the partitions.
+
+Leaf memory write data
+----------------------
+
+Every fakeram input needs 50 ps of hold at every corner. The write data of
+the eight leaf memories (two 128-bit halves in each of the four slots) come
+straight from registers. In run r8 the clock tree left the memories about
+50 ps later than those registers at the fast corner, and hold repair added
+4,746 buffers to a tree engine of 17,147 cells, most of them in the compare
+channels, which then overflowed at global route. Two measures cut that
+count.
+
+The leaf memories are clocked behind a clock gate of their own in each slot
+(``u_gate_leaf``, open when stage 7 holds a lookup or a command), and the
+node memories behind the gates of the stage that takes their address
+(``clock_4`` and ``clock_6``). The memories and the registers that drive
+them then sit on the same kind of clock branch at every corner.
+
+The tree SDC also removes the hold check from the rule staging registers to
+the low leaf memories, in both modes:
+
+.. code-block:: tcl
+
+   set_false_path -hold \
+       -from [get_cells -hier *u_slot/staging*] \
+       -to [get_pins -hier *u_leaf_low.u_macro/wd_in*]
+
+The waiver holds because a staging register never changes on an edge at
+which its memory takes write data:
+
+- The staging register's clock gate opens only for a ``RULE_LOW`` command in
+  stage 7 or for the local reset.
+- The leaf memories write only for a ``RULE_HIGH`` command in stage 7 with
+  the reset low. The RTL drops a rule write that meets the first edge of a
+  reset for this purpose. The interface specification allows it, because a
+  core reset may or may not carry out a posted command.
+- One command occupies one slot, and ``RULE_LOW`` and ``RULE_HIGH`` are two
+  values of the same command field, so both never hold on one edge.
+
+``make check-staging-proof`` proves this with the Yosys SAT solver from any
+register state, for each of the four slots, and CI runs it. The proof fails
+on RTL without the reset term (``make test-staging-proof``). In shift mode
+the memories write whatever the chains leave on their inputs and hold
+nothing that a test needs, so the waiver costs nothing there either.
+
+The high half of each rule comes from the stage-7 data bus, which changes
+on the next lookup, so its hold check stays and is repaired.
 
 Scan ports at the top
 ---------------------

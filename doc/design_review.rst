@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in
 it and who were given only the requirements and the plan. They worked
 concrete cases through it and reported the faults they could show. A second
-reading of the plan found five more cases (S1 to S5). Each row gives the
+reading of the plan found five more cases (S1 to S5), and the first full
+layout pass found two more (F1 and F2). Each row gives the
 failing case, its severity, the fix now in the design and the test or run
 that covers it. Test names are runs of the system testbench
 (``tb/plaster_acl_tb.sv``, run as ``+test=NAME``) unless a partition bench
@@ -170,3 +171,32 @@ is named.
        alike.
      - ``workload`` and ``counters``: counts checked per counter named by
        the action word
+   * - F1
+     - Every fakeram input needs 50 ps of hold, and the clock tree put the
+       memories on a branch of their own, balanced by delay buffers, about
+       50 ps after their registers at the fast corner. Hold repair added
+       4,746 buffers to a tree engine of 17,147 cells (run r8), most of them
+       in the compare channels, and global routing overflowed there.
+     - high
+     - Each memory is clocked behind a clock gate like the registers that
+       drive it (``u_gate_leaf`` in each slot, ``clock_4`` and ``clock_6``
+       for the node memories). A rule write that meets the first edge of a
+       reset is dropped, so hold from the staging register to the low leaf
+       memory is waived with a proof. Hold buffers fell to 1,841 and global
+       routing converged with no overflow (runs r11 and r12).
+     - ``make check-staging-proof``; ``rewrite`` and ``core_reset``; global
+       route of runs r11 and r12
+   * - F2
+     - The leaf select plays every pair of slots, so a tree has six
+       comparators and the merge six more. Replacing each win term by a
+       majority gate and an inverter, as the plan describes, takes 12 gates
+       a tree and 60 counting every placed copy, twice the 30 that B1 may use.
+     - high (B1)
+     - The deny override is made ahead of the comparators instead: each
+       slot's (or tree's) hit becomes MAJ(hit, class, ~any class), which is
+       hit AND (class OR no class anywhere) because a class bit is set only
+       with its hit. The inverted any is one NOR3 and one OR2, so a tree and
+       the merge take six gates each, 30 counting every copy. The spare
+       cluster beside each compare stage holds five majority gates, a NOR3
+       and an OR2.
+     - B1 sign-off (not yet run); ``priority`` for the A0 compare

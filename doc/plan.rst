@@ -395,19 +395,24 @@ Each level holds spare cells of 2% of its cell area, mixed gates and scan
 flops, in clusters so that each cell has one within 30 um. That means a
 cluster pitch of at most 42 um, with clusters that would fall on a macro moved
 into the nearest channel. Spare flops hang on existing clock leaves and scan
-chains. Extra clusters with inverters and majority gates are placed beside
-each leaf select and the merge compare.
+chains. Extra clusters with majority gates, inverters, a NOR3 and an OR2
+are placed beside each leaf select and the merge compare.
 
-For the deny override, A0 brings the class bit to each comparator of the leaf
-select and the merge compare, whose win term is a separate net. B1 replaces
-the win term by the majority of (win, own class, inverted other class), two
-spare gates per comparator. That is 12 gates in the designs (6 in
-``acl_tree``, 6 in ``acl_merge``) and 30 counting placed copies, at the limit
-of 30. Because the class bit is masked with the match and a tree miss sends
-class 0, the majority term cannot let a non-matching deny rule win. A spare
-gate 30 um away costs 60 to 100 ps, and B1 can neither add, move nor resize a
-cell. A0 therefore closes the leaf select and the merge compare with at least
-200 ps of setup slack at the slow corner, enough for the two-deep tournament.
+For the deny override, A0 brings the class bit of every slot to the leaf
+select and of every tree to the merge compare. The leaf select plays every
+pair of slots in parallel, so a tree has six comparators and the merge six
+more, and rewriting each win term would take 60 gates counting placed copies.
+B1 therefore masks the hits ahead of the comparators instead: each slot's (or
+tree's) hit becomes MAJ(hit, class, ~any class), where ~any class is the NOR
+of all four class bits (one NOR3 and one OR2). Because the class bit is
+masked with the match, a class bit is set only with its hit, and the majority
+equals hit AND (class OR no class anywhere). A result with its class bit then
+beats any without, and priority decides within a class, with the comparators
+unchanged. That is six gates a tree and six in the merge, 30 counting placed
+copies, at the limit of 30. A spare gate 30 um away costs 60 to 100 ps, and B1
+can neither add, move nor resize a cell. A0 therefore closes the leaf select
+and the merge compare with at least 200 ps of setup slack at the slow corner,
+enough for the two gates ahead of the comparators.
 
 The no-match flag goes into reserved bit 2 of the core status word. Its
 reserved bits are real registers on both sides of the crossing, and the

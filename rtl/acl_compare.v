@@ -1,7 +1,7 @@
 // Priority compare
 
-// The class inputs are kept for the B1 metal revision, which will replace
-// a_wins by the majority of win, a_class and ~b_class. They are unused here.
+// The class inputs are unused. The B1 deny override masks each hit with its
+// class ahead of this compare, from spare cells.
 /* verilator lint_off UNUSEDSIGNAL */
 module acl_compare (
   input        a_hit,

@@ -7,6 +7,7 @@
 (* keep_hierarchy *)
 module acl_leaf_slot (
   input            clk,
+  input            leaf_enable,
   input            reset,
   input            scan_en,
   input  [143:0]   data_7,
@@ -57,12 +58,25 @@ module acl_leaf_slot (
       staging <= data_7[127:0];
   end
 
+  // Clock the leaf memories behind a gate of their own beside them, like
+  // the stage-7 registers that drive their inputs. On the free clock the
+  // tree builder balanced them by delay buffers, which left them 50 ps late
+  // at the fast corner, and every write data pin then took hold buffers.
+  wire leaf_clock;
+
+  acl_clock_gate u_gate_leaf (
+    .clk         (clk),
+    .enable      (leaf_enable),
+    .test_enable (scan_en),
+    .gated_clk   (leaf_clock)
+  );
+
   // Write the staged low half with the high half
   wire [127:0] high_half;
   wire [127:0] low_half;
 
   acl_sram_256x128 u_leaf_high (
-    .clk        (clk),
+    .clk        (leaf_clock),
     .enable     (leaf_read | slot_write),
     .write      (slot_write),
     .address    (leaf_address),
@@ -71,7 +85,7 @@ module acl_leaf_slot (
   );
 
   acl_sram_256x128 u_leaf_low (
-    .clk        (clk),
+    .clk        (leaf_clock),
     .enable     (leaf_read | slot_write),
     .write      (slot_write),
     .address    (leaf_address),

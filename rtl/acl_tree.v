@@ -101,15 +101,8 @@ module acl_tree #(parameter RULES_PER_LEAF = 4) (
   wire [63:0] level1_word;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  acl_sram_128x64 u_level1 (
-    .clk        (clk),
-    .enable     (level1_read | level1_write),
-    .write      (level1_write),
-    .address    (level1_address),
-    .write_data (data_3[63:0]),
-    .read_data  (level1_word)
-  );
-
+  // Clock the level-1 memory with the stage-4 registers, so that both
+  // see the same tree at every corner and its inputs need little hold
   wire clock_4;
 
   acl_clock_gate u_gate_4 (
@@ -117,6 +110,15 @@ module acl_tree #(parameter RULES_PER_LEAF = 4) (
     .enable      (valid_3 | command_3),
     .test_enable (scan_en),
     .gated_clk   (clock_4)
+  );
+
+  acl_sram_128x64 u_level1 (
+    .clk        (clock_4),
+    .enable     (level1_read | level1_write),
+    .write      (level1_write),
+    .address    (level1_address),
+    .write_data (data_3[63:0]),
+    .read_data  (level1_word)
   );
 
   reg         valid_4;
@@ -191,15 +193,6 @@ module acl_tree #(parameter RULES_PER_LEAF = 4) (
   wire [63:0] level2_word;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  acl_sram_256x64 u_level2 (
-    .clk        (clk),
-    .enable     (level2_read | level2_write),
-    .write      (level2_write),
-    .address    (level2_address),
-    .write_data (data_5[63:0]),
-    .read_data  (level2_word)
-  );
-
   wire clock_6;
 
   acl_clock_gate u_gate_6 (
@@ -207,6 +200,15 @@ module acl_tree #(parameter RULES_PER_LEAF = 4) (
     .enable      (valid_5 | command_5),
     .test_enable (scan_en),
     .gated_clk   (clock_6)
+  );
+
+  acl_sram_256x64 u_level2 (
+    .clk        (clock_6),
+    .enable     (level2_read | level2_write),
+    .write      (level2_write),
+    .address    (level2_address),
+    .write_data (data_5[63:0]),
+    .read_data  (level2_word)
   );
 
   reg         valid_6;
@@ -263,7 +265,10 @@ module acl_tree #(parameter RULES_PER_LEAF = 4) (
   end
 
   wire       rule_low_write  = command_7 & (data_7[141:139] == KIND_RULE_LOW);
-  wire       rule_high_write = command_7 & (data_7[141:139] == KIND_RULE_HIGH);
+  // A rule write meeting the first edge of a reset is dropped, so that the
+  // staging register never changes on an edge at which a leaf memory writes.
+  // The constraints rely on that to waive hold from staging to the memories.
+  wire       rule_high_write = command_7 & ~reset & (data_7[141:139] == KIND_RULE_HIGH);
   wire [2:0] write_slot      = data_7[138:136];
 
   // Level-2 step into the leaf memories at edge 8
@@ -317,6 +322,7 @@ module acl_tree #(parameter RULES_PER_LEAF = 4) (
 
       acl_leaf_slot u_slot (
         .clk          (clk),
+        .leaf_enable  (valid_7 | command_7),
         .reset        (reset),
         .scan_en      (scan_en),
         .data_7       (data_7),

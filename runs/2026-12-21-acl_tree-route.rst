@@ -103,3 +103,61 @@ step is to study the channel next to the column (capacity against demand
 per gcell) before any detailed routing.
 
 Not checked: detailed routing, DRC and extraction.
+
+Hold buffers in the compare channels
+------------------------------------
+
+A count of the cells of run r8 after its clock tree found the cause of the
+remaining overflow: 4,746 of its 17,147 cells were hold buffers, about 700 in
+each compare channel. Every fakeram input needs 50 ps of hold at every
+corner, and the tree builder had put the ten memories on a branch of their
+own, balanced by chains of delay buffers::
+
+   11.5  383.5 ^ slot[0].u_slot/hold7142/Y (BUFx2_ASAP7_75t_R)
+   ...
+   97.8  370.5 ^ slot[0].u_slot/u_leaf_low.u_macro/clk (fakeram_256x128)
+   50.0  420.0   library hold time
+
+Those chains scale less with the corner than the gated register branches,
+so the memories were clocked about 50 ps after their registers at the fast
+corner and 46 ps before them at the slow corner, which cost hold at one and
+setup on the leaf address at the other. Runs r9a to r13 each started from
+the same RTL and constraints but one change, and each stopped after its
+clock tree or global route.
+
+- r9a freed the HB delay cells for hold repair only. Repair inserted and
+  removed them again and ended at -50.0 ps, so the idea was dropped.
+- r9b took the memories off the clock net before the tree and hung each on
+  the nearest ungated leaf buffer afterwards. Those nets ran up to 92 um to
+  the memories (177 ps of wire), and hold got worse (-218.8 ps, TNS
+  -123.9 ns).
+- r10 clocked all eight leaf memories behind one new gate. The gate's tree
+  spanned the whole block, and the hold buffers stayed (4,966).
+- r11 gave each slot a gate of its own beside its memories (``u_gate_leaf``),
+  clocked the node memories by ``clock_4`` and ``clock_6``, and waived hold
+  from the staging registers to the low halves, with the proof described in
+  the constraints document. Hold buffers fell to 2,162 and global routing
+  converged with no overflow. The input registers still missed hold by
+  28.5 ps on the lookup ports.
+- r12 added the lookup bus's least input delay of 50 ps.
+- r13 added the spare cells after detailed placement and stitched the scan
+  chains again with the spare flops on them. The new chains crossed the
+  compare channels, and global routing stopped with 40 overflow beside the
+  top of the centre column (GRT-0116). The spare flops are now spliced into
+  the chains that were stitched before global placement instead.
+
+===============================  ==========  ==========  ==========  ==========  ==========
+Figure                           r8          r10         r11         r12         r13
+===============================  ==========  ==========  ==========  ==========  ==========
+Hold TNS before repair (ns)      -26.2       -39.3       -9.9        -6.2        -21.4
+Hold buffers after the tree      4,746       4,966       2,162       1,841       1,300
+Cells after the tree             17,147      17,728      14,446      14,125      not counted
+Setup / hold after tree (ps)     +0.9/-26.1  +0.3/-42.1  +1.4/-23.1  +1.4/+15.0  -2.9/+15.0
+Overflow, iteration 10           about 2k    not run     152         144         451
+Final overflow                   not done    not run     0           0           40
+===============================  ==========  ==========  ==========  ==========  ==========
+
+At global route, with the routed wire lengths, run r12's setup fell to
+-65 ps on the leaf address pins while repair was still working, and the run
+was stopped there to make room for r13. The leaf address fans out from the
+level-2 step in the column to all eight memories, up to 90 um each way.

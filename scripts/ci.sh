@@ -28,22 +28,23 @@ run() {
 
 # Function of every level, side by side
 for level in acl_tree acl_merge plaster_acl; do
-  start "function-$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants -j 4 --out "$out/signoff-$level"
+  start "function-$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants,coverage -j 4 --out "$out/signoff-$level"
 done
 
 # Reference model and the project's own short checks
 run model python3 model/test_model.py
 run four-state make --no-print-directory check-four-state
+run staging-proof make --no-print-directory check-staging-proof
 
 # Flow through global placement of the tree engine, with its checks
 run place-acl_tree make --no-print-directory ci-place THREADS=4 WORK=build/ci/flow
-run early-acl_tree signoff run signoff/acl_tree.toml --early build/ci/flow/results/asap7/acl_tree/base/3_3_place_gp.odb --out "$out/early-acl_tree"
+run early-acl_tree signoff run signoff/acl_tree.toml --early build/ci/flow/results/asap7/acl_tree/base/3_place.odb --out "$out/early-acl_tree"
 run scan-acl_tree make --no-print-directory check-scan-shift-acl_tree WORK=build/ci/flow
 
 # The top reads the partitions' views, so build them. That places the merge
 # too, with its scan chains, which its constraints name.
 run views make --no-print-directory views THREADS=4 WORK=build/ci/flow
-run early-acl_merge signoff run signoff/acl_merge.toml --early build/ci/flow/results/asap7/acl_merge/base/3_3_place_gp.odb --out "$out/early-acl_merge"
+run early-acl_merge signoff run signoff/acl_merge.toml --early build/ci/flow/results/asap7/acl_merge/base/3_place.odb --out "$out/early-acl_merge"
 
 # Constraints of the top on its synthesised netlist
 run synth-plaster_acl make --no-print-directory synth-plaster_acl THREADS=4 WORK=build/ci/flow
@@ -66,7 +67,7 @@ for status in "$out"/*.status; do
     tail -n 12 "$out/$name.log" | sed 's/^/      /'
   fi
 done
-expected=12
+expected=13
 if [ $((passed + failed)) -ne $expected ]; then
   echo "FAIL  $((passed + failed)) checks reported a status, $expected were expected"
   failed=$((failed + 1))

@@ -30,7 +30,7 @@ model = ["sim/fakeregfile_128x64.v"]
 [[timing.port]]
 name = ["lookup_*", "rst_n", "tree_id*"]
 modes = ["func"]
-input_ns = [0.0, 0.75]
+input_ns = [0.05, 0.75]
 
 [[timing.port]]
 name = ["tree_result*"]
@@ -42,6 +42,11 @@ name = ["scan_*"]
 modes = ["func"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["lookup_*", "rst_n", "tree_id*"]
+modes = ["shift"]
+input_ns = [0.05, 4.0]
 
 [[timing.port]]
 name = "*"
