@@ -106,6 +106,58 @@ $(addprefix check-spares-,$(BLOCKS)): check-spares-%:
 $(addprefix check-b1-,$(BLOCKS)): check-b1-%:
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/scripts/check_b1_hooks.tcl RUN_LOG_NAME_STEM=check_b1_hooks
 
+# Each sign-off script must refuse a broken input. These need the routed
+# merge partition in WORK and its sign-off run in build/signoff/acl_merge.
+MERGE_RESULTS := $(WORK)/results/asap7/acl_merge/base
+MERGE_RUN     := build/signoff/acl_merge
+OWN_FAULTS    := build/checks/own
+.PHONY: test-own-checks
+test-own-checks:
+	@mkdir -p $(OWN_FAULTS)
+	FAULT_RESULTS=$(MERGE_RESULTS) openroad -no_init -exit -no_splash scripts/faults/b1_class.tcl > $(OWN_FAULTS)/b1_make.log 2>&1
+	@if $(call orfs,acl_merge) CHECK_STAGE=fault_b1 run RUN_SCRIPT=$(CURDIR)/scripts/check_b1_hooks.tcl \
+		RUN_LOG_NAME_STEM=fault_b1 > $(OWN_FAULTS)/b1.log 2>&1; then \
+		echo "TEST FAIL: the B1 hook check passed a missing class register"; exit 1; \
+	elif grep -q "FAIL  tree 2 class register present" $(OWN_FAULTS)/b1.log; then \
+		echo "TEST PASS: the B1 hook check found the missing class register"; \
+	else \
+		echo "TEST FAIL: the B1 hook check failed for another reason, see $(OWN_FAULTS)/b1.log"; exit 1; \
+	fi
+	FAULT_RESULTS=$(MERGE_RESULTS) openroad -no_init -exit -no_splash scripts/faults/spares_beside.tcl > $(OWN_FAULTS)/spares_make.log 2>&1
+	@if $(call orfs,acl_merge) CHECK_STAGE=fault_spares run RUN_SCRIPT=$(CURDIR)/scripts/check_spares.tcl \
+		RUN_LOG_NAME_STEM=fault_spares > $(OWN_FAULTS)/spares.log 2>&1; then \
+		echo "TEST FAIL: the spare check passed a missing beside cluster"; exit 1; \
+	elif grep -q "FAIL: .* spare MAJx2 within" $(OWN_FAULTS)/spares.log; then \
+		echo "TEST PASS: the spare check found the missing beside cluster"; \
+	else \
+		echo "TEST FAIL: the spare check failed for another reason, see $(OWN_FAULTS)/spares.log"; exit 1; \
+	fi
+	FAULT_RESULTS=$(MERGE_RESULTS) openroad -no_init -exit -no_splash scripts/faults/slvt_heavy.tcl > $(OWN_FAULTS)/slvt_make.log 2>&1
+	@if CHECK_DB=$(MERGE_RESULTS)/fault_slvt.odb CHECK_FLOORPLAN=$(MERGE_RESULTS)/2_floorplan.odb \
+		openroad -no_splash -exit scripts/check_targets.tcl > $(OWN_FAULTS)/targets.log 2>&1; then \
+		echo "TEST FAIL: the target check passed an SLVT share over 28%"; exit 1; \
+	elif grep -q "SLVT share of cells.*FAIL" $(OWN_FAULTS)/targets.log; then \
+		echo "TEST PASS: the target check found the SLVT share over 28%"; \
+	else \
+		echo "TEST FAIL: the target check failed for another reason, see $(OWN_FAULTS)/targets.log"; exit 1; \
+	fi
+	@if python3 scripts/ir_sum.py --top $(OWN_FAULTS)/no-such-run --tree $(MERGE_RUN) --merge $(MERGE_RUN) \
+		> $(OWN_FAULTS)/ir.log 2>&1; then \
+		echo "TEST FAIL: the IR sum passed a missing level"; exit 1; \
+	elif grep -q "IR SUM FAIL: missing" $(OWN_FAULTS)/ir.log; then \
+		echo "TEST PASS: the IR sum refused a missing level"; \
+	else \
+		echo "TEST FAIL: the IR sum failed for another reason, see $(OWN_FAULTS)/ir.log"; exit 1; \
+	fi
+	@if FLAT_TOP=$(MERGE_RUN) FLAT_TREE=$(MERGE_RUN) FLAT_MERGE=$(MERGE_RUN) FLAT_OUT=$(OWN_FAULTS)/flat \
+		sta -no_splash -exit scripts/flat_timing.tcl > $(OWN_FAULTS)/flat.log 2>&1; then \
+		echo "TEST FAIL: flat timing passed the merge's SPEF for the top"; exit 1; \
+	elif grep -q "is the SPEF of acl_merge, not of plaster_acl" $(OWN_FAULTS)/flat.log; then \
+		echo "TEST PASS: flat timing refused the merge's SPEF for the top"; \
+	else \
+		echo "TEST FAIL: flat timing failed for another reason, see $(OWN_FAULTS)/flat.log"; exit 1; \
+	fi
+
 ci-place:
 	$(MAKE) --no-print-directory floorplan-acl_tree
 	$(MAKE) --no-print-directory place-acl_tree

@@ -332,6 +332,42 @@ The top stitches its own flops into chains 10 and 11 on ``clk`` (1223 and
 each ``scan_in`` port straight to the partition that owns them and back to
 ``scan_out``.
 
+Spare cells
+-----------
+
+``flow/lib/spares.tcl`` adds the spare cells after detailed placement, into
+sites that placement left free, so no placed cell moves. Clusters stand on a
+grid whose pitch is refined until every standard cell has a spare gate and a
+spare flop within 30 um and the clusters reach ``SPARE_AREA_PERCENT`` of the
+placed cell area. The share is set to 2.8% because the clock tree and hold
+repair add about a quarter to the cell area afterwards, and the reach rather
+than the area decides the count on every level (about 4% as placed). Each
+cluster holds:
+
+=============  =====  ===================================================
+Masters        Each   Use in a metal-only revision
+=============  =====  ===================================================
+``MAJx2``      1      a hit masked by its class (deny override)
+``NOR3x1``     1      the inverted OR of the class bits, with ``OR2x2``
+logic gates    1      ``INVx2``, ``NAND2x1``, ``NOR2x1``, ``AND2x2``,
+                      ``OR2x2``, ``AO21x1``, ``AOI21x1``, ``OAI21x1`` for
+                      general logic and a sticky flag's set and clear terms
+``BUFx2``      1      a long wire
+``SDFHx1``     1      a new register bit, on a scan chain
+``TIELOx1``    1      holds every input of the cluster low
+=============  =====  ===================================================
+
+All are RVT. The gates and ties are dont_touch, so that timing repair leaves
+them. A spare flop takes the clock net of the functional flop nearest to it,
+so the clock tree puts it on the local leaf, and it is spliced into the scan
+chain just ahead of the nearest scan flop on that net. A cluster of its own,
+with four more majority gates and inverters, sits beside the logic that feeds
+the compare stage's result registers (``SPARE_BESIDE``: the tree result
+registers in the tree engine, the winner registers in the merge) and beside
+the core status word at the top. ``scripts/check_spares.tcl`` (``make
+check-spares-BLOCK``) measures the share, the reach, the ties, the clocks and
+the chains, and the beside cluster.
+
 Placement results
 -----------------
 
@@ -389,7 +425,13 @@ Target                  Action
 ``image-BLOCK``         picture of the placed block in ``runs/``
 ``cts-PARTITION``       clock tree and its repair at both corners
 ``abstract-PARTITION``  LEF and slow and fast Liberty of the partition
-``views``               abstracts of both partitions
+``views``               abstracts of both partitions (``VIEW_STAGE=6_final``
+                        writes them from the routed partitions)
+``final-BLOCK``         routing, fill, final report and GDS
+``check-spares-BLOCK``  spare share, reach, ties, clocks and chains
+``check-b1-BLOCK``      the B1 hooks on the routed database
+``signoff``             every level from an empty work folder to GDS, the
+                        sign-off command at every level, then the own checks
 ``ci-place``            the tree from floorplan to its checks and report
 ``test-checks``         the checks must fail on a broken copy of their input
 ======================  ===================================================

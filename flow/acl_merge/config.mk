@@ -51,8 +51,15 @@ export MAX_ROUTING_LAYER   = M6
 export PLACE_DENSITY                  = 0.60
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL   = $(FLOW_LIB)/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_LIB)/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL          = $(FLOW_LIB)/global_connect.tcl
+export POST_DETAIL_PLACE_TCL          = $(FLOW_LIB)/spares.tcl
 export SCAN_CHAINS                    = clk:0 clk:1
+
+# Spare cells
+# The compare stage gets a cluster of its own with a majority gate and an
+# inverter for each tree whose hit the B1 deny override masks.
+export SPARE_AREA_PERCENT = 2.8
+export SPARE_BESIDE       = *winner_*_12*
+export SPARE_COMPARATORS  = 4
 
 # Clock tree
 # The tree is repaired at both corners in clock.tcl, once the SDC has been

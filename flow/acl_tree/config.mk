@@ -54,8 +54,15 @@ export MAX_ROUTING_LAYER   = M5
 export PLACE_DENSITY                  = 0.60
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL   = $(BLOCK_DIR)/place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_LIB)/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL          = $(FLOW_LIB)/global_connect.tcl
+export POST_DETAIL_PLACE_TCL          = $(FLOW_LIB)/spares.tcl
 export SCAN_CHAINS                    = clk:0 clk:1
+
+# Spare cells
+# The compare stage gets a cluster of its own with a majority gate and an
+# inverter for each slot whose hit the B1 deny override masks.
+export SPARE_AREA_PERCENT = 2.8
+export SPARE_BESIDE       = *hit_10* *class_10* *priority_10* *action_10*
+export SPARE_COMPARATORS  = 4
 
 # Clock tree
 # The tree is repaired at both corners in clock.tcl, once the SDC has been
@@ -78,3 +85,8 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Reports
 export RESERVE_FROM = *match_9* *class_9* *priority_9* *action_9*
 export RESERVE_TO   = *hit_10* *class_10* *priority_10* *action_10*
+
+# Layout
+# The kit ships no layout of its memories, so the merge of the final GDS must
+# accept an empty cell for every fakeram master.
+export GDS_ALLOW_EMPTY = fake.*

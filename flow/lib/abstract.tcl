@@ -22,7 +22,16 @@ set ::clock_tree_built 1
 source $::env(CLOCK_SDC_FILE)
 rename ::set_driving_cell {}
 rename ::abstract_set_driving_cell ::set_driving_cell
-estimate_parasitics -placement
+
+# Time the routed block on its extracted wires, an earlier stage on estimates
+set spef $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).spef
+if {[file exists $spef]} {
+    read_spef $spef
+} elseif {$::env(ABSTRACT_SOURCE) eq "6_final"} {
+    error "no parasitics $spef for the routed block"
+} else {
+    estimate_parasitics -placement
+}
 
 # Count the tree from the clock pin, without source latency
 set_propagated_clock [all_clocks]

@@ -1,0 +1,93 @@
+#!/usr/bin/env bash
+# Full build and sign-off
+#
+# usage: scripts/signoff.sh   (make signoff; WORK and THREADS as for make)
+
+set -u
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+
+work=${WORK:-build/flow}
+threads=${THREADS:-8}
+out=build/signoff-run
+rm -rf "$out"
+mkdir -p "$out"
+
+# Run one step, its log and status in build/signoff-run
+step() {
+  local name=$1
+  shift
+  echo "$(date +%H:%M) start $name: $*"
+  "$@" >"$out/$name.log" 2>&1
+  local code=$?
+  echo $code >"$out/$name.status"
+  echo "$(date +%H:%M) end   $name: exit $code"
+  return $code
+}
+
+# Start from an empty work folder, as a clean checkout does
+echo "clearing $work"
+rm -rf "$work"
+
+# Route both partitions side by side, then write their views
+step final-acl_tree make --no-print-directory final-acl_tree WORK="$work" THREADS="$threads" &
+step final-acl_merge make --no-print-directory final-acl_merge WORK="$work" THREADS=4 &
+wait
+step views make --no-print-directory views VIEW_STAGE=6_final WORK="$work" THREADS=4
+
+# Route the top on the routed partitions' views
+step final-plaster_acl make --no-print-directory final-plaster_acl WORK="$work" THREADS="$threads"
+
+# Sign off the partitions first, because the top's levels check reads their runs
+step signoff-acl_tree signoff run signoff/acl_tree.toml -D flow="$work" -j 4 &
+step signoff-acl_merge signoff run signoff/acl_merge.toml -D flow="$work" -j 4 &
+wait
+step signoff-plaster_acl signoff run signoff/plaster_acl.toml -D flow="$work" -j 8
+
+# Own checks of what the command does not measure
+runs=build/signoff
+for level in acl_tree acl_merge plaster_acl; do
+  step scan-$level env STAGE=6_final make --no-print-directory check-scan-shift-$level WORK="$work"
+  step spares-$level env CHECK_STAGE=6_final make --no-print-directory check-spares-$level WORK="$work"
+  step b1-hooks-$level make --no-print-directory check-b1-$level WORK="$work"
+done
+for level in acl_tree acl_merge; do
+  step targets-$level env CHECK_DB="$work/results/asap7/$level/base/6_final.odb" \
+    openroad -no_splash -exit scripts/check_targets.tcl
+done
+step targets-plaster_acl env CHECK_DB="$work/results/asap7/plaster_acl/base/6_final.odb" \
+  CHECK_SPEF="$runs/plaster_acl/parasitics/SS.spef" CHECK_VIEWS="$work/results/asap7" \
+  openroad -no_splash -exit scripts/check_targets.tcl
+step four-state make --no-print-directory check-four-state
+step staging-proof make --no-print-directory check-staging-proof
+step flat-timing env FLAT_TOP="$runs/plaster_acl" FLAT_TREE="$runs/acl_tree" FLAT_MERGE="$runs/acl_merge" \
+  FLAT_OUT="$out/flat" sta -no_splash -exit scripts/flat_timing.tcl
+step ir-sum python3 scripts/ir_sum.py --top "$runs/plaster_acl" --tree "$runs/acl_tree" --merge "$runs/acl_merge"
+
+# Count the results; a step without a status did not run, so it fails
+passed=0
+failed=0
+for status in "$out"/*.status; do
+  name=$(basename "$status" .status)
+  code=$(cat "$status")
+  if [ "$code" = "0" ]; then
+    passed=$((passed + 1))
+    echo "pass  $name"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $name (exit $code), last lines of $out/$name.log:"
+    tail -n 8 "$out/$name.log" | sed 's/^/      /'
+  fi
+done
+expected=23
+if [ $((passed + failed)) -ne $expected ]; then
+  echo "FAIL  $((passed + failed)) steps reported a status, $expected were expected"
+  failed=$((failed + 1))
+fi
+
+# Show each level's verdict
+for level in acl_tree acl_merge plaster_acl; do
+  echo "$level: $(tail -n 1 "$out/signoff-$level.log")"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
