@@ -60,5 +60,44 @@ export POST_DETAIL_PLACE_TCL          = $(BLOCK_DIR)/repair.tcl
 export SCAN_CHAINS                    = clk:10 clk:11 hclk:12
 export SCAN_EXCLUDE                   = *u_reset_sync_*
 
+# Spare cells
+# The core status word gets a cluster of its own for the no-match flag of
+# the B1 revision.
+export SPARE_AREA_PERCENT = 2.8
+export SPARE_BESIDE       = *u_status.status_word*
+export SPARE_COMPARATORS  = 0
+
 # Reports
 export REPORT_PATHS_TCL = $(BLOCK_DIR)/report_paths.tcl
+
+# Clock tree
+# clock_trunk.tcl lays the clk trunk by hand and hangs the registers on its
+# taps, so the tree builder is given only the tap nets, the gated profile
+# clocks and hclk. Given no list, it would buffer the trunk again.
+export PRE_CTS_TCL            = $(BLOCK_DIR)/clock_trunk.tcl
+export CTS_ARGS               = -clk_nets {clk_west clk_east clk_north_west clk_north_east \
+	clk_profile_0 clk_profile_1 clk_profile_2 clk_profile_3 hclk} \
+	-sink_clustering_enable -repair_clock_nets \
+	-buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
+
+# clock.tcl balances the taps and repairs both corners, once the SDC has
+# been read again on the built tree. The stock flow clears SDC_FILE before
+# this stage, so the path goes under a name of its own.
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 10
+export CLOCK_SDC_FILE         = $(SDC_FILE)
+export POST_CTS_TCL           = $(BLOCK_DIR)/clock.tcl
+
+# Routing
+# The top's grid reaches M7, so M8 and M9 need a resistance before the final
+# report's supply analysis. That report also reads the SPEF into each corner
+# again, since the stock one reads it once.
+export PRE_FINAL_REPORT_TCL  = $(BLOCK_DIR)/final_rc.tcl
+export POST_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_timing.tcl
+
+# Layout
+# The partitions' routed layouts are merged into the top's GDS. The kit has
+# no layout of the memories inside them, so their cells stay empty.
+export ADDITIONAL_GDS  = $(VIEWS)/acl_tree/$(FLOW_VARIANT)/6_final.gds \
+	$(VIEWS)/acl_merge/$(FLOW_VARIANT)/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*

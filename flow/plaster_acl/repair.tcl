@@ -1,6 +1,6 @@
 # plaster_acl setup repair after placement
 
-source [file join [file dirname [info script]] .. lib global_connect.tcl]
+source [file join [file dirname [info script]] .. lib spares.tcl]
 
 # Repair setup on the long top routes. The stock placement stage fixes only
 # slew and capacitance, which leaves the lookup bus, the side bus and the

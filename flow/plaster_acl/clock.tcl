@@ -1,0 +1,176 @@
+# plaster_acl clock tree balance and repair
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Name the trunk buffer that a clock pin hangs from, walking up through the
+# tree builder's buffers. Registers behind a clock gate get the gate's name.
+proc trunk_tap {pin} {
+    while {1} {
+        set net [$pin getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set cell [$driver getInst]
+        set name [$cell getName]
+        if {[string match clk_trunk_* $name]} {
+            return [string range $name 10 end]
+        }
+        if {[string match ICG* [[$cell getMaster] getName]]} {
+            return gate
+        }
+        set pin [$cell findITerm A]
+        if {$pin eq "NULL"} {
+            return ""
+        }
+    }
+}
+
+# Read the latest rising clock arrival at a pin, in ps, for each corner
+proc clock_arrivals {pin} {
+    set arrivals {}
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> corner]} {
+            dict set arrivals $corner [expr {[$path arrival] * 1e12}]
+        }
+    }
+    $paths finish
+    return $arrivals
+}
+
+# Collect the clk sinks of every tap: the register clock pins and the
+# partition clock pins
+proc tap_sinks {} {
+    set sinks {}
+    set pins [all_registers -clock clk -clock_pins]
+    foreach partition {u_tree0 u_tree1 u_tree2 u_tree3 u_merge} {
+        lappend pins [get_pins $partition/clk]
+    }
+    foreach pin [lsort -unique $pins] {
+        set tap [trunk_tap [sta::sta_to_db_pin $pin]]
+        if {$tap eq ""} {
+            error "clock pin [get_full_name $pin] hangs from no trunk tap"
+        }
+        dict lappend sinks $tap $pin
+    }
+    return $sinks
+}
+
+# Average the arrivals of each tap's sinks, per corner
+proc tap_latencies {sinks} {
+    sta::find_timing
+    set latencies {}
+    dict for {tap pins} $sinks {
+        set times {}
+        foreach pin $pins {
+            dict for {corner time} [clock_arrivals $pin] {
+                dict lappend times $corner $time
+            }
+        }
+        dict for {corner values} $times {
+            dict set latencies $tap $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        }
+    }
+    return $latencies
+}
+
+proc report_taps {title sinks latencies} {
+    puts "== clock latency by tap, $title"
+    puts [format "%-13s %6s %9s %9s" tap sinks slow_ps fast_ps]
+    foreach tap [lsort [dict keys $sinks]] {
+        puts [format "%-13s %6d %9.1f %9.1f" $tap [llength [dict get $sinks $tap]] \
+            [dict get $latencies $tap slow] [dict get $latencies $tap fast]]
+    }
+}
+
+set register_taps {west east north_west north_east}
+set sinks [tap_sinks]
+set latencies [tap_latencies $sinks]
+report_taps "as built" $sinks $latencies
+
+# Delay every early tap to the latest register tap. The tree builder
+# balances each tap's own tree only, and the trunk to the east column is
+# the longest, so the other taps and the partition pins get buffers in front.
+# The merge is clocked 60 ps early, because its command_done output reaches
+# the update engine through 460 ps of its own arc. The north-west tap is
+# clocked 20 ps late for the key crossbar into the lookup bus register.
+set target 0.0
+foreach tap $register_taps {
+    set target [expr {max($target, [dict get $latencies $tap slow])}]
+}
+set offsets {merge -60.0 north_west 20.0}
+puts [format "Target latency at the slow corner: %.1f ps" $target]
+set step 16.0
+set added 0
+for {set round 1} {$round <= 3} {incr round} {
+    set inserted 0
+    dict for {tap pins} $sinks {
+        if {$tap eq "gate"} {
+            continue
+        }
+        set offset [expr {[dict exists $offsets $tap] ? [dict get $offsets $tap] : 0.0}]
+        set short [expr {$target + $offset - [dict get $latencies $tap slow]}]
+        set count [expr {int(round($short / $step))}]
+        if {$count <= 0} {
+            continue
+        }
+        set cell [$block findInst clk_trunk_$tap]
+        lassign [$cell getLocation] x y
+        for {set index 0} {$index < $count} {incr index} {
+            incr added
+            set name clk_pad_${tap}_$added
+            insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [list clk_trunk_$tap/A] \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name $name -net_name $name
+        }
+        incr inserted $count
+        puts [format "Round %d: %d buffers ahead of %s, %.1f ps short" $round $count $tap $short]
+    }
+    if {$inserted == 0} {
+        break
+    }
+    estimate_parasitics -placement
+    set latencies [tap_latencies $sinks]
+}
+report_taps "balanced" $sinks $latencies
+
+# Legalize the new buffers
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Read the SDC again on the built tree, so that every port delay counts from
+# the mean clock arrival at the registers rather than from the ideal edge.
+set ::clock_tree_built 1
+source $::env(CLOCK_SDC_FILE)
+estimate_parasitics -placement
+
+# Repair setup at both corners
+repair_timing_helper -setup -max_buffer_percent 30
+
+# Repair hold with the delay cells freed. The header and body input
+# registers need about 20 ps of hold each against the mean arrival, and
+# buffer chains for 770 of them congested the west column.
+set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
+unset_dont_use $delay_cells
+repair_timing_helper -hold -max_buffer_percent 30
+set_dont_use $delay_cells
+detailed_placement
+check_placement -verbose
+
+# Connect the new buffers and report the tree
+global_connect
+estimate_parasitics -placement
+report_taps "after repair" $sinks [tap_latencies $sinks]
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
