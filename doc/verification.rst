@@ -194,3 +194,59 @@ register stage.
 
 The mutants that remain are the four listed above as not visible, and the
 mutants that sign-off proves equivalent or sets aside.
+
+Coverage
+--------
+
+CI runs coverage at every level from the RTL freeze on, with the bench and
+the mutants (``signoff run ... --only lock,design,bench,mutants,coverage``).
+At commit a5401e1 every run of the system testbench together reached:
+
+=====  ================  ================  ==========================
+Level  Lines             Branches          Not reached
+=====  ================  ================  ==========================
+top    99.8% (520/521)   99.5% (200/201)   one case item of the AHB
+                                           slave's read decode
+tree   100% (116/116)    100% (36/36)
+merge  100% (102/102)     100% (33/33)       (sign-off run of the merge)
+=====  ================  ================  ==========================
+
+The tree and the merge are counted on their instances in the system bench.
+At the same commit the mutants caught were 29 of 30 and 18 of 20 at the top
+and all 30 and 20 at the tree.
+
+Own checks
+----------
+
+The sign-off command does not trace scan chains, prove the staging hold
+waiver, or measure several targets of the specification. The project's own
+scripts cover them, and ``make signoff`` runs every one after the command.
+Each has been seen to fail on a broken input, as the test targets show.
+
+=================================  ==========================================  ==========================
+Check                              What it shows                               Broken input (target)
+=================================  ==========================================  ==========================
+``make check-four-state``          no control output is unknown after reset    ``test-four-state``
+                                   (Icarus, four states)
+``make check-scan-shift-BLOCK``    every chain shifts a pattern end to end     ``test-scan-shift``
+                                   on the placed or routed netlist
+``make check-staging-proof``       the staging register never changes on an    ``test-staging-proof``
+                                   edge at which its leaf memory writes
+``make check-spares-BLOCK``        spare share, reach, ties, clocks, chains    ``test-own-checks``
+                                   and the cluster beside the compare stage
+``make check-b1-BLOCK``            class registers reach the compare stages,   ``test-own-checks``
+                                   the reserve of 200 ps holds, the reserved
+                                   status bits are flops on both sides
+``scripts/check_targets.tcl``      SLVT share, outline ratio, starting         ``test-own-checks``
+                                   utilization, top channels, clock insertion
+                                   at the top's port registers
+``scripts/flat_timing.tcl``        setup and hold of the whole hierarchy in    ``test-own-checks``
+                                   sta, both modes, slow and fast corners
+``scripts/ir_sum.py``              static IR drop added up over the levels     ``test-own-checks``
+=================================  ==========================================  ==========================
+
+Flat timing reads the top SDC on the flat netlist. The SDC counts its port
+delays from the register nearest the mean clock arrival, and in the flat
+netlist that mean includes the partitions' registers, which the top's own
+sign-off leaves out. The script prints both means, and its port timing is
+only as good as that reference.

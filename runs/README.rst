@@ -297,6 +297,116 @@ named. No run has reached detailed routing, so no DRC count exists yet.
      - not run
      - 25,905 cells
      - plaster_acl: first placement
+   * - 2026-12-21
+     - acl_tree
+     - r9a
+     - clock tree, delay cells freed for hold (r8 placement)
+     - +0.5
+     - 0
+     - -50.0
+     - not run
+     - not run
+     - not counted
+     - acl_tree: global route
+   * - 2026-12-21
+     - acl_tree
+     - r9b
+     - clock tree, memories hung on leaf buffers (r8 placement)
+     - +0.1
+     - 0
+     - -88.5
+     - not run
+     - not run
+     - not counted
+     - acl_tree: global route
+   * - 2026-12-21
+     - acl_tree
+     - r10
+     - clock tree, leaf memories behind one gate
+     - +0.3
+     - 0
+     - -42.1
+     - not run
+     - not run
+     - 17,728 cells
+     - acl_tree: global route
+   * - 2026-12-21
+     - acl_tree
+     - r11
+     - global route, a gate per slot, staging hold waived
+     - +1.4
+     - 0
+     - -23.1
+     - 0
+     - not run
+     - 14,446 cells
+     - acl_tree: global route
+   * - 2026-12-21
+     - acl_tree
+     - r12
+     - global route, lookup least delay 50 ps
+     - +1.4
+     - 0
+     - +15.0
+     - 0 (setup -65 ps at global route, stopped)
+     - not run
+     - 14,125 cells
+     - acl_tree: global route
+   * - 2026-12-21
+     - acl_tree
+     - r13
+     - global route, spares, chains stitched again
+     - -2.9
+     - -2.9 ps
+     - +15.0
+     - 40, GRT-0116
+     - not run
+     - not counted
+     - acl_tree: global route
+   * - 2026-12-21
+     - acl_tree
+     - r14
+     - clock tree, spares on the clock port net
+     - +0.0
+     - 0
+     - -49.7
+     - stopped
+     - not run
+     - not counted
+     - acl_tree: global route
+   * - 2026-12-21
+     - acl_tree
+     - r15
+     - global route, spares on their local clock nets
+     - +2.5
+     - 0
+     - +15.0
+     - 0
+     - not run
+     - 14,921 cells
+     - acl_tree: global route
+   * - 2026-12-21
+     - acl_merge
+     - m4
+     - clock tree with fixed spares, legalisation failed (DPL-0036)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not counted
+     - Spare cells in doc/floorplan.rst
+   * - 2026-12-21
+     - plaster_acl
+     - t1
+     - clock trunk, global route (placement before the spares)
+     - -29.9
+     - not recorded
+     - +9.4
+     - 0 (stopped in repair)
+     - not run
+     - not counted
+     - plaster_acl: clock trunk
 
 Tree engine global route
 ------------------------
@@ -329,6 +439,9 @@ record "acl_tree: global route" gives the details.
 Not checked
 -----------
 
-No run has been through detailed routing, so DRC, parasitic extraction and
-the static IR drop are not known at any level. The top was placed on
-abstracts of the tree engine from before its slot copies.
+Runs r9a to r15 are described in the record "acl_tree: global route".
+Their WNS and hold are those after the clock tree, with placement
+parasitics. The merge run m4 placed its spares as fixed cells, and the clock
+tree's legalisation could not fit 81 result registers and hold buffers
+beside them, so spares are now left movable. The top's trial run t1 is
+described in the record "plaster_acl: clock trunk".
