@@ -62,6 +62,13 @@ $(addprefix cts-,$(PARTITIONS)): cts-%:
 $(addprefix final-,$(BLOCKS)): final-%:
 	$(call orfs,$*) finish
 
+# Repair the last timing misses on the routed database, then report and
+# stream out again
+.PHONY: $(addprefix eco-,$(BLOCKS))
+$(addprefix eco-,$(BLOCKS)): eco-%:
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco
+	$(call orfs,$*) do-6_report do-gds
+
 # The top reads these views. Each corner is written in a session of its own.
 # CI builds them from the clock tree stage; sign-off from the routed block.
 VIEW_STAGE ?= 4_cts

@@ -10,6 +10,10 @@ estimate_parasitics -placement
 # takes more buffers than the stock limit of 20% of the cells, so the limit
 # is raised to 60%.
 repair_timing_helper -max_buffer_percent 60
+source [file join [file dirname [info script]] .. lib mend_scan_hold.tcl]
+
+# Repair setup again after the mend moved its neighbours
+repair_timing_helper -setup -max_buffer_percent 60
 detailed_placement
 check_placement -verbose
 

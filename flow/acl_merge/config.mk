@@ -69,7 +69,15 @@ export CORNERS                = slow fast
 export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SKIP_CTS_REPAIR_TIMING = 1
+# Keep each leaf within 30 um. The spare flops on the free-running clock are
+# spread over the block, and with the stock diameter one leaf net that took
+# them in ran 89 ps, and its flops missed hold by 50 ps.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+	-sink_clustering_max_diameter 30
 export HOLD_SLACK_MARGIN      = 15
+# Repair setup with 10 ps in hand, because sign-off's extraction read the
+# merge's command inputs 4.6 ps worse than the flow's final report.
+export SETUP_SLACK_MARGIN     = 10
 export CLOCK_SDC_FILE         = $(SDC_FILE)
 export POST_CTS_TCL           = $(BLOCK_DIR)/clock.tcl
 

@@ -6,10 +6,14 @@ set ::clock_tree_built 1
 source $::env(CLOCK_SDC_FILE)
 estimate_parasitics -placement
 
-# Repair setup and hold at both corners. Hold on the memory write data
-# takes more buffers than the stock limit of 20% of the cells, so the limit
-# is raised to 60%.
+# Repair setup and hold at both corners. Hold between the gated stages of
+# the key pipeline and along the scan links can take more buffers than the
+# stock limit of 20% of the cells, so the limit is raised to 60%.
 repair_timing_helper -max_buffer_percent 60
+source [file join [file dirname [info script]] .. lib mend_scan_hold.tcl]
+
+# Repair setup again after the mend moved its neighbours
+repair_timing_helper -setup -max_buffer_percent 60
 detailed_placement
 check_placement -verbose
 

@@ -290,16 +290,18 @@ while {1} {
 puts [format "Spare grid: pitch %.1f x %.1f um, %d clusters for %.2f um2 (%.1f%% of %.2f um2)" \
     [expr {$step_x / $dbu}] [expr {$step_y / $dbu}] [llength $points] $needed $percent $logic_area]
 
-# Find the clock net of the functional scan flop nearest a point. A spare
-# flop on that net joins the local leaf of the tree. On the clock port net
-# the 46 spare flops of the tree engine were clustered into long leaf nets,
-# one of 89 ps, whose flops then missed hold by 50 ps (run r14).
+# Find the free-running clock net of the functional flops near a point. A
+# spare flop behind a clock gate would hold its state while the gate is
+# closed, and the equivalence check cannot decide such a register, so spare
+# flops go on the clock port's own net, which the clock tree then splits into
+# local leaves.
 set functional_flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
         lappend functional_flops $inst
     }
 }
+
 proc clock_net_near {flops x y} {
     set best ""
     set best_distance -1
@@ -311,11 +313,16 @@ proc clock_net_near {flops x y} {
             set best_distance $distance
         }
     }
-    set net [[$best findITerm CLK] getNet]
-    if {$net eq "NULL"} {
-        error "flop [$best getName] has no clock net"
+    set clocks [get_property [sta::find_pin "[$best getName]/CLK"] clocks]
+    if {[llength $clocks] != 1} {
+        error "flop [$best getName] sees [llength $clocks] clocks"
     }
-    return $net
+    set source [lindex [get_property [lindex $clocks 0] sources] 0]
+    set port [[ord::get_db_block] findBTerm [get_full_name $source]]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        error "clock [get_name [lindex $clocks 0]] has no port net"
+    }
+    return [$port getNet]
 }
 
 set scan_enable [[$block findBTerm scan_en] getNet]
