@@ -547,6 +547,7 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set length 0
+    set spares 0
     set end ""
     while {$net ne "NULL" && $length <= [llength $scan_flops]} {
         set loads [reached_loads $net]
@@ -567,6 +568,9 @@ foreach bterm [$block getBTerms] {
         }
         dict set on_chain [$inst getName] $index
         incr length
+        if {[string match spare_* [$inst getName]]} {
+            incr spares
+        }
         set net [[$inst findITerm QN] getNet]
     }
     if {$end ne "scan_out\[$index\]"} {
@@ -575,8 +579,10 @@ foreach bterm [$block getBTerms] {
     }
     incr chains
     set clock [lindex [split [lsearch -inline -glob $::env(SCAN_CHAINS) "*:$index"] :] 0]
-    dict lappend lengths $clock $length
-    note "chain $index on $clock: $length flops to $end"
+    # Judge the balance on the functional flops. The spare flops are spliced
+    # in later, each ahead of its nearest scan flop.
+    dict lappend lengths $clock [expr {$length - $spares}]
+    note "chain $index on $clock: $length flops ($spares spare) to $end"
 }
 if {$chains != [dict get $target chains]} {
     fail "$chains scan chains, the target is [dict get $target chains]"
