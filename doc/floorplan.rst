@@ -428,6 +428,8 @@ Target                  Action
 ``views``               abstracts of both partitions (``VIEW_STAGE=6_final``
                         writes them from the routed partitions)
 ``final-BLOCK``         routing, fill, final report and GDS
+``eco-BLOCK``           timing repair on the routed database, on its
+                        extracted wires, then the final report and GDS again
 ``check-spares-BLOCK``  spare share, reach, ties, clocks and chains
 ``check-b1-BLOCK``      the B1 hooks on the routed database
 ``signoff``             every level from an empty work folder to GDS, the

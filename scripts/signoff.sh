@@ -29,9 +29,12 @@ step() {
 echo "clearing $work"
 rm -rf "$work"
 
-# Route both partitions side by side, then write their views
-step final-acl_tree make --no-print-directory final-acl_tree WORK="$work" THREADS="$threads" &
-step final-acl_merge make --no-print-directory final-acl_merge WORK="$work" THREADS=4 &
+# Route both partitions side by side, repair their last timing misses on
+# the routed databases, then write their views
+( step final-acl_tree make --no-print-directory final-acl_tree WORK="$work" THREADS="$threads" &&
+  step eco-acl_tree make --no-print-directory eco-acl_tree WORK="$work" THREADS="$threads" ) &
+( step final-acl_merge make --no-print-directory final-acl_merge WORK="$work" THREADS=4 &&
+  step eco-acl_merge make --no-print-directory eco-acl_merge WORK="$work" THREADS=4 ) &
 wait
 step views make --no-print-directory views VIEW_STAGE=6_final WORK="$work" THREADS=4
 
@@ -39,10 +42,10 @@ step views make --no-print-directory views VIEW_STAGE=6_final WORK="$work" THREA
 step final-plaster_acl make --no-print-directory final-plaster_acl WORK="$work" THREADS="$threads"
 
 # Sign off the partitions first, because the top's levels check reads their runs
-step signoff-acl_tree signoff run signoff/acl_tree.toml -D flow="$work" -j 4 &
-step signoff-acl_merge signoff run signoff/acl_merge.toml -D flow="$work" -j 4 &
+step signoff-acl_tree signoff run signoff/acl_tree.toml -D flow="$work" -j 4 --record &
+step signoff-acl_merge signoff run signoff/acl_merge.toml -D flow="$work" -j 4 --record &
 wait
-step signoff-plaster_acl signoff run signoff/plaster_acl.toml -D flow="$work" -j 8
+step signoff-plaster_acl signoff run signoff/plaster_acl.toml -D flow="$work" -j 8 --record
 
 # Own checks of what the command does not measure
 runs=build/signoff
@@ -79,7 +82,7 @@ for status in "$out"/*.status; do
     tail -n 8 "$out/$name.log" | sed 's/^/      /'
   fi
 done
-expected=23
+expected=25
 if [ $((passed + failed)) -ne $expected ]; then
   echo "FAIL  $((passed + failed)) steps reported a status, $expected were expected"
   failed=$((failed + 1))

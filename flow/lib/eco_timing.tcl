@@ -22,10 +22,12 @@ foreach inst [$block getInsts] {
 }
 
 # Repair on the extracted wires, with the fill out of the way. Only new and
-# resized cells may move.
+# resized cells may move. Buffer removal is left out, because its slew
+# estimate crashed on the routed merge (stack overflow in stitchTrees).
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) \
+repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) \
+    -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal \
     -repair_tns 100 -max_buffer_percent 10 -verbose
 foreach inst [$block getInsts] {
     set name [$inst getName]
