@@ -21,11 +21,14 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Repair on the extracted wires, with the fill out of the way. Only new and
-# resized cells may move. Buffer removal is left out, because its slew
-# estimate crashed on the routed merge (stack overflow in stitchTrees).
+# Repair on the extracted wires, with the fill out of the way, slew and load
+# first: on the routed tree engine a key bit reached a gate with 72 fF and a
+# slew that cost 457 ps. Only new and resized cells may move. Buffer removal
+# is left out, because its slew estimate crashed on the routed merge (stack
+# overflow in stitchTrees).
 remove_fillers
 global_route -start_incremental
+repair_design -verbose
 repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) \
     -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal \
     -repair_tns 100 -max_buffer_percent 10 -verbose

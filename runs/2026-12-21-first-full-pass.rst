@@ -1,0 +1,66 @@
+First full pass
+===============
+
+``make signoff`` was started at commit b298795 in an empty ``build/flow``,
+eight threads for the tree engine and four for the merge. It routed both
+partitions. It was stopped once the tree engine's detailed router had spent
+90 minutes on its last few violations, so that the top could start on the
+tree engine's clock-tree views. The rest was run stage by stage with the
+same make targets, as listed below.
+
+Merge partition
+---------------
+
+The merge routed in 22 minutes with no violation. The flow's final report,
+on one extracted corner, read setup -7.7 ps (TNS -44.9 ps) on the command
+inputs. The timing ECO (``make eco-acl_merge``, 139 nets routed again) took
+it to +5.1 ps. A whole sign-off run of the repaired merge then failed only
+on hold at the fast corner, by 1.2 ps on one endpoint in both modes::
+
+   fail hold/func/FF: -0.001164 ns (at least 0), command_valid to
+        pending_data[45]$_DFFE_PP_/D; 1 of 3493 endpoints miss
+
+A second ECO with a hold margin of 30 ps asked for hold buffers at 1,464
+endpoints, and legalisation could not fit them among the fixed cells
+(DPL-0036), so it wrote nothing. A third, with a margin of 20 ps, is the
+one in the work folder.
+
+The same ECO on a copy of run m7 (``build/flow-m7eco``) passed every
+sign-off check except the record of its figures: setup +15.6 ps, hold
++5.0 ps, static IR drop 0.80% on VDD and 0.87% on VSS (an estimate, on the
+typical-only SRAM views). Its equivalence check passed with the spare flops
+on the free-running clock, which had failed on 10 undecided spare registers
+when they sat behind clock gates (run m6 and the first sign-off of this
+pass).
+
+Tree engine
+-----------
+
+The tree engine reached global routing with no overflow and skipped the
+repair on global-route parasitics. Its detailed routing went from 8,958
+violations to 0 in 21 iterations and about 90 minutes. The final report
+then read::
+
+   worst slack max -400.38
+   tns max -47847.12
+
+The worst paths run from the stage-7 data registers through the level-2
+step to the leaf address pins, and from the stage-3 registers to the
+level-1 memory. Placement had estimated +2.5 ps on the same paths. The
+routes detour around the compare channel mouths, and a key bit reached a
+gate through 72 fF and a slew that cost 457 ps on one gate. The timing ECO
+with repair of slew and load first took the estimate from -400 to -229 ps
+before routing 4,021 nets again.
+
+Top
+---
+
+The top was placed on the tree engine's clock-tree views and the merge's
+routed views. Its clock tree ended with setup -171.9 ps, hold -23.7 ps and
+TNS -791 ps at the slow corner. It was in global routing at this revision.
+
+Not done
+--------
+
+Sign-off runs of the tree engine and the top, flat timing, the IR drop sum
+and the own checks on the routed levels have not run in this pass.

@@ -13,47 +13,47 @@ counters. It is built in the ASAP7 kit as three hardened levels: the top
 
 ![Top level after placement](runs/plaster_acl-small.png)
 
-The design is **not signed off**. This revision holds the full RTL of all
-three levels, its testbenches and model, the constraints and a flow that
-places every level on its designed floorplan. Clock trees exist for the
-partitions only. The merge partition is routed, streamed to GDS and
-**signed off at its level: SIGNOFF PASS** (27 checks). The tree engine's
-global route still leaves about 1,000 of overflow, and the top is not
-routed. Every check that cannot pass yet stands in `signoff/pending`. The
-RTL is not frozen.
+The design is **not signed off**. Every level has been taken through the
+flow with its spare cells: the merge partition and the tree engine are
+routed and streamed to GDS, and the top is placed, has its clock tree and
+is being routed. The merge passes every sign-off check but the record of
+its figures (run m7eco), and its repaired copy in the main work folder
+misses hold by 1.2 ps on one input. The routed tree engine misses setup by
+up to 400 ps on the leaf address, because the routes around its compare
+channels are far longer than placement estimated, and the timing ECO on its
+routed database was still running at this revision. Every miss stands in
+`signoff/pending` with its figure.
+
+**RTL freeze:** the RTL is frozen at commit a5401e1. Later RTL changes need
+a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Every figure names the run that made it (the runs are listed in
-`runs/README.rst`, all on 2026-12-21). Timing is at the slow corner (SS) with
-5% OCV derates and the setup uncertainty, ideal clocks at placement and
-propagated clocks after a clock tree, with placement parasitics. It rests on
-the typical-only SRAM views, derated by 10%, so these figures are estimates. Runs
-tree r7 and merge r7 were made at commit 43e4c22, tree r8 at a939412, top
-place 5 at 0e623aa, the bench, mutant and coverage figures at 0e623aa, and
-the merge's signed-off run from a rebuild at the commit that follows
-3c443c9, in its own work folder (`build/flow-m3`).
+Every figure names the run that made it (runs are listed in
+`runs/README.rst`, all on 2026-12-21). Timing is at the slow corner (SS)
+with 5% OCV derates and the setup uncertainty. It rests on the typical-only
+SRAM views, derated by 10%, so these figures are estimates. The main work
+folder's runs were made by `make signoff` at commit b298795, stopped after
+the partitions were routed, and continued stage by stage as described in
+the record "First full pass".
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lookup rate | 1.0 G lookups/s | 1000 results per 1000 cycles | bench `+test=workload` |
 | Latency, header to result | at most 20 cycles, fixed | 16, checked on every result | every bench run |
-| Core clock at SS, placed | 1.0 ns | tree +15.4 ps, merge -6.0 ps, top +0.8 ps | tree r7, merge r7, top place 5 (runs/README.rst) |
-| Core clock at SS, after the partitions' clock trees | 1.0 ns | tree +1.0 ps, merge -0.9 ps; top not yet | tree r7, merge r7 |
-| Hold after the partitions' clock trees | 8 ps uncertainty | tree +15.0 ps, merge -7.4 ps | tree r7, merge r7 |
-| Reserve on leaf select and merge compare | 200 ps | tree 241.6 ps, merge 321.3 ps | tree r7, merge r7 |
-| SLVT share per level | at most 28% | tree 15.7%, merge 10.9%, top 12.2% | tree r7, merge r7, top place 5 |
-| Starting utilization | 52% tree, 46% merge | 51.2%, 44.8% | `make check-acl_tree`, doc/floorplan.rst |
-| Top outline | about 2:1, channels at most 12 um | 653.6 x 304.6 um core, 10.8 um channels | top place 5 |
-| Placed cells | about 108,000 planned | about 77,400 (tree 11,862 x 4, merge 4,077, top 25,905) | same runs; R10 in doc/design_review.rst |
-| Global route | no overflow | merge 0; tree 1,071 left at iteration 25 (r8); top not routed | runs/2026-12-21-acl_merge-signoff.rst, runs/2026-12-21-acl_tree-route.rst |
-| Whole sign-off run | SIGNOFF PASS | merge SIGNOFF PASS (setup +3.7 ps at SS, hold +5.0 ps at FF); tree, top not run | runs/2026-12-21-acl_merge-signoff.rst |
-| DRC, routed | no marker | merge 0 markers, 0 router violations | same |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 29, 18; tree 30, 19; merge 30, 19 | doc/verification.rst |
-| Line and branch coverage | 90% | top 99.8%, 99.5%; tree 100%; merge 100% | `signoff --only coverage` |
-| Static IR drop | 3% in all, 1.5% per level | merge 0.86% (estimate); tree, top not measured | runs/2026-12-21-acl_merge-signoff.rst |
-| Spares | 2% of cell area, within 30 um | not placed | |
-| I/O budgets, port skew | doc/constraints.rst | not timed with a clock tree at the top | |
+| Core clock at SS, routed | 1.0 ns | merge +15.6 ps (sign-off); tree -400.4 ps before its ECO (flow); top not routed | m7eco; main folder |
+| Hold, routed | 8 ps uncertainty | merge +5.0 ps (sign-off), tree -362.4 ps before its ECO (flow) | m7eco; main folder |
+| Reserve on leaf select and merge compare | 200 ps | merge 269.4 ps (own check); tree not met while its setup misses | m3; main folder |
+| SLVT share per level | at most 28% | tree 10.8%, merge 11.9% (routed, before the ECO) | own check, main folder |
+| Starting utilization | 52% tree, 46% merge | 51.7%, 45.8% | own check, main folder |
+| Top outline | about 2:1, channels at most 12 um | 2.13, 10.8 um channels | own check, top place 5 |
+| Clock insertion at the top's port registers | 300 ps | 481 to 491 ps | top t1 |
+| Global route | no overflow | tree 0 (r15, main folder), merge 0, top 0 (t1) | runs/README.rst |
+| Detailed route | no violation | tree 0, merge 0 | main folder |
+| Spares | 2% of cell area, within 30 um | tree 3.4%, 17.9 um; merge 4.0% placed, 15.3 um | own check, r15 and m4 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 29, 18; tree 30, 20; merge 30, 19 | doc/verification.rst |
+| Line and branch coverage | 90% | top 99.8%, 99.5%; tree 100%; merge 100% | doc/verification.rst |
+| Static IR drop | 3% in all, 1.5% per level | merge 0.80% VDD, 0.87% VSS (estimate); tree, top not measured | m7eco |
 
 ## Layout of the repository
 
@@ -65,30 +65,32 @@ the merge's signed-off run from a rebuild at the commit that follows
 | `model/` | the Python reference model, table builder and vector writer |
 | `tests/cases/` | vectors written by `model/make_cases.py` |
 | `constraints/` | SDC of every level, both modes |
-| `flow/` | the flow library (`flow/lib`) and each level's setup, floorplan, power grid and clock files |
+| `flow/` | the flow library (`flow/lib`) and each level's setup, floorplan, power grid, placement and clock files |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | the plan, interface specification, constraints, floorplans, verification and the review table |
 | `runs/` | run records, layout pictures and report excerpts |
-| `scripts/` | the project's own checks and the CI driver |
+| `scripts/` | the project's own checks, the CI driver and the sign-off driver |
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` is signed off. It also uses OpenROAD with the
-OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7 platform, Yosys, Verilator,
-Icarus Verilog, KLayout and Python 3.
+OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7 platform, Yosys, OpenSTA,
+Verilator, Icarus Verilog, KLayout and Python 3.
 
 ## Building and testing
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI checks, about 20 minutes: model, function and mutants of every level, four-state reset check, the tree engine through placement with its floorplan, scan and early sign-off checks, and the constraints of the merge and the top on their netlists |
+| `make ci` | the CI checks, about 20 minutes: model, function, coverage and mutants of every level, the four-state reset check, the staging hold proof, the tree engine through placement with its floorplan, scan and early sign-off checks, and the constraints of the merge and the top |
+| `make signoff` | every level from an empty work folder to GDS, the timing ECO on the partitions, the sign-off command at every level, then the project's own checks (hours) |
 | `make place-acl_tree` | synthesis, floorplan and placement of one level (also `acl_merge`, `plaster_acl`) |
-| `make cts-acl_tree`, `make views` | a partition's clock tree, and the partitions' abstracts for the top |
+| `make final-acl_tree`, `make eco-acl_tree` | routing to GDS, and the timing repair on the routed database |
+| `make views` | the partitions' abstracts for the top (`VIEW_STAGE=6_final` from the routed partitions) |
 | `make check-acl_tree` | floorplan, scan and placement checks of a placed level |
-| `make check-four-state`, `make check-scan-shift` | the project's own reset and scan shift simulations |
+| `make check-four-state`, `make check-scan-shift`, `make check-staging-proof` | the project's own reset, scan shift and hold waiver checks |
+| `make check-spares-acl_tree`, `make check-b1-acl_tree` | spare cells and B1 hooks of one level |
 | `python3 model/make_cases.py` | rewrites the vectors in `tests/cases/` |
-| `signoff run signoff/acl_tree.toml --only design,bench` | the testbench on the RTL |
 
 Make `build/` a link to a folder outside the checkout before long runs; the
 flow writes every stage's database there.
@@ -97,4 +99,4 @@ flow writes every stage's database there.
 
 Start with `doc/plan.rst` for the design and `doc/interface.rst` for what is
 seen at the ports and registers. `doc/design_review.rst` keeps the review
-findings with their tests.
+findings with their tests, and `doc/verification.rst` the own checks.
