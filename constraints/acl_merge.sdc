@@ -54,9 +54,11 @@ if {$mode eq "func"} {
     set_input_delay {*}$outside -max 750 [get_ports tree*_result*]
     set_input_delay {*}$outside -min 50 [get_ports tree*_result*]
 
-    # Budget the side bus, command port and reset
+    # Budget the side bus, command port and reset. Each starts at a top
+    # register, so its least delay is that register's clock to output and
+    # the port buffers, as for the tree results.
     set_input_delay {*}$outside -max 750 [get_ports {side_* command_valid command_kind* command_address* command_data* rst_n}]
-    set_input_delay {*}$outside -min 0 [get_ports {side_* command_valid command_kind* command_address* command_data* rst_n}]
+    set_input_delay {*}$outside -min 50 [get_ports {side_* command_valid command_kind* command_address* command_data* rst_n}]
 
     # Budget the result and the counter read
     set merge_outputs [get_ports {result_* command_done read_*}]
@@ -93,7 +95,8 @@ if {$mode eq "func"} {
     set_output_delay {*}$outside -max 4000 [all_outputs]
     set_output_delay {*}$outside -min 0 [all_outputs]
 
-    # Keep the least delay of the tree results, which is the same wire in
-    # both modes
+    # Keep the least delays of the tree results and of the ports from top
+    # registers, which are the same wires in both modes
     set_input_delay {*}$outside -min 50 [get_ports tree*_result*]
+    set_input_delay {*}$outside -min 50 [get_ports {side_* command_valid command_kind* command_address* command_data* rst_n}]
 }

@@ -110,7 +110,11 @@ modes, for the same reason: each starts at a top register's clock to
 output and passes its repeaters and the tree's port buffer. With a least
 delay of 0 the tree's input registers missed hold by 28.5 ps after the clock
 tree (run r11), and repair could not add delay on the lookup nets, which
-also feed the command decode with 12.5 ps of setup to spare. The lookup bus and the side bus come from the same
+also feed the command decode with 12.5 ps of setup to spare. The merge's
+side bus, command port and ``rst_n`` start at top registers as well and
+have the same least delay. With 0 the routed merge missed hold by 1.2 ps at
+the fast corner on ``command_valid`` after two timing ECOs (first full
+pass). The lookup bus and the side bus come from the same
 top register at edge 2, so the tree and the merge both give the top 750 ps
 for that wire. ``rst_n`` of a partition is a synchronous input from the
 top's reset fanout pipeline and is budgeted like the bus beside it. In shift

@@ -22,8 +22,25 @@ on hold at the fast corner, by 1.2 ps on one endpoint in both modes::
 
 A second ECO with a hold margin of 30 ps asked for hold buffers at 1,464
 endpoints, and legalisation could not fit them among the fixed cells
-(DPL-0036), so it wrote nothing. A third, with a margin of 20 ps, is the
-one in the work folder.
+(DPL-0036), so it wrote nothing. A third, with a margin of 20 ps, left the
+same endpoint at -1.05 ps, because the flow read its hold about 20 ps more
+optimistic than sign-off. The command port, the side bus and ``rst_n``
+start at top registers, so they got the least input delay of 50 ps that the
+tree results already had (see the constraints document). The whole run of
+the merge in the main work folder then passed::
+
+   SIGNOFF PASS acl_merge: 27 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record
+
+===========================  ==============  ==============
+Figure                       Before the ECO  Signed off
+===========================  ==============  ==============
+Setup at SS (ps)             -7.7 (flow)     +12.1
+Hold (ps)                    not judged      +8.8
+Static IR drop VDD / VSS     not judged      0.80% / 0.87%
+Cell area (um2)              not counted     889.1
+===========================  ==============  ==============
+
 
 The same ECO on a copy of run m7 (``build/flow-m7eco``) passed every
 sign-off check except the record of its figures: setup +15.6 ps, hold

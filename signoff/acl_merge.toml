@@ -36,7 +36,12 @@ input_ns = [0.05, 0.75]
 [[timing.port]]
 name = ["side_*", "command_valid", "command_kind*", "command_address*", "command_data*", "rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.75]
+input_ns = [0.05, 0.75]
+
+[[timing.port]]
+name = ["side_*", "command_valid", "command_kind*", "command_address*", "command_data*", "rst_n"]
+modes = ["shift"]
+input_ns = [0.05, 4.0]
 
 [[timing.port]]
 name = ["result_*", "command_done", "read_*"]
