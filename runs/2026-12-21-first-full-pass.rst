@@ -69,6 +69,25 @@ gate through 72 fF and a slew that cost 457 ps on one gate. The timing ECO
 with repair of slew and load first took the estimate from -400 to -229 ps
 before routing 4,021 nets again.
 
+The timing ECO was stopped while its incremental global route worked
+through the congestion at the channel mouths for over 40 minutes, single
+threaded, so the tree's database in the work folder is the routed one before
+the ECO. The own checks on it:
+
+==================================  ===================================================
+Check                               Result on the routed tree engine
+==================================  ===================================================
+Spares (``check-spares``)           pass: 3.35% of 2,026.9 um2, reach 16.6 um (gate)
+                                    and 20.0 um (flop), beside cluster complete
+B1 hooks (``check-b1``)             class registers of all four slots reach the leaf
+                                    select; the compare stage reserve is 152.7 ps
+                                    against 200 ps (fail)
+Scan shift (``check-scan-shift``)   pass, both chains
+==================================  ===================================================
+
+On the merge the same checks pass: spares 2.79% with reach 16.0 um, B1
+hooks with a reserve of 271.6 ps, scan shift on both chains.
+
 Top
 ---
 

@@ -89,6 +89,11 @@ export CLOCK_SDC_FILE         = $(SDC_FILE)
 export POST_CTS_TCL           = $(BLOCK_DIR)/clock.tcl
 
 # Routing
+# Let global routing end with a few overflows for the detailed router. The
+# first full pass ended with 5 on M4 and M6 of 9 million resources, and the
+# stock setting stops the flow there (GRT-0116).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
+	-verbose -allow_congestion
 # The top's grid reaches M7, so M8 and M9 need a resistance before the final
 # report's supply analysis. That report also reads the SPEF into each corner
 # again, since the stock one reads it once.
