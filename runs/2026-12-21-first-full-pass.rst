@@ -95,8 +95,25 @@ The top was placed on the tree engine's clock-tree views and the merge's
 routed views. Its clock tree ended with setup -171.9 ps, hold -23.7 ps and
 TNS -791 ps at the slow corner. It was in global routing at this revision.
 
+A whole sign-off run of the routed tree engine (before its ECO) failed
+only on timing, the electrical limits and the clocks::
+
+   fail setup/func/SS: -0.40038 ns, data_7[13]$_DFF_P_/QN to
+        slot[2].u_slot/u_leaf_low.u_macro/addr_in[6]; 318 of 7694 endpoints
+   fail hold/func/FF: -0.3416 ns, spare_c18_sdfhx1_11/QN to data_3[74]/SI
+   fail slew/func/SS: 566 pins over; worst spare_c33_sdfhx1_11/SE 1.502 ns
+   fail port_skew/func/SS/clk: 0.28313 ns, data_3[31]$_DFF_P_/CLK at 0.7545,
+        mean 0.4714
+
+DRC, LVS, equivalence (2,122 registers), gate-level simulation, antennas,
+the grid, IR drop (1.11% on VDD, 1.10% on VSS, estimates) and power
+(34.8 mW on the workload at TT) passed. The spare flops had been tied to the
+scan_en port net after placement had buffered it, which put 201 fF on the
+port and 1.5 ns slews on their SE pins; spares.tcl now takes the scan
+enable net of the nearest flop, as it does for the clock.
+
 Not done
 --------
 
-Sign-off runs of the tree engine and the top, flat timing, the IR drop sum
-and the own checks on the routed levels have not run in this pass.
+A sign-off run of the top, flat timing, the IR drop sum and the tree's
+timing ECO have not completed in this pass.

@@ -330,6 +330,27 @@ if {$scan_enable eq "NULL"} {
     error "scan_en has no net"
 }
 
+# Find the scan enable net of the functional flop nearest a point. Tied to
+# the port net itself, after placement had buffered it, the tree engine's
+# spare flops put 201 fF on scan_en and 1.5 ns slews on their SE pins.
+proc scan_enable_near {flops x y} {
+    set best ""
+    set best_distance -1
+    foreach inst $flops {
+        lassign [$inst getLocation] fx fy
+        set distance [expr {hypot($fx - $x, $fy - $y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    set net [[$best findITerm SE] getNet]
+    if {$net eq "NULL"} {
+        error "flop [$best getName] has no scan enable net"
+    }
+    return $net
+}
+
 # Build one cluster: the tie cell, the gates on it, the flop on the clock
 # and scan enable. Gates and ties are dont_touch so that repair leaves them.
 # The flop is left free, because the tree builder cannot reconnect the CLK
@@ -372,14 +393,16 @@ foreach anchor $anchors {
     lassign $anchor name x y
     set cells [concat [lrepeat $comparators MAJx2] [lrepeat $comparators INVx2] $::spare_mix]
     incr created [build_cluster $name $x $y $cells \
-        [clock_net_near $functional_flops $x $y] $scan_enable]
+        [clock_net_near $functional_flops $x $y] \
+        [scan_enable_near $functional_flops $x $y]]
     incr flops
 }
 set index 0
 foreach point $points {
     lassign $point x y
     incr created [build_cluster "c$index" $x $y $::spare_mix \
-        [clock_net_near $functional_flops $x $y] $scan_enable]
+        [clock_net_near $functional_flops $x $y] \
+        [scan_enable_near $functional_flops $x $y]]
     incr flops
     incr index
 }

@@ -16,12 +16,14 @@ counters. It is built in the ASAP7 kit as three hardened levels: the top
 The design is **not signed off**. Every level has been taken through the
 flow with its spare cells. The merge partition is routed, repaired by the
 timing ECO on its routed database and **signed off at its level: SIGNOFF
-PASS** (27 checks, main work folder). The tree engine is routed and streamed
-to GDS with no router violation, but misses setup by up to 400 ps on the
-leaf address, because the routes around its compare channels are far longer
-than placement estimated; its timing ECO was still running at this
-revision. The top is placed and has its clock tree, and was in global
-routing. Every miss stands in `signoff/pending` with its figure.
+PASS** (27 checks, main work folder). The tree engine is routed and has had
+a whole sign-off run: DRC, LVS, equivalence, gate-level simulation, IR drop
+and power pass, while timing (setup -400 ps on the leaf address, hold
+-342 ps), the electrical limits on the spare flops' scan enable and the
+port register skew fail, because the routes around its compare channels
+are far longer than placement estimated. The top is placed and has its
+clock tree, and was being routed. Every miss stands in `signoff/pending`
+with its figure and cause.
 
 **RTL freeze:** the RTL is frozen at commit a5401e1. Later RTL changes need
 a reason from a report, a review or a failing test.
@@ -40,19 +42,19 @@ the record "First full pass".
 |---|---|---|---|
 | Lookup rate | 1.0 G lookups/s | 1000 results per 1000 cycles | bench `+test=workload` |
 | Latency, header to result | at most 20 cycles, fixed | 16, checked on every result | every bench run |
-| Core clock at SS, routed | 1.0 ns | merge +12.1 ps (sign-off); tree -400.4 ps before its ECO (flow); top not routed | main folder |
-| Hold, routed | 8 ps uncertainty | merge +8.8 ps (sign-off), tree -362.4 ps before its ECO (flow) | main folder |
-| Reserve on leaf select and merge compare | 200 ps | merge 269.4 ps (own check); tree not met while its setup misses | m3; main folder |
+| Core clock at SS, routed | 1.0 ns | merge +12.1 ps; tree -400.4 ps (both sign-off); top not routed | main folder |
+| Hold, routed | 8 ps uncertainty | merge +8.8 ps; tree -341.6 ps (both sign-off) | main folder |
+| Reserve on leaf select and merge compare | 200 ps | merge 271.6 ps, tree 152.7 ps (own check, routed) | main folder |
 | SLVT share per level | at most 28% | tree 10.8%, merge 11.9% (routed, before the ECO) | own check, main folder |
 | Starting utilization | 52% tree, 46% merge | 51.7%, 45.8% | own check, main folder |
 | Top outline | about 2:1, channels at most 12 um | 2.13, 10.8 um channels | own check, top place 5 |
 | Clock insertion at the top's port registers | 300 ps | 481 to 491 ps | top t1 |
 | Global route | no overflow | tree 0 (r15, main folder), merge 0, top 0 (t1) | runs/README.rst |
-| Detailed route and DRC | no violation | tree 0 router violations; merge 0 router violations, DRC deck clean | main folder |
-| Spares | 2% of cell area, within 30 um | tree 3.4%, 17.9 um; merge 4.0% placed, 15.3 um | own check, r15 and m4 |
+| Detailed route, DRC and LVS | no violation | tree and merge: 0 router violations, DRC deck and LVS clean | main folder |
+| Spares | 2% of cell area, within 30 um | tree 3.35%, 20.0 um; merge 2.79%, 16.0 um (routed) | own check, main folder |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | top 29, 18; tree 30, 20; merge 30, 19 | doc/verification.rst |
 | Line and branch coverage | 90% | top 99.8%, 99.5%; tree 100%; merge 100% | doc/verification.rst |
-| Static IR drop | 3% in all, 1.5% per level | merge 0.80% VDD, 0.87% VSS (estimate); tree, top not measured | main folder |
+| Static IR drop | 3% in all, 1.5% per level | merge 0.80% VDD, 0.87% VSS; tree 1.11%, 1.10% (estimates); top not measured | main folder |
 
 ## Layout of the repository
 
