@@ -112,6 +112,22 @@ scan_en port net after placement had buffered it, which put 201 fF on the
 port and 1.5 ns slews on their SE pins; spares.tcl now takes the scan
 enable net of the nearest flop, as it does for the clock.
 
+Reading the tree's worst paths gives two causes, both left for the next
+pass:
+
+- The tree builder hung some spare flops on the upper levels of the ungated
+  register tree: ``clkbuf_1_0_0_clk_regs`` drives 82.8 fF with a slew of
+  0.50 ns, which puts 476 ps on ``clkbuf_leaf_0_clk_regs`` below it, so the
+  stage-3 registers are clocked 283 ps after the mean. That is the hold miss
+  on the lookup inputs and most of the port register skew. The spare flops
+  should be hung on existing leaf nets after the tree is built instead.
+- A stage-7 key bit drives 72 fF through one ``INVx4`` to the four slots'
+  key copies and the level-2 step, and its slew costs 457 ps at the first
+  gate of the node step. Placement estimated that net far shorter than its
+  route around the channel mouths. Repair on the extracted wires (the ECO's
+  ``repair_design``) took the worst slack from -400 to -229 ps before its
+  routing step stalled.
+
 Not done
 --------
 
