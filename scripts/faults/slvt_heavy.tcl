@@ -8,7 +8,7 @@ set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
-    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name] || [$inst isDoNotTouch]} {
         continue
     }
     if {[incr count] % 3 == 0 && [regsub {_(R|L)$} $name _SL heavy]} {
