@@ -119,8 +119,14 @@ pass:
   register tree: ``clkbuf_1_0_0_clk_regs`` drives 82.8 fF with a slew of
   0.50 ns, which puts 476 ps on ``clkbuf_leaf_0_clk_regs`` below it, so the
   stage-3 registers are clocked 283 ps after the mean. That is the hold miss
-  on the lookup inputs and most of the port register skew. The spare flops
-  should be hung on existing leaf nets after the tree is built instead.
+  on the lookup inputs and most of the port register skew. A trial (run
+  r19) took the spare flops off the clock before the tree and hung each on
+  the nearest free-running leaf afterwards, but the tree engine has only 16
+  such leaves, all in the north band and the column, and the farthest spare
+  flop was 159.6 um from one, so it was not kept. A spare flop behind a
+  clock gate is no answer either, since equivalence cannot decide it. The
+  next pass needs a leaf of the free-running clock near every spare
+  cluster.
 - A stage-7 key bit drives 72 fF through one ``INVx4`` to the four slots'
   key copies and the level-2 step, and its slew costs 457 ps at the first
   gate of the node step. Placement estimated that net far shorter than its
