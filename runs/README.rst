@@ -407,6 +407,61 @@ named. No run has reached detailed routing, so no DRC count exists yet.
      - not run
      - not counted
      - plaster_acl: clock trunk
+   * - 2026-12-21
+     - acl_merge
+     - m7eco
+     - sign-off after the timing ECO, copy of m7
+     - +15.6
+     - 0
+     - +5.0
+     - 0
+     - 0 (deck)
+     - 852.7 um2
+     - First full pass
+   * - 2026-12-21
+     - acl_merge
+     - main
+     - routed, timing ECO, SIGNOFF PASS
+     - +12.1
+     - 0
+     - +8.8
+     - 0
+     - 0 (deck)
+     - 889.1 um2
+     - First full pass
+   * - 2026-12-21
+     - acl_tree
+     - main
+     - routed, whole sign-off run (FAIL)
+     - -400.4
+     - -42.7 ns
+     - -341.6
+     - 0
+     - 0 (deck)
+     - 2,096.8 um2
+     - First full pass
+   * - 2026-12-21
+     - acl_tree
+     - r19
+     - clock tree, spare flops hung on leaves afterwards (dropped)
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not counted
+     - First full pass
+   * - 2026-12-21
+     - plaster_acl
+     - main
+     - clock tree on the tree's clock-tree views, global route
+     - -171.9
+     - -791 ps
+     - -23.7
+     - 5 (GRT-0116), rerun
+     - not run
+     - not counted
+     - First full pass
 
 Tree engine global route
 ------------------------

@@ -1,6 +1,7 @@
-# Placement picture
+# Layout picture
 
-read_db $::env(RESULTS_DIR)/3_place.odb
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "3_place"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
 
 # Show cells, macros and pins without the supply straps
 save_image -resolution 0.12 \
