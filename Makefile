@@ -35,6 +35,8 @@ help:
 	@echo "  ci-place                                  acl_tree through placement, then its checks"
 	@echo "  cts-PARTITION abstract-PARTITION          clock tree, then the LEF and Liberty views the top reads"
 	@echo "  final-BLOCK                               routing, fill, final report and GDS"
+	@echo "  route-BLOCK finish-routed-BLOCK           routing only, then the final report and GDS on the current views"
+	@echo "  eco-BLOCK                                 timing ECO on the routed database (stopped after ECO_TIMEOUT)"
 	@echo "  signoff                                   every level from a clean work folder to GDS, then sign-off"
 	@echo "  views                                     abstracts of both partitions"
 	@echo "  test-checks                               the checks must fail on a broken copy of their input"
@@ -62,11 +64,25 @@ $(addprefix cts-,$(PARTITIONS)): cts-%:
 $(addprefix final-,$(BLOCKS)): final-%:
 	$(call orfs,$*) finish
 
+# Route only, then finish the routed block on the views as they stand. The
+# top is routed on the partitions' clock-tree views while they route, and
+# finished once their routed views are written. Its finish target would
+# start again from synthesis, since the views are newer than its netlist.
+.PHONY: $(foreach b,$(BLOCKS),route-$(b) finish-routed-$(b))
+$(addprefix route-,$(BLOCKS)): route-%:
+	$(call orfs,$*) route
+
+$(addprefix finish-routed-,$(BLOCKS)): finish-routed-%:
+	$(call orfs,$*) do-finish do-gds
+
 # Repair the last timing misses on the routed database, then report and
 # stream out again
 .PHONY: $(addprefix eco-,$(BLOCKS))
+# The repair is stopped after ECO_TIMEOUT, leaving the routed database as it
+# was, because its incremental global route can stall in a crowded block.
+ECO_TIMEOUT ?= 45m
 $(addprefix eco-,$(BLOCKS)): eco-%:
-	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco
+	timeout $(ECO_TIMEOUT) $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco
 	$(call orfs,$*) do-6_report do-gds
 
 # The top reads these views. Each corner is written in a session of its own.

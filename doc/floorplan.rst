@@ -358,9 +358,16 @@ logic gates    1      ``INVx2``, ``NAND2x1``, ``NOR2x1``, ``AND2x2``,
 =============  =====  ===================================================
 
 All are RVT. The gates and ties are dont_touch, so that timing repair leaves
-them. A spare flop takes the clock net of the functional flop nearest to it,
-so the clock tree puts it on the local leaf, and it is spliced into the scan
-chain just ahead of the nearest scan flop on that net. A cluster of its own,
+them. A spare flop is clocked from the free-running clock of the functional
+flop nearest to it, through one buffer per clock port (``clock_spares_clk``,
+``clock_spares_hclk``) whose net the clock tree builder then builds out to
+every cluster as a branch of its own. A spare flop therefore sits on a leaf
+of the A0 clock tree, and a metal-only revision can use it without a new
+clock cell. Hung on the port net itself, the spare flops made the tree
+engine's register tree span the whole block, and the level-1 wire that
+reached them clocked the stage-3 registers 283 ps late. A spare flop is
+spliced into the scan chain just ahead of the nearest scan flop on the
+free-running net of its clock. A cluster of its own,
 with four more majority gates and inverters, sits beside the logic that feeds
 the compare stage's result registers (``SPARE_BESIDE``: the tree result
 registers in the tree engine, the winner registers in the merge) and beside

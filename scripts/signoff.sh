@@ -29,22 +29,31 @@ step() {
 echo "clearing $work"
 rm -rf "$work"
 
-# Route both partitions side by side, repair their last timing misses on
-# the routed databases, then write their views
-( step final-acl_tree make --no-print-directory final-acl_tree WORK="$work" THREADS="$threads" &&
-  step eco-acl_tree make --no-print-directory eco-acl_tree WORK="$work" THREADS="$threads" ) &
-( step final-acl_merge make --no-print-directory final-acl_merge WORK="$work" THREADS=4 &&
-  step eco-acl_merge make --no-print-directory eco-acl_merge WORK="$work" THREADS=4 ) &
+# Build both partitions' clock trees, then the views that the top is placed on
+step cts-acl_tree make --no-print-directory cts-acl_tree WORK="$work" THREADS="$threads" &
+step cts-acl_merge make --no-print-directory cts-acl_merge WORK="$work" THREADS=4 &
 wait
-step views make --no-print-directory views VIEW_STAGE=6_final WORK="$work" THREADS=4
+step early-views make --no-print-directory views VIEW_STAGE=4_cts WORK="$work" THREADS=4
 
-# Route the top on the routed partitions' views
-step final-plaster_acl make --no-print-directory final-plaster_acl WORK="$work" THREADS="$threads"
-
-# Sign off the partitions first, because the top's levels check reads their runs
-step signoff-acl_tree signoff run signoff/acl_tree.toml -D flow="$work" -j 4 --record &
-step signoff-acl_merge signoff run signoff/acl_merge.toml -D flow="$work" -j 4 --record &
+# Route each partition, repair its last timing misses on the routed
+# database, write its routed views and sign it off. A stopped ECO leaves the
+# routed database as it was. The top routes on the early views meanwhile.
+partition() {
+  local block=$1
+  local block_threads=$2
+  step final-$block make --no-print-directory final-$block WORK="$work" THREADS="$block_threads" || return
+  step eco-$block make --no-print-directory eco-$block WORK="$work" THREADS="$block_threads"
+  step views-$block make --no-print-directory abstract-$block VIEW_STAGE=6_final WORK="$work" THREADS=4 || return
+  step signoff-$block signoff run signoff/$block.toml -D flow="$work" -j 4 --record
+}
+partition acl_tree "$threads" &
+partition acl_merge 4 &
+step route-plaster_acl make --no-print-directory route-plaster_acl WORK="$work" THREADS=4 &
 wait
+
+# Finish the top on the routed views, then sign it off. Its levels check
+# reads the partitions' runs.
+step finish-plaster_acl make --no-print-directory finish-routed-plaster_acl WORK="$work" THREADS="$threads"
 step signoff-plaster_acl signoff run signoff/plaster_acl.toml -D flow="$work" -j 8 --record
 
 # Own checks of what the command does not measure
@@ -82,7 +91,7 @@ for status in "$out"/*.status; do
     tail -n 8 "$out/$name.log" | sed 's/^/      /'
   fi
 done
-expected=25
+expected=30
 if [ $((passed + failed)) -ne $expected ]; then
   echo "FAIL  $((passed + failed)) steps reported a status, $expected were expected"
   failed=$((failed + 1))

@@ -15,7 +15,12 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Record every cell's master and place, to find what the repair touches
+# Record every cell's master and place, to find what the repair touches.
+# Threshold voltage variants share one footprint.
+proc footprint {master} {
+    regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
+    return $base
+}
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -34,7 +39,8 @@ repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) \
     -repair_tns 100 -max_buffer_percent 10 -verbose
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+    if {[dict exists $before $name]
+        && [footprint [lindex [dict get $before $name] 0]] eq [footprint [[$inst getMaster] getName]]
         && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
     }
@@ -46,12 +52,23 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Rip up the wires of every net on a new, resized or moved cell
+# Rip up the wires of every net on a new, resized or moved cell. A swap to
+# another threshold voltage in place keeps every pin shape, so its wires
+# stay. Ripping those too sent 4,021 nets of the tree engine back through
+# global routing.
 set touched {}
+set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-        continue
+    set now [list [footprint [[$inst getMaster] getName]] {*}[$inst getLocation]]
+    if {[dict exists $before $name]} {
+        lassign [dict get $before $name] master x y
+        if {[list [footprint $master] $x $y] eq $now} {
+            if {$master ne [[$inst getMaster] getName]} {
+                incr swapped
+            }
+            continue
+        }
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -66,7 +83,7 @@ dict for {name net} $touched {
         odb::dbWire_destroy $wire
     }
 }
-puts "ECO: [dict size $touched] nets to route again"
+puts "ECO: $swapped threshold voltage swaps in place, [dict size $touched] nets to route again"
 global_route -end_incremental
 global_connect
 

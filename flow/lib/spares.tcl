@@ -290,11 +290,10 @@ while {1} {
 puts [format "Spare grid: pitch %.1f x %.1f um, %d clusters for %.2f um2 (%.1f%% of %.2f um2)" \
     [expr {$step_x / $dbu}] [expr {$step_y / $dbu}] [llength $points] $needed $percent $logic_area]
 
-# Find the free-running clock net of the functional flops near a point. A
+# Find the free-running clock of the functional flops near a point. A
 # spare flop behind a clock gate would hold its state while the gate is
 # closed, and the equivalence check cannot decide such a register, so spare
-# flops go on the clock port's own net, which the clock tree then splits into
-# local leaves.
+# flops are clocked from the clock port.
 set functional_flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -323,6 +322,34 @@ proc clock_net_near {flops x y} {
         error "clock [get_name [lindex $clocks 0]] has no port net"
     }
     return [$port getNet]
+}
+
+# Give the spare flops of each clock port a branch of their own, one buffer
+# at the port whose net the tree builder then builds out to every cluster.
+# Hung on the port net itself, the spare flops spread the tree engine's
+# register tree over the whole block, and a level-1 wire of 90 fF clocked
+# the stage-3 registers 283 ps after the mean.
+set ::spare_clock_nets [dict create]
+proc spare_clock_net {port_net} {
+    set name [$port_net getName]
+    if {[dict exists $::spare_clock_nets $name]} {
+        return [dict get $::spare_clock_nets $name]
+    }
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] "clock_spares_$name"]
+    set net [odb::dbNet_create $block "clock_spares_$name"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    set port [lindex [$port_net getBTerms] 0]
+    set box [$port getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    place_spare $buffer $x $y
+    dict set ::spare_clock_nets $name $net
+    puts "Spare flops of $name clocked through clock_spares_$name"
+    return $net
 }
 
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -370,7 +397,8 @@ proc build_cluster {name tx ty cells clock_net scan_enable} {
         if {[[$inst getMaster] isSequential]} {
             [$inst findITerm D] connect $tie_net
             [$inst findITerm SE] connect $scan_enable
-            [$inst findITerm CLK] connect $clock_net
+            [$inst findITerm CLK] connect [spare_clock_net $clock_net]
+            dict set ::spare_port_clock [$inst getName] $clock_net
         } else {
             foreach iterm [$inst getITerms] {
                 if {[$iterm isInputSignal]} {
@@ -387,6 +415,7 @@ proc build_cluster {name tx ty cells clock_net scan_enable} {
 
 # Place the beside clusters first, so that they sit closest to their logic
 set ::spare_kept {}
+set ::spare_port_clock [dict create]
 set created 0
 set flops 0
 foreach anchor $anchors {
@@ -419,15 +448,15 @@ puts [format "Spare cells: %d in %d clusters, %d flops, %.2f um2 (%.2f%% of %.2f
     [expr {100.0 * $spare_area / $logic_area}] $logic_area]
 
 # Splice each spare flop into its chain just ahead of the nearest scan flop
-# on the same clock net, which the clock tree then balances with it. The
-# chains stay as stitched before global placement, so only these short links
-# are new. Each spare inverts like every other stage.
+# on the free-running net of the same clock port. The chains stay as
+# stitched before global placement, so only these short links are new. Each
+# spare inverts like every other stage.
 set spliced 0
 foreach spare [$block getInsts] {
     if {![string match spare_* [$spare getName]] || ![[$spare getMaster] isSequential]} {
         continue
     }
-    set clock_net [[$spare findITerm CLK] getNet]
+    set clock_net [dict get $::spare_port_clock [$spare getName]]
     lassign [$spare getLocation] spare_x spare_y
     set best ""
     set best_distance -1

@@ -47,7 +47,8 @@ proc clock_arrivals {pin} {
 }
 
 # Collect the clk sinks of every tap: the register clock pins and the
-# partition clock pins
+# partition clock pins. The spare flops' own branch is left out of the
+# balance.
 proc tap_sinks {} {
     set sinks {}
     set pins [all_registers -clock clk -clock_pins]
@@ -55,6 +56,9 @@ proc tap_sinks {} {
         lappend pins [get_pins $partition/clk]
     }
     foreach pin [lsort -unique $pins] {
+        if {[string match spare_* [get_full_name $pin]]} {
+            continue
+        }
         set tap [trunk_tap [sta::sta_to_db_pin $pin]]
         if {$tap eq ""} {
             error "clock pin [get_full_name $pin] hangs from no trunk tap"
