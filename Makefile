@@ -80,7 +80,7 @@ $(addprefix finish-routed-,$(BLOCKS)): finish-routed-%:
 .PHONY: $(addprefix eco-,$(BLOCKS))
 # The repair is stopped after ECO_TIMEOUT, leaving the routed database as it
 # was, because its incremental global route can stall in a crowded block.
-ECO_TIMEOUT ?= 45m
+ECO_TIMEOUT ?= 30m
 $(addprefix eco-,$(BLOCKS)): eco-%:
 	timeout $(ECO_TIMEOUT) $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco
 	$(call orfs,$*) do-6_report do-gds

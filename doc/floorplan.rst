@@ -420,30 +420,37 @@ the SDC without its port drivers, because ``write_timing_model`` would count
 the driver of the clock port into every arc. The LEF blocks every layer that
 the partition routes over its whole outline.
 
-======================  ===================================================
-Target                  Action
-======================  ===================================================
-``synth-BLOCK``         Yosys at the slow corner, when the RTL or SDC changed
-``floorplan-BLOCK``     always reruns the floorplan stage
-``place-BLOCK``         always reruns the placement stage
-``check-BLOCK``         constraints, macros and supplies, then floorplan and
-                        scan targets
-``report-BLOCK``        slack, worst paths, cell counts and the Vt mix
-``image-BLOCK``         picture of the placed block in ``runs/``
-``cts-PARTITION``       clock tree and its repair at both corners
-``abstract-PARTITION``  LEF and slow and fast Liberty of the partition
-``views``               abstracts of both partitions (``VIEW_STAGE=6_final``
-                        writes them from the routed partitions)
-``final-BLOCK``         routing, fill, final report and GDS
-``eco-BLOCK``           timing repair on the routed database, on its
-                        extracted wires, then the final report and GDS again
-``check-spares-BLOCK``  spare share, reach, ties, clocks and chains
-``check-b1-BLOCK``      the B1 hooks on the routed database
-``signoff``             every level from an empty work folder to GDS, the
-                        sign-off command at every level, then the own checks
-``ci-place``            the tree from floorplan to its checks and report
-``test-checks``         the checks must fail on a broken copy of their input
-======================  ===================================================
+=========================  ===================================================
+Target                     Action
+=========================  ===================================================
+``synth-BLOCK``            Yosys at the slow corner, when the RTL or SDC changed
+``floorplan-BLOCK``        always reruns the floorplan stage
+``place-BLOCK``            always reruns the placement stage
+``check-BLOCK``            constraints, macros and supplies, then floorplan and
+                           scan targets
+``report-BLOCK``           slack, worst paths, cell counts and the Vt mix
+``image-BLOCK``            picture of the placed block in ``runs/``
+``cts-PARTITION``          clock tree and its repair at both corners
+``abstract-PARTITION``     LEF and slow and fast Liberty of the partition
+``views``                  abstracts of both partitions (``VIEW_STAGE=6_final``
+                           writes them from the routed partitions)
+``final-BLOCK``            routing, fill, final report and GDS
+``route-BLOCK``            routing and fill only
+``finish-routed-BLOCK``    final report and GDS of a routed level, on the
+                           partition views as they stand
+``eco-BLOCK``              timing repair on the routed database, on its
+                           extracted wires, then the final report and GDS
+                           again; stopped after ``ECO_TIMEOUT`` (30 minutes)
+``check-spares-BLOCK``     spare share, reach, ties, clocks and chains
+``check-b1-BLOCK``         the B1 hooks on the routed database
+``signoff``                every level from an empty work folder to GDS, the
+                           sign-off command at every level, then the own
+                           checks. The top is routed on the partitions'
+                           clock-tree views while they route, and finished on
+                           their routed views.
+``ci-place``               the tree from floorplan to its checks and report
+``test-checks``            the checks must fail on a broken copy of their input
+=========================  ===================================================
 
 The floorplan and placement targets always rerun their stage, because the
 block's hook scripts are no prerequisites of the ORFS stages. Each stage

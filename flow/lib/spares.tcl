@@ -336,7 +336,7 @@ proc spare_clock_net {port_net} {
         return [dict get $::spare_clock_nets $name]
     }
     set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] "clock_spares_$name"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] "clock_spares_${name}_buffer"]
     set net [odb::dbNet_create $block "clock_spares_$name"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $port_net
@@ -348,7 +348,7 @@ proc spare_clock_net {port_net} {
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
     place_spare $buffer $x $y
     dict set ::spare_clock_nets $name $net
-    puts "Spare flops of $name clocked through clock_spares_$name"
+    puts "Spare flops of $name clocked through clock_spares_${name}_buffer"
     return $net
 }
 
