@@ -36,8 +36,12 @@ around the channel mouths, one such net carried 68.9 fF with a slew of
    6   68.87  560.43  182.08  836.44 ^ _06345_/Y (INVx2_ASAP7_75t_R)
    1    0.69   43.02  314.65 1151.09 ^ _07046_/Y (OA211x2_ASAP7_75t_R)
 
-The change is in the second full pass. At the top it took the register
-taps' latency down by about 60 ps (trial t2).
+The change is in the second full pass. Trial t2 placed the top again and
+built its clock tree with the change, on the routed tree views of the first
+pass. The register taps' latency fell by about 60 ps at the slow corner
+(east column 587.3 to 529.5 ps, west column 591.8 to 528.6 ps, from the
+tap report of the clock tree stage). Its slack on those views (setup
+-337.6 ps, hold -260.1 ps) was not analysed further.
 
 Repair on global routes in the clock tree stage (r21, dropped)
 --------------------------------------------------------------

@@ -5,7 +5,7 @@ Every flow run of the three levels so far is listed below, one row per run.
 Timing is at the slow corner, with ideal clocks up to placement and
 propagated clocks after the clock tree. Worst hold covers both corners.
 Overflow is the total of the global-route congestion report at the iteration
-named. No run has reached detailed routing, so no DRC count exists yet.
+named. The DRC column counts the sign-off deck's judged markers.
 
 .. list-table::
    :header-rows: 1
@@ -462,6 +462,72 @@ named. No run has reached detailed routing, so no DRC count exists yet.
      - not run
      - not counted
      - First full pass
+   * - 2026-12-21
+     - acl_tree
+     - r20
+     - global route, spare flops on a branch of their own (kept)
+     - -449.9 (global routes)
+     - -31.1 ns
+     - +15.0 (clock tree)
+     - 0
+     - not run
+     - not counted
+     - acl_tree: timing trials
+   * - 2026-12-21
+     - acl_tree
+     - r21
+     - clock tree with a repair on global routes (stopped)
+     - -152 to -681
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not counted
+     - acl_tree: timing trials
+   * - 2026-12-21
+     - acl_tree
+     - r22
+     - global route, far loads split off (dropped)
+     - -842.7 (global routes)
+     - -38.3 ns
+     - -281.9
+     - 76 cells (GRT-0116)
+     - not run
+     - not counted
+     - acl_tree: timing trials
+   * - 2026-12-21
+     - plaster_acl
+     - t2
+     - clock tree, spare flops on a branch of their own
+     - -337.6
+     - -30.0 ns
+     - -260.1
+     - not run
+     - not run
+     - not counted
+     - acl_tree: timing trials
+   * - 2026-12-21
+     - acl_merge
+     - pass 2
+     - routed, timing ECO, sign-off run (FAIL, stopped pass)
+     - -2.2
+     - not counted
+     - +11.9
+     - 0
+     - 0 (deck)
+     - 839.4 um2
+     - Second and third full passes
+   * - 2026-12-21
+     - plaster_acl
+     - pass 2
+     - global route on the clock-tree views (stopped pass)
+     - -74.4
+     - -47.1 ns
+     - +9.0
+     - 0
+     - not run
+     - not counted
+     - Second and third full passes
 
 Tree engine global route
 ------------------------

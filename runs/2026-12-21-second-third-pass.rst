@@ -1,0 +1,48 @@
+Second and third full passes
+============================
+
+Both passes ran ``make signoff`` from an empty work folder, eight threads
+for the tree engine and four each for the merge and the top. From the
+second pass on, the top is placed and routed on the partitions' clock-tree
+views while the partitions route, each partition is signed off as soon as
+its routed views are written, and the top is finished on those views.
+
+Second pass (commit 619506f, stopped)
+-------------------------------------
+
+The second pass brought the spare flops' own clock branch (record
+"acl_tree: timing trials"). The merge routed in 19 minutes, and its timing
+ECO routed 153 nets again with no threshold voltage swap ripped up. Its
+sign-off run then failed ten checks::
+
+   ERROR rtl   error run: yosys exited with 1: .../layout/final.v:13803: ERROR:
+         Cannot add cell `\clock_spares_clk' because a signal with the same
+         name was already created
+   FAIL  parasitics   fail SS: 1 of 6818 loaded nets have no or partial
+         parasitics (unrouted or open?): clock_spares_clk
+   FAIL  clocks   fail port_skew/func/SS/clk: 0.061445 ns (at most 0.05),
+         spare_c7_sdfhx1_11/CLK at 0.1934, mean 0.2548; 16 of 1009 port
+         registers over
+
+The branch buffer and its net had the same name, which the netlist readers
+refuse, and the tree builder had clocked the spare flops 61 ps before the
+mean of the port registers. The pass was stopped while the tree engine and
+the top were in detailed routing. The top had reached global routing with
+no overflow after 26 minutes of congestion iterations, and read setup
+-74.4 ps on the body bus and hold +9.0 ps on the global routes.
+
+The fix: the buffer is named ``clock_spares_PORT_buffer``, and
+``flow/lib/pad_spare_clock.tcl`` delays each spare branch to the mean
+clock arrival of the functional flops at the slow corner, in the clock tree
+stage of every level. On the third pass's clock trees::
+
+   acl_merge  Spare flops of clk: mean clock arrival 261.6 ps, functional flops 289.1 ps
+              Round 1: 2 buffers ahead of the spare flops of clk
+              Spare flops of clk: mean clock arrival 296.2 ps, functional flops 289.1 ps
+   acl_tree   Spare flops of clk: mean clock arrival 407.3 ps, functional flops 441.8 ps
+              Round 1: 2 buffers ahead of the spare flops of clk
+              Spare flops of clk: mean clock arrival 443.2 ps, functional flops 441.8 ps
+
+Third pass (commit 35ed777)
+---------------------------
+
