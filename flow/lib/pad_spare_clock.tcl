@@ -47,7 +47,6 @@ proc spare_pad_means {clock corner} {
 
 set pad_block [ord::get_db_block]
 set pad_dbu [$pad_block getDbUnitsPerMicron]
-set pad_step 16.0
 set pad_corner slow
 foreach buffer [$pad_block getInsts] {
     if {![regexp {^clock_spares_(.+)_buffer$} [$buffer getName] -> port]} {
@@ -64,14 +63,25 @@ foreach buffer [$pad_block getInsts] {
     if {[llength $clock] != 1} {
         error "clock port $port of [$buffer getName] carries [llength $clock] clocks"
     }
+    # Start from 16 ps a buffer, then use what the last round gained
     set added 0
-    for {set round 1} {$round <= 3} {incr round} {
+    set step 16.0
+    set count 0
+    set previous ""
+    for {set round 1} {$round <= 5} {incr round} {
         sta::find_timing
         lassign [spare_pad_means $clock $pad_corner] functional_mean spare_mean
         set short [expr {$functional_mean - $spare_mean}]
         puts [format "Spare flops of %s: mean clock arrival %.1f ps, functional flops %.1f ps" \
             $port $spare_mean $functional_mean]
-        set count [expr {int(round($short / $pad_step))}]
+        if {$round == 5} {
+            break
+        }
+        if {$previous ne "" && $count > 0} {
+            set step [expr {min(max(($spare_mean - $previous) / $count, 4.0), 30.0)}]
+        }
+        set previous $spare_mean
+        set count [expr {int(round($short / $step))}]
         if {$count <= 0} {
             break
         }
