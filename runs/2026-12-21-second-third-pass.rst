@@ -46,3 +46,37 @@ stage of every level. On the third pass's clock trees::
 Third pass (commit 35ed777)
 ---------------------------
 
+The merge routed in 15 minutes with no router violation. Its timing ECO
+took 11 minutes, and its sign-off run passed::
+
+   SIGNOFF PASS acl_merge: 27 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record
+
+The own checks on the routed merge, run by hand with the same make targets
+as ``make signoff`` uses, since the pass had not reached them:
+
+==================================  =============================================
+Check                               Routed merge, third pass
+==================================  =============================================
+Spares (``check-spares``)           pass: 2.95% of 815.6 um2, reach 14.3 um
+                                    (gate) and 16.0 um (flop), 16 spare flops
+                                    on clock tree leaves
+B1 hooks (``check-b1``)             pass: compare stage reserve 279.3 ps
+Targets (``check_targets.tcl``)     pass: SLVT 9.8%, outline 1.90,
+                                    starting utilization 45.8%
+Scan shift (``check-scan-shift``)   pass, both chains (500 and 509 flops)
+Fault tests (``test-own-checks``)   each own check refused its broken input
+==================================  =============================================
+
+===========================  ==============  ==============
+Merge figure                 First pass      Third pass
+===========================  ==============  ==============
+Setup at SS (ps)             +12.1           +4.4
+Hold (ps)                    +8.8            +14.8
+Static IR drop (worst rail)  0.87%           0.84%
+Power on the workload (mW)   39.9            40.0
+Cell area (um2)              889.1           840.4
+===========================  ==============  ==============
+
+IR drop and power rest on the typical-only SRAM views and are estimates.
+

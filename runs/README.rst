@@ -528,6 +528,39 @@ named. The DRC column counts the sign-off deck's judged markers.
      - not run
      - not counted
      - Second and third full passes
+   * - 2026-12-21
+     - acl_merge
+     - pass 3
+     - routed, timing ECO, SIGNOFF PASS
+     - +4.4
+     - 0
+     - +14.8
+     - 0
+     - 0 (deck)
+     - 840.4 um2
+     - Second and third full passes
+   * - 2026-12-21
+     - plaster_acl
+     - pass 3
+     - global route on the clock-tree views, then detailed routing (open)
+     - -73.1
+     - -47.4 ns
+     - -62.6
+     - 0
+     - 28,699 (router, first iteration)
+     - not counted
+     - Second and third full passes
+   * - 2026-12-21
+     - plaster_acl
+     - t3
+     - clock tree of the third pass's placement, adaptive spare padding
+     - -40.2
+     - -109.3 ps
+     - -6.1
+     - not run
+     - not run
+     - not counted
+     - Second and third full passes
 
 Tree engine global route
 ------------------------

@@ -13,17 +13,15 @@ counters. It is built in the ASAP7 kit as three hardened levels: the top
 
 ![Top level after placement](runs/plaster_acl-small.png)
 
-The design is **not signed off**. Every level has been taken through the
-flow with its spare cells. The merge partition is routed, repaired by the
-timing ECO on its routed database and **signed off at its level: SIGNOFF
-PASS** (27 checks, main work folder). The tree engine is routed and has had
-a whole sign-off run: DRC, LVS, equivalence, gate-level simulation, IR drop
-and power pass, while timing (setup -400 ps on the leaf address, hold
--342 ps), the electrical limits on the spare flops' scan enable and the
-port register skew fail, because the routes around its compare channels
-are far longer than placement estimated. The top is placed and has its
-clock tree, and was being routed. Every miss stands in `signoff/pending`
-with its figure and cause.
+The design is **not signed off**. The latest full run (`make signoff` at
+commit 35ed777, the third pass) took every level from an empty work folder
+with its spare cells. The merge partition was routed, repaired by the timing
+ECO on its routed database and **signed off at its level: SIGNOFF PASS**
+(27 checks). TREE_STATUS The top was routed globally with no overflow on
+the partitions' clock-tree views, and its detailed routing had not
+converged when the run was stopped, so the top has no GDS and no sign-off
+verdict yet. Every miss stands in `signoff/pending` with its figure and
+cause.
 
 **RTL freeze:** the RTL is frozen at commit a5401e1. Later RTL changes need
 a reason from a report, a review or a failing test.
@@ -33,10 +31,9 @@ a reason from a report, a review or a failing test.
 Every figure names the run that made it (runs are listed in
 `runs/README.rst`, all on 2026-12-21). Timing is at the slow corner (SS)
 with 5% OCV derates and the setup uncertainty. It rests on the typical-only
-SRAM views, derated by 10%, so these figures are estimates. The main work
-folder's runs were made by `make signoff` at commit b298795, stopped after
-the partitions were routed, and continued stage by stage as described in
-the record "First full pass".
+SRAM views, derated by 10%, so these figures are estimates. "Pass 3" is the
+third `make signoff` run, at commit 35ed777 (record "Second and third full
+passes"), and "first pass" the run of the record "First full pass".
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
