@@ -17,7 +17,9 @@ The design is **not signed off**. The latest full run (`make signoff` at
 commit 35ed777, the third pass) took every level from an empty work folder
 with its spare cells. The merge partition was routed, repaired by the timing
 ECO on its routed database and **signed off at its level: SIGNOFF PASS**
-(27 checks). TREE_STATUS The top was routed globally with no overflow on
+(27 checks). The tree engine's first-pass sign-off run failed on timing (setup
+-400 ps on the leaf address), its electrical limits and its clocks, and its
+third-pass run had not finished at this revision. The top was routed globally with no overflow on
 the partitions' clock-tree views, and its detailed routing had not
 converged when the run was stopped, so the top has no GDS and no sign-off
 verdict yet. Every miss stands in `signoff/pending` with its figure and
