@@ -36,6 +36,7 @@ help:
 	@echo "  cts-PARTITION abstract-PARTITION          clock tree, then the LEF and Liberty views the top reads"
 	@echo "  final-BLOCK                               routing, fill, final report and GDS"
 	@echo "  route-BLOCK finish-routed-BLOCK           routing only, then the final report and GDS on the current views"
+	@echo "  grt-BLOCK complete-BLOCK                  global routing only, then the rest to GDS on the current views"
 	@echo "  eco-BLOCK                                 timing ECO on the routed database (stopped after ECO_TIMEOUT)"
 	@echo "  signoff                                   every level from a clean work folder to GDS, then sign-off"
 	@echo "  views                                     abstracts of both partitions"
@@ -74,6 +75,16 @@ $(addprefix route-,$(BLOCKS)): route-%:
 
 $(addprefix finish-routed-,$(BLOCKS)): finish-routed-%:
 	$(call orfs,$*) do-finish do-gds
+
+# Global routing only, then the rest of the flow from the global routes on
+# the views as they stand. make signoff gives the top's detailed routing
+# every thread once the partitions are done.
+.PHONY: $(foreach b,$(BLOCKS),grt-$(b) complete-$(b))
+$(addprefix grt-,$(BLOCKS)): grt-%:
+	$(call orfs,$*) grt
+
+$(addprefix complete-,$(BLOCKS)): complete-%:
+	$(call orfs,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # Repair the last timing misses on the routed database, then report and
 # stream out again

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Full build and sign-off
 #
-# usage: scripts/signoff.sh   (make signoff; WORK and THREADS as for make)
+# usage: scripts/signoff.sh   (make signoff; WORK and THREADS as for make, TOP_THREADS
+# for the top's detailed routing)
 
 set -u
 cd "$(dirname "$0")/.."
@@ -9,6 +10,7 @@ export TMPDIR=/tmp
 
 work=${WORK:-build/flow}
 threads=${THREADS:-8}
+top_threads=${TOP_THREADS:-15}
 out=build/signoff-run
 rm -rf "$out"
 mkdir -p "$out"
@@ -48,12 +50,13 @@ partition() {
 }
 partition acl_tree "$threads" &
 partition acl_merge 4 &
-step route-plaster_acl make --no-print-directory route-plaster_acl WORK="$work" THREADS=4 &
+step grt-plaster_acl make --no-print-directory grt-plaster_acl WORK="$work" THREADS=4 &
 wait
 
-# Finish the top on the routed views, then sign it off. Its levels check
-# reads the partitions' runs.
-step finish-plaster_acl make --no-print-directory finish-routed-plaster_acl WORK="$work" THREADS="$threads"
+# Route the top in detail with every thread, since its router needed about
+# 40 minutes an iteration at four threads, and finish it on the routed
+# views. Then sign it off. Its levels check reads the partitions' runs.
+step finish-plaster_acl make --no-print-directory complete-plaster_acl WORK="$work" THREADS="$top_threads"
 step signoff-plaster_acl signoff run signoff/plaster_acl.toml -D flow="$work" -j 8 --record
 
 # Own checks of what the command does not measure
