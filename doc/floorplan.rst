@@ -438,6 +438,9 @@ Target                     Action
 ``route-BLOCK``            routing and fill only
 ``finish-routed-BLOCK``    final report and GDS of a routed level, on the
                            partition views as they stand
+``grt-BLOCK``              global routing only
+``complete-BLOCK``         detailed routing, fill, final report and GDS of a
+                           globally routed level, on the views as they stand
 ``eco-BLOCK``              timing repair on the routed database, on its
                            extracted wires, then the final report and GDS
                            again; stopped after ``ECO_TIMEOUT`` (30 minutes)
@@ -445,9 +448,11 @@ Target                     Action
 ``check-b1-BLOCK``         the B1 hooks on the routed database
 ``signoff``                every level from an empty work folder to GDS, the
                            sign-off command at every level, then the own
-                           checks. The top is routed on the partitions'
-                           clock-tree views while they route, and finished on
-                           their routed views.
+                           checks. The top is routed globally on the
+                           partitions' clock-tree views while they route,
+                           then in detail with every thread
+                           (``TOP_THREADS``), and finished on their routed
+                           views.
 ``ci-place``               the tree from floorplan to its checks and report
 ``test-checks``            the checks must fail on a broken copy of their input
 =========================  ===================================================
