@@ -92,6 +92,12 @@ export POST_CTS_TCL           = $(BLOCK_DIR)/clock.tcl
 export PRE_GLOBAL_ROUTE_TCL    = $(BLOCK_DIR)/fastroute.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Detailed route
+# Stop the router after 22 iterations. In the third full pass it reached 5
+# violations at iteration 21 and then spent 22 more iterations, over 90
+# minutes, reaching 2. What is left fails sign-off's checks and is listed.
+export DETAILED_ROUTE_END_ITERATION = 22
+
 # Abstract
 # The views are written one corner per session, and sign-off also reads a
 # typical one.
