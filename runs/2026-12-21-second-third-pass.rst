@@ -80,3 +80,19 @@ Cell area (um2)              889.1           840.4
 
 IR drop and power rest on the typical-only SRAM views and are estimates.
 
+The third pass was stopped after 2 hours 53 minutes, with neither the tree
+engine nor the top through detailed routing:
+
+- The tree engine's router reached 5 violations at iteration 21, as in the
+  first pass, but then spent iterations 22 to 43, over 90 minutes, getting
+  to 2. The tree's flow now stops the router after 22 iterations
+  (``DETAILED_ROUTE_END_ITERATION``), and sign-off judges what is left.
+- The top's global routing ended with no overflow after 38 minutes (setup
+  -73.1 ps on the body bus, hold -62.6 ps on a spare flop's scan input, on
+  the global routes). Its detailed router, on four threads beside the
+  partitions, took 38 minutes for its first pass over the die (28,699
+  violations) and 57 minutes for the next (11,845). The tree engine, with
+  a quarter of the top's wire, needed 21 iterations. ``make signoff`` now
+  stops the top at global routing while the partitions route, then routes
+  it in detail with every thread (``TOP_THREADS``).
+
