@@ -41,19 +41,19 @@ passes"), and "first pass" the run of the record "First full pass".
 |---|---|---|---|
 | Lookup rate | 1.0 G lookups/s | 1000 results per 1000 cycles | bench `+test=workload` |
 | Latency, header to result | at most 20 cycles, fixed | 16, checked on every result | every bench run |
-| Core clock at SS, routed | 1.0 ns | merge +12.1 ps; tree -400.4 ps (both sign-off); top not routed | main folder |
-| Hold, routed | 8 ps uncertainty | merge +8.8 ps; tree -341.6 ps (both sign-off) | main folder |
-| Reserve on leaf select and merge compare | 200 ps | merge 271.6 ps, tree 152.7 ps (own check, routed) | main folder |
-| SLVT share per level | at most 28% | tree 10.8%, merge 11.9% (routed, before the ECO) | own check, main folder |
-| Starting utilization | 52% tree, 46% merge | 51.7%, 45.8% | own check, main folder |
+| Core clock at SS, routed | 1.0 ns | merge +4.4 ps (pass 3); tree -400.4 ps (first pass); top not routed | sign-off |
+| Hold, routed | 8 ps uncertainty | merge +14.8 ps (pass 3); tree -341.6 ps (first pass) | sign-off |
+| Reserve on leaf select and merge compare | 200 ps | merge 279.3 ps (pass 3), tree 152.7 ps (first pass) | own check, routed |
+| SLVT share per level | at most 28% | merge 9.8% (pass 3), tree 10.8% (first pass) | own check, routed |
+| Starting utilization | 52% tree, 46% merge | 51.7%, 45.8% | own check |
 | Top outline | about 2:1, channels at most 12 um | 2.13, 10.8 um channels | own check, top place 5 |
-| Clock insertion at the top's port registers | 300 ps | 481 to 491 ps | top t1 |
-| Global route | no overflow | tree 0 (r15, main folder), merge 0, top 0 (t1) | runs/README.rst |
-| Detailed route, DRC and LVS | no violation | tree and merge: 0 router violations, DRC deck and LVS clean | main folder |
-| Spares | 2% of cell area, within 30 um | tree 3.35%, 20.0 um; merge 2.79%, 16.0 um (routed) | own check, main folder |
+| Clock insertion at the top's port registers | 300 ps | 540 to 573 ps by register tap (placement estimate) | pass 3, clock tree |
+| Global route | no overflow | tree 0, merge 0, top 0 | pass 3 |
+| Detailed route, DRC and LVS | no violation | merge: 0 router violations, DRC deck and LVS clean (pass 3); tree: the same (first pass); top not routed | sign-off |
+| Spares | 2% of cell area, within 30 um | merge 2.95%, 16.0 um (pass 3); tree 3.35%, 20.0 um (first pass) | own check, routed |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | top 29, 18; tree 30, 20; merge 30, 19 | doc/verification.rst |
 | Line and branch coverage | 90% | top 99.8%, 99.5%; tree 100%; merge 100% | doc/verification.rst |
-| Static IR drop | 3% in all, 1.5% per level | merge 0.80% VDD, 0.87% VSS; tree 1.11%, 1.10% (estimates); top not measured | main folder |
+| Static IR drop | 3% in all, 1.5% per level | merge 0.84% worst rail (pass 3); tree 1.11% VDD, 1.10% VSS (first pass); top not measured (estimates) | sign-off |
 
 ## Layout of the repository
 
