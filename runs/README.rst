@@ -542,12 +542,12 @@ named. The DRC column counts the sign-off deck's judged markers.
    * - 2026-12-21
      - plaster_acl
      - pass 3
-     - global route on the clock-tree views, then detailed routing (open)
+     - global route on the clock-tree views, detailed routing stopped
      - -73.1
      - -47.4 ns
      - -62.6
      - 0
-     - 28,699 (router, first iteration)
+     - 11,845 (router, after two iterations)
      - not counted
      - Second and third full passes
    * - 2026-12-21
