@@ -96,3 +96,48 @@ engine nor the top through detailed routing:
   stops the top at global routing while the partitions route, then routes
   it in detail with every thread (``TOP_THREADS``).
 
+Tree engine, continued from the third pass
+------------------------------------------
+
+The tree engine's global routes from the third pass were routed in detail
+again, stage by stage, with the new limit of 22 router iterations on 15
+threads (``make`` targets ``do-5_2_route`` to ``do-gds``), and signed off
+whole without a timing ECO. The router ended with 5 violations on M4 after
+1 hour 45 minutes. The flow's final report read setup -458.6 ps. The
+sign-off run::
+
+   SIGNOFF FAIL acl_tree (not signed off): 21 passed; failed: routing, drc,
+   lvs; open: slack, clocks, electrical
+   fail setup/func/SS: -0.4586 ns, data_7[12]$_DFF_P_/QN to
+        slot[3].u_slot/u_leaf_high.u_macro/addr_in[2]; 129 of 7694 endpoints miss
+   fail port_skew/func/SS/clk: 0.093411 ns (at most 0.05), data_7[119]$_DFF_P_/CLK
+        at 0.5109, mean 0.4175; 232 of 2149 port registers over
+   fail shorts: 1 shorts: VSS to _00692_ on M4 at 105.060 89.634 um
+
+=================================  ==============  ===================
+Tree engine figure                 First pass      Third pass, no ECO
+=================================  ==============  ===================
+Setup at SS (ps)                   -400.4          -458.6
+Hold (ps)                          -341.6          -90.6
+Port register skew at SS (ps)      283             93.4
+Worst spare flop clock slew (ps)   688             195.6 (TT)
+Worst data slew at SS (ns)         1.50 (SE pin)   0.96
+Router violations                  0               5
+Static IR drop, worst rail         1.11%           0.75%
+Power on the workload (mW)         34.8            34.2
+Compare stage reserve (own check)  152.7 ps        -17.5 ps
+=================================  ==============  ===================
+
+The spare flops' own branch took the port register skew from 283 to
+93 ps, and the scan enable of the spare flops no longer breaks the slew
+limit. The remaining skew lies between gated and free-running leaves. The
+limit on router iterations cost 5 violations at the north mouth of
+channel 1 and the corner of the level-2 memory, which fail routing, DRC and
+LVS. The other own checks pass on this database: spares 3.38% with a reach
+of 16.6 um (gate) and 20.0 um (flop), SLVT 10.8%, outline 1.94, starting
+utilization 51.7%, and the scan shift of both chains. IR drop and power are
+estimates.
+
+Not run on the third pass: the tree's timing ECO and routed views, the
+top's detailed routing, GDS and sign-off, flat timing, the IR drop sum with
+the top, and the own checks of the top.

@@ -561,6 +561,17 @@ named. The DRC column counts the sign-off deck's judged markers.
      - not run
      - not counted
      - Second and third full passes
+   * - 2026-12-21
+     - acl_tree
+     - pass 3
+     - routed with the 22-iteration limit, whole sign-off run (FAIL)
+     - -458.6
+     - -31.9 ns
+     - -90.6
+     - 0
+     - 5 (router), 2 (deck)
+     - 2,075.7 um2
+     - Second and third full passes
 
 Tree engine global route
 ------------------------

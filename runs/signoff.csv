@@ -21,17 +21,17 @@ acl_tree,bench_cycles,189386
 acl_tree,bench_lookups_per_kcycle,1000
 acl_tree,bench_traffic_end_ns,187464
 acl_tree,bench_traffic_start_ns,175161
-acl_tree,cell_area_um2,2096.76
+acl_tree,cell_area_um2,2075.73
 acl_tree,core_area_um2,26857.1
 acl_tree,die_area_um2,28374.3
 acl_tree,excepted_endpoints,5397
 acl_tree,exceptions,7
-acl_tree,hold_slack_ns,-0.341601
+acl_tree,hold_slack_ns,-0.090556
 acl_tree,max_delays_ns,0.8
 acl_tree,multicycles,19
 acl_tree,period_ns,1
-acl_tree,power_mw,34.805
-acl_tree,setup_slack_ns,-0.400376
+acl_tree,power_mw,34.236
+acl_tree,setup_slack_ns,-0.458601
 acl_tree,synth_cells,11104
 acl_tree,timed_endpoints,13264
-acl_tree,wire_length_um,229683
+acl_tree,wire_length_um,225269

@@ -17,9 +17,10 @@ The design is **not signed off**. The latest full run (`make signoff` at
 commit 35ed777, the third pass) took every level from an empty work folder
 with its spare cells. The merge partition was routed, repaired by the timing
 ECO on its routed database and **signed off at its level: SIGNOFF PASS**
-(27 checks). The tree engine's first-pass sign-off run failed on timing (setup
--400 ps on the leaf address), its electrical limits and its clocks, and its
-third-pass run had not finished at this revision. The top was routed globally with no overflow on
+(27 checks). The tree engine, routed in detail from the third pass's global routes
+with a limit of 22 router iterations, failed its sign-off run on timing
+(setup -459 ps on the leaf address), clocks, slew and the 5 router
+violations that the limit left, and passed the other 21 checks. The top was routed globally with no overflow on
 the partitions' clock-tree views, and its detailed routing had not
 converged when the run was stopped, so the top has no GDS and no sign-off
 verdict yet. Every miss stands in `signoff/pending` with its figure and
@@ -41,19 +42,19 @@ passes"), and "first pass" the run of the record "First full pass".
 |---|---|---|---|
 | Lookup rate | 1.0 G lookups/s | 1000 results per 1000 cycles | bench `+test=workload` |
 | Latency, header to result | at most 20 cycles, fixed | 16, checked on every result | every bench run |
-| Core clock at SS, routed | 1.0 ns | merge +4.4 ps (pass 3); tree -400.4 ps (first pass); top not routed | sign-off |
-| Hold, routed | 8 ps uncertainty | merge +14.8 ps (pass 3); tree -341.6 ps (first pass) | sign-off |
-| Reserve on leaf select and merge compare | 200 ps | merge 279.3 ps (pass 3), tree 152.7 ps (first pass) | own check, routed |
-| SLVT share per level | at most 28% | merge 9.8% (pass 3), tree 10.8% (first pass) | own check, routed |
+| Core clock at SS, routed | 1.0 ns | merge +4.4 ps; tree -458.6 ps (both pass 3); top not routed | sign-off |
+| Hold, routed | 8 ps uncertainty | merge +14.8 ps; tree -90.6 ps (both pass 3) | sign-off |
+| Reserve on leaf select and merge compare | 200 ps | merge 279.3 ps, tree -17.5 ps (both pass 3) | own check, routed |
+| SLVT share per level | at most 28% | merge 9.8%, tree 10.8% (both pass 3) | own check, routed |
 | Starting utilization | 52% tree, 46% merge | 51.7%, 45.8% | own check |
 | Top outline | about 2:1, channels at most 12 um | 2.13, 10.8 um channels | own check, top place 5 |
 | Clock insertion at the top's port registers | 300 ps | 540 to 573 ps by register tap (placement estimate) | pass 3, clock tree |
 | Global route | no overflow | tree 0, merge 0, top 0 | pass 3 |
-| Detailed route, DRC and LVS | no violation | merge: 0 router violations, DRC deck and LVS clean (pass 3); tree: the same (first pass); top not routed | sign-off |
-| Spares | 2% of cell area, within 30 um | merge 2.95%, 16.0 um (pass 3); tree 3.35%, 20.0 um (first pass) | own check, routed |
+| Detailed route, DRC and LVS | no violation | merge: 0 router violations, DRC deck and LVS clean (pass 3); tree: 5 router violations, 2 DRC markers, 1 short (pass 3, router stopped at 22 iterations; 0 in the first pass); top not routed | sign-off |
+| Spares | 2% of cell area, within 30 um | merge 2.95%, 16.0 um; tree 3.38%, 20.0 um (both pass 3) | own check, routed |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | top 29, 18; tree 30, 20; merge 30, 19 | doc/verification.rst |
 | Line and branch coverage | 90% | top 99.8%, 99.5%; tree 100%; merge 100% | doc/verification.rst |
-| Static IR drop | 3% in all, 1.5% per level | merge 0.84% worst rail (pass 3); tree 1.11% VDD, 1.10% VSS (first pass); top not measured (estimates) | sign-off |
+| Static IR drop | 3% in all, 1.5% per level | worst rail merge 0.84%, tree 0.75% (both pass 3); top not measured (estimates) | sign-off |
 
 ## Layout of the repository
 
