@@ -38,7 +38,9 @@ help:
 	@echo "  route-BLOCK finish-routed-BLOCK           routing only, then the final report and GDS on the current views"
 	@echo "  grt-BLOCK complete-BLOCK                  global routing only, then the rest to GDS on the current views"
 	@echo "  droute-BLOCK                              detailed routing and fill from the global routes"
+	@echo "  mend-BLOCK                                route the nets around the last router violations again"
 	@echo "  eco-BLOCK                                 timing ECO on the routed database (stopped after ECO_TIMEOUT)"
+	@echo "  clock-eco-plaster_acl                     the top's clock taps balanced again on the routed database"
 	@echo "  signoff                                   every level from a clean work folder to GDS, then sign-off"
 	@echo "  abstracts                                 abstracts of both partitions for the top"
 	@echo "  views                                     hand-off views of VIEW_LEVELS and VIEW_REVISIONS in $(VIEW_DIR)"
@@ -70,8 +72,12 @@ $(addprefix cts-,$(PARTITIONS)): cts-%:
 	$(call orfs,$*) place
 	$(call orfs,$*) do-cts
 
-# Route, fill, extract, report and stream out
+# Route, mend the router's last violations, fill, extract, report and
+# stream out
 $(addprefix final-,$(BLOCKS)): final-%:
+	$(call orfs,$*) grt
+	$(call orfs,$*) do-5_2_route
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_mend_run.tcl RUN_LOG_NAME_STEM=5_2_mend
 	$(call orfs,$*) finish
 
 # Route only, then finish the routed block on the views as they stand. The
@@ -80,7 +86,10 @@ $(addprefix final-,$(BLOCKS)): final-%:
 # start again from synthesis, since the views are newer than its netlist.
 .PHONY: $(foreach b,$(BLOCKS),route-$(b) finish-routed-$(b))
 $(addprefix route-,$(BLOCKS)): route-%:
-	$(call orfs,$*) route
+	$(call orfs,$*) grt
+	$(call orfs,$*) do-5_2_route
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_mend_run.tcl RUN_LOG_NAME_STEM=5_2_mend
+	$(call orfs,$*) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(addprefix finish-routed-,$(BLOCKS)): finish-routed-%:
 	$(call orfs,$*) do-finish do-gds
@@ -95,10 +104,27 @@ $(addprefix grt-,$(BLOCKS)): grt-%:
 	$(call orfs,$*) grt
 
 $(addprefix complete-,$(BLOCKS)): complete-%:
-	$(call orfs,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	$(call orfs,$*) do-5_2_route
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_mend_run.tcl RUN_LOG_NAME_STEM=5_2_mend
+	$(call orfs,$*) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 $(addprefix droute-,$(BLOCKS)): droute-%:
-	$(call orfs,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call orfs,$*) do-5_2_route
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_mend_run.tcl RUN_LOG_NAME_STEM=5_2_mend
+	$(call orfs,$*) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Route the nets around the router's last violations again, on a routed
+# database whose route stopped before the hook ran
+.PHONY: $(addprefix mend-,$(BLOCKS))
+$(addprefix mend-,$(BLOCKS)): mend-%:
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_mend_run.tcl RUN_LOG_NAME_STEM=5_2_mend
+
+# Balance the top's clock taps on its extracted wires, then report and
+# stream out again
+.PHONY: clock-eco-plaster_acl
+clock-eco-plaster_acl:
+	$(call orfs,plaster_acl) run RUN_SCRIPT=$(CURDIR)/flow/plaster_acl/clock_eco.tcl RUN_LOG_NAME_STEM=6_clock_eco
+	$(call orfs,plaster_acl) do-6_report do-gds
 
 # Repair the last timing misses on the routed database, then report and
 # stream out again
@@ -176,6 +202,12 @@ ci:
 signoff:
 	WORK=$(WORK) scripts/signoff.sh
 
+# The reader of the router's violation report, which the mend step uses,
+# must read a report of three violations and refuse a line the router does
+# not write
+test-route-mend:
+	tclsh scripts/test_read_violations.tcl
+
 # Spare cells and the B1 hooks of one level, on its routed database
 .PHONY: $(foreach b,$(BLOCKS),check-spares-$(b) check-b1-$(b))
 $(addprefix check-spares-,$(BLOCKS)): check-spares-%:
@@ -251,8 +283,8 @@ $(addprefix b1-eco-,$(PARTITIONS)): b1-eco-%:
 MERGE_RESULTS := $(WORK)/results/asap7/acl_merge/base
 MERGE_RUN     := build/signoff/acl_merge
 OWN_FAULTS    := build/checks/own
-.PHONY: test-own-checks test-report-spares test-ir-map
-test-own-checks: test-report-spares test-ir-map
+.PHONY: test-own-checks test-report-spares test-ir-map test-route-mend
+test-own-checks: test-report-spares test-ir-map test-route-mend
 	@mkdir -p $(OWN_FAULTS)
 	FAULT_RESULTS=$(MERGE_RESULTS) openroad -no_init -exit -no_splash scripts/faults/b1_class.tcl > $(OWN_FAULTS)/b1_make.log 2>&1
 	@if $(call orfs,acl_merge) CHECK_STAGE=fault_b1 run RUN_SCRIPT=$(CURDIR)/scripts/check_b1_hooks.tcl \

@@ -106,16 +106,18 @@ if {$mode eq "func"} {
     set_output_delay {*}$host_outside -max 10 [get_ports {scan_out[12]}]
     set_output_delay {*}$host_outside -min 0 [get_ports {scan_out[12]}]
 
-    # Give paths from scan_en and scan_in ten cycles for setup in the flow
-    # only. There scan_en is free just so that hold repair sees the shift
-    # paths. Sign-off holds scan_en at 0 in func mode, where the scan inputs
-    # of the flops are not selected, and times both ports at 10 ns in shift
+    # Give paths from scan_en ten cycles for setup in the flow only. There
+    # scan_en is free just so that hold repair sees the shift paths.
+    # Sign-off holds it at 0 in func mode and times it at 10 ns in shift
     # mode, so these paths never have to settle in one cycle. Hold stays on
     # the same edge. Both count in cycles of the capturing clock, which is
-    # hclk for chain 12.
+    # hclk for chain 12. The scan inputs get no such relief, because
+    # sign-off times them in func mode to the partitions' scan pins, which
+    # the abstracts time whatever scan_en holds. Under the relief the flow
+    # left scan_in[5] 199.2 ps short on its way to the north tree row.
     if {!$signoff_run} {
-        set_multicycle_path 10 -setup -end -from [get_ports {scan_en scan_in*}]
-        set_multicycle_path 9 -hold -end -from [get_ports {scan_en scan_in*}]
+        set_multicycle_path 10 -setup -end -from [get_ports scan_en]
+        set_multicycle_path 9 -hold -end -from [get_ports scan_en]
     }
 } else {
     # Budget every port on its own clock

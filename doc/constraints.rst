@@ -222,18 +222,22 @@ edge through the clock channel. The specification leaves these budgets open.
 
 The flow's SDC, read without ``SIGNOFF_MODE``, leaves ``scan_en`` free in
 func mode, so that hold repair also sees the shift paths, and gives the paths
-from ``scan_en`` and ``scan_in`` ten cycles for setup with hold on the same
-edge:
+from ``scan_en`` ten cycles for setup with hold on the same edge:
 
 .. code-block:: tcl
 
-   set_multicycle_path 10 -setup -end -from [get_ports {scan_en scan_in*}]
-   set_multicycle_path 9 -hold -end -from [get_ports {scan_en scan_in*}]
+   set_multicycle_path 10 -setup -end -from [get_ports scan_en]
+   set_multicycle_path 9 -hold -end -from [get_ports scan_en]
 
 Sign-off never reads these lines. They only keep the flow from buffering
 the ``scan_en`` net, which reaches every scan flop and clock gate of the
-three levels, for a single cycle that no mode asks of it. The partitions'
-SDCs do the same.
+three levels, for a single cycle that no mode asks of it. The scan inputs
+get no such relief at the top, because sign-off times them in func mode
+into the partitions' scan pins, whose views time them whatever ``scan_en``
+holds. With the relief the flow never repaired the 400 um from the south
+edge to the north tree row, and ``scan_in[5]`` missed by 199.2 ps in the
+sixth pass. The partitions' SDCs still give both ports the relief, since
+their scan inputs reach the first flop of a chain within the block.
 
 Chain 12 runs through the ``hclk`` registers, so ``scan_in[12]`` and
 ``scan_out[12]`` are budgeted on ``hclk`` and the other scan ports on

@@ -410,18 +410,21 @@ logic gates    1      ``INVx2``, ``NAND2x1``, ``NOR2x1``, ``AND2x2``,
 All are RVT. The gates and ties are dont_touch, so that timing repair leaves
 them. A spare flop is clocked from the free-running clock of the functional
 flop nearest to it, in one of two ways set by ``SPARE_CLOCK``. In the merge
-and at the top it goes on the port net like any functional flop, so the
-clock tree builder takes it as an ordinary sink (at the top, on the nearest
-register tap). In the tree engine, where as an ordinary sink it pulled a
-96 fF level-1 wire into the register tree, it is hung on the leaf of the
-nearest free-running functional flop once the tree is built
-(``flow/lib/hang_spare_clock.tcl``). A spare flop more than
-``SPARE_CLOCK_STEP`` (40 um) from that flop reaches it through a chain of
-BUFx4f clock buffers, one every 40 um along an L-shaped path, since a bare
-stub of 105.5 um gave its clock pin a slew of 448 ps against 60 ps. With the
-match registers in their channels the longest such distance in the tree is
-73.8 um and 30 buffers are used. A metal-only revision can use a spare flop
-without a new clock cell. A spare flop is
+it goes on the port net like any functional flop, so the clock tree builder
+takes it as an ordinary sink. In the tree engine, where as an ordinary sink
+it pulled a 96 fF level-1 wire into the register tree, and at the top, where
+as sinks of the register taps the spare flops left 193 clock pins over the
+slew limit, it is hung on the leaf of the nearest free-running functional
+flop once the tree is built (``flow/lib/hang_spare_clock.tcl``). A spare
+flop more than ``SPARE_CLOCK_STEP`` (40 um) from that flop reaches it
+through a chain of BUFx4f clock buffers, one every 40 um along an L-shaped
+path, since a bare stub of 105.5 um gave its clock pin a slew of 448 ps
+against 60 ps. With the match registers in their channels the longest such
+distance in the tree is 73.8 um and 30 buffers are used. At the top many
+clusters serve repeaters in the north region and the channels, far from
+any register, so its 98 spare flops lie 76.7 um from a leaf flop on average
+and 240.7 um at most, and take 206 buffers. A metal-only revision can use a
+spare flop without a new clock cell. A spare flop is
 spliced into the scan chain just ahead of the nearest scan flop on the
 free-running net of its clock. A cluster of its own,
 with four more majority gates and inverters, sits beside the logic that feeds
@@ -451,6 +454,36 @@ node memories are left out: the level-2 memory's address comes straight
 from the level-1 step, and padding it would cost the step's setup. The
 margin is the flow's only, and sign-off times the memories with the clock's
 8 ps.
+
+Detailed routing and its mend
+-----------------------------
+
+The tree engine's router stops after 24 iterations
+(``DETAILED_ROUTE_END_ITERATION``). In the sixth pass it reached 15
+violations at iteration 23 and kept them for four more iterations of 2 to 5
+minutes each, at the level-2 memory's pin corner and in the north band
+beside it. Every level's route is followed by a mend step
+(``flow/lib/route_mend.tcl``), which reads the router's violation report,
+removes the wires of every net that a violation names and runs the router
+again from the routed database, with the global-route guides of every net,
+so that each net stays free to move. It runs at most two rounds and fails
+when a violation is left. The step does nothing on a clean route.
+
+Top clock balance on the routed wires
+-------------------------------------
+
+The clock tree stage balances the top's register taps and partition pins by
+pad buffers ahead of each trunk tap, on the placement estimate. The routed
+wires differ from it by up to 113 ps a tap: in the sixth pass the east
+column's registers were clocked 101 ps before the west column's, although
+the estimate and the global routes had them equal. The top therefore takes
+a clock ECO on its routed database (``flow/plaster_acl/clock_eco.tcl``).
+It times each tap on the extracted wires, takes pads out of the chain ahead
+of each late tap, or adds pads ahead of an early one, at about 16 ps a pad,
+towards the earlier of the two column taps, with the clock tree stage's
+offsets (merge 60 ps early, north-west tap 20 ps late). It routes the
+changed nets with the mend step, refills the rows and writes the fill stage,
+from which the final report and GDS are written again.
 
 Placement results
 -----------------
@@ -514,14 +547,18 @@ Target                     Action
 ``views``                  hand-off views of every level and revision, as
                            described in "Plaster-ACL integration"
 ``report-spares-BLOCK``    spare cells used and left on the routed database
-``final-BLOCK``            routing, fill, final report and GDS
-``route-BLOCK``            routing and fill only
+``final-BLOCK``            routing, mend, fill, final report and GDS
+``route-BLOCK``            routing, mend and fill only
 ``finish-routed-BLOCK``    final report and GDS of a routed level, on the
                            partition views as they stand
 ``grt-BLOCK``              global routing only
-``complete-BLOCK``         detailed routing, fill, final report and GDS of a
+``complete-BLOCK``         detailed routing, mend, fill, final report and GDS of a
                            globally routed level, on the views as they stand
-``droute-BLOCK``           detailed routing and fill of a globally routed level
+``droute-BLOCK``           detailed routing, mend and fill of a globally routed
+                           level
+``mend-BLOCK``             the mend step alone, on a routed database
+``clock-eco-plaster_acl``  the top's clock taps balanced on its extracted
+                           wires, then the final report and GDS again
 ``eco-BLOCK``              timing repair on the routed database, on its
                            extracted wires, then the final report and GDS
                            again; stopped after ``ECO_TIMEOUT`` (30 minutes)

@@ -35,6 +35,7 @@ done
 run model python3 model/test_model.py
 run four-state make --no-print-directory check-four-state
 run staging-proof make --no-print-directory check-staging-proof
+run route-mend-reader make --no-print-directory test-route-mend
 
 # Flow through global placement of the tree engine, with its checks
 run place-acl_tree make --no-print-directory ci-place THREADS=4 WORK=build/ci/flow

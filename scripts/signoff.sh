@@ -85,6 +85,7 @@ wait
 # with violations left, since the ECO's detailed routing would take them all
 # up again.
 step finish-plaster_acl make --no-print-directory finish-routed-plaster_acl WORK="$work" THREADS=8
+step clock-eco-plaster_acl make --no-print-directory clock-eco-plaster_acl WORK="$work" THREADS=8
 step signoff-plaster_acl signoff run signoff/plaster_acl.toml -D flow="$work" -j 8 --record
 
 # Own checks of what the command does not measure
@@ -129,7 +130,7 @@ for status in "$out"/*.status; do
     tail -n 8 "$out/$name.log" | sed 's/^/      /'
   fi
 done
-expected=35
+expected=36
 if [ $((passed + failed)) -ne $expected ]; then
   echo "FAIL  $((passed + failed)) steps reported a status, $expected were expected"
   failed=$((failed + 1))

@@ -87,6 +87,12 @@ export SETUP_SLACK_MARGIN     = 10
 export CLOCK_SDC_FILE         = $(SDC_FILE)
 export POST_CTS_TCL           = $(BLOCK_DIR)/clock.tcl
 
+# Detailed route
+# The mend step after detailed routing (route_mend.tcl) routes the nets
+# around any violation that the router leaves again.
+export MEND_REACH  = 0
+export MEND_ROUNDS = 2
+
 # Abstract
 # The views are written one corner per session, and sign-off also reads a
 # typical one.

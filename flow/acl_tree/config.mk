@@ -102,9 +102,14 @@ export POST_CTS_TCL           = $(BLOCK_DIR)/clock.tcl
 export PRE_GLOBAL_ROUTE_TCL    = $(BLOCK_DIR)/fastroute.tcl
 
 # Detailed route
-# The router runs to its own limit. A cap of 22 iterations left 5
-# violations in the fourth full pass, and a database with violations cannot
-# be signed off.
+# The router stops after 24 iterations. In the sixth pass it reached 15
+# violations at iteration 23 and kept them for four more, at 2 to 5 minutes
+# an iteration. The mend step (route_mend.tcl) then routes the nets around
+# each violation again in a session of its own, and fails when any is left,
+# so no database with violations goes on to sign-off.
+export DETAILED_ROUTE_END_ITERATION = 24
+export MEND_REACH                   = 0
+export MEND_ROUNDS                  = 2
 
 # Timing ECO
 # Swap threshold voltages only. The full ECO's buffers and their wires sent

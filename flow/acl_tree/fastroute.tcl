@@ -1,6 +1,6 @@
 # acl_tree global routing resources
 
-# Leave 15% of each layer to the detailed router, not the platform's 25%.
+# Leave 12% of each layer to the detailed router, not the platform's 25%.
 # The memories block M2 to M4 over most of the block, so horizontal nets
 # have only the north band and the channels. With 25%, and again with 18%
 # once the spare flops' clock relays were in, the repair on the global

@@ -23,12 +23,15 @@ source $::env(CLOCK_SDC_FILE)
 rename ::set_driving_cell {}
 rename ::abstract_set_driving_cell ::set_driving_cell
 
-# Time the routed block on its extracted wires, an earlier stage on estimates
+# Time the routed block on its extracted wires, an earlier stage on its
+# global routes or its placement
 set spef $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).spef
 if {[file exists $spef]} {
     read_spef $spef
 } elseif {$::env(ABSTRACT_SOURCE) eq "6_final"} {
     error "no parasitics $spef for the routed block"
+} elseif {[grt::have_routes]} {
+    estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
 }

@@ -74,10 +74,13 @@ export SCAN_EXCLUDE                   = *u_reset_sync_*
 export SPARE_AREA_PERCENT = 2.8
 export SPARE_BESIDE       = *u_status.status_word*
 export SPARE_COMPARATORS  = 0
-# Clock the spare flops on the functional tree (tree, see spares.tcl).
-# clock_trunk.tcl hangs them on the nearest register tap with the
-# registers, and the tree builder takes them as ordinary sinks of its tap.
-export SPARE_CLOCK        = tree
+# Clock the spare flops on the functional tree (leaf, see spares.tcl).
+# As ordinary sinks of the register taps they left 193 clock pins over the
+# slew limit in the sixth pass (186 ps at spare_c87). clock.tcl moves each
+# to the nearest functional leaf, through clock buffers every
+# SPARE_CLOCK_STEP um where the leaf flop is further away.
+export SPARE_CLOCK        = leaf
+export SPARE_CLOCK_STEP   = 40
 
 # Reports
 export REPORT_PATHS_TCL = $(BLOCK_DIR)/report_paths.tcl
@@ -110,6 +113,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
 # The detailed router runs to its own limit. In the fourth full pass it
 # was stopped after 4 iterations, with 298 violations left in the north-west
 # corner, where the crossbar sat under the body bus.
+# The mend step after detailed routing (route_mend.tcl) routes the nets
+# around any violation again, as does clock_eco.tcl after its own route.
+export MEND_REACH  = 0
+export MEND_ROUNDS = 2
 # The top's grid reaches M7, so M8 and M9 need a resistance before the final
 # report's supply analysis. That report also reads the SPEF into each corner
 # again, since the stock one reads it once.

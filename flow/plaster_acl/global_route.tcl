@@ -11,3 +11,12 @@ proc global_route {args} {
     }
     global_route_stock {*}$args
 }
+
+# Leave 20% of the horizontal layers to the detailed router, not the
+# platform's 25%. The 912 west pins come in on M4 and M6, and the first
+# column of global cells inside the west edge, where they reach their input
+# buffers, overflowed by one track in 12 places (y = 213 to 245 um, the
+# body inputs) in the seventh pass.
+set_global_routing_layer_adjustment M2 0.20
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M6 0.20
