@@ -73,6 +73,47 @@ set ::clock_tree_built 1
 source $::env(CLOCK_SDC_FILE)
 estimate_parasitics -placement
 
+# Clock the key profile gates later. Their enable comes from the update
+# engine's command registers in the north region, 380 um away, and a clock
+# gate's own clock runs ahead of its registers, so the seventh pass missed
+# the gates' setup by up to 150.9 ps on the global routes, while the paths
+# from the profile registers had 253.4 ps to spare. Pads ahead of each gate
+# move the gate and its registers together, by half the difference between
+# the two slacks, so that both keep the same margin. Hold repair below then
+# mends the scan links into the profile registers.
+set gate_enables [get_pins -hierarchical *profile_gate*u_icg/ENA]
+set gate_slack [tcl::mathfunc::min {*}[lmap pin $gate_enables {get_property $pin slack_max}]]
+set profile_slack 1e9
+foreach cell [get_cells -hierarchical u_key_crossbar.profile*] {
+    foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+        set profile_slack [expr {min($profile_slack, [get_property $pin slack_max])}]
+    }
+}
+set gate_pads [expr {$gate_slack < 0 ? int(round(($profile_slack - $gate_slack) / 2 / $step)) : 0}]
+puts [format "Profile gates: enable slack %.1f ps, profile register slack %.1f ps, %d pads each" \
+    $gate_slack $profile_slack $gate_pads]
+foreach enable $gate_enables {
+    set gate [get_cells -of_objects $enable]
+    set clock_pin {}
+    foreach pin [get_pins -of_objects $gate] {
+        if {[string match */CLK [get_full_name $pin]]} {
+            lappend clock_pin $pin
+        }
+    }
+    if {[llength $clock_pin] != 1} {
+        error "clock gate [get_full_name $gate] has [llength $clock_pin] CLK pins"
+    }
+    lassign [[sta::sta_to_db_inst $gate] getLocation] x y
+    for {set index 0} {$index < $gate_pads} {incr index} {
+        set name clk_pad_gate_[incr added]
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $clock_pin \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name $name -net_name $name
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Keep each input buffer at its pin. Hold repair put a delay cell between
 # a header pin and its input buffer, which then drove 74 fF back along the
 # crowded west edge, so repair works on the buffer's output net, at the
