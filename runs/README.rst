@@ -771,6 +771,116 @@ named. The DRC column counts the sign-off deck's judged markers.
      - see sign-off
      - 206,960 um2 die
      - Sixth pass: tree repaired on its global routes, top routed clean
+   * - 2026-12-23
+     - acl_tree
+     - t11, af81621
+     - detailed route capped at 24 iterations, 15 violations (as in the sixth pass)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 15 router
+     - not read
+     - Seventh pass: router mend, the top on the tree's global-route views
+   * - 2026-12-23
+     - acl_tree
+     - t11 mend, af81621
+     - mend round 1 from the capped route, 58 nets' wires removed: 1,259, 557, 467, 293 ... 7 ... 3 violations after 24 iterations
+     - not read
+     - not read
+     - not read
+     - 0
+     - 3 router, second round running
+     - not read
+     - Seventh pass: router mend, the top on the tree's global-route views
+   * - 2026-12-23
+     - acl_merge
+     - m9 (trial)
+     - routed merge, two nets' wires removed, every guide kept
+     - not read
+     - not read
+     - not read
+     - 0
+     - 77 to 0 in 6 iterations
+     - not read
+     - Seventh pass: router mend, the top on the tree's global-route views
+   * - 2026-12-23
+     - acl_merge
+     - m8 (trial)
+     - routed merge, 173 nets' wires removed, other guides cleared
+     - not read
+     - not read
+     - not read
+     - 0
+     - 161 after 5 iterations, stopped
+     - not read
+     - Seventh pass: router mend, the top on the tree's global-route views
+   * - 2026-12-23
+     - acl_merge
+     - m8, af81621
+     - make mend-acl_merge on the routed merge, two violations named
+     - not read
+     - not read
+     - not read
+     - 0
+     - 114 to 0, passes
+     - not read
+     - Seventh pass: router mend, the top on the tree's global-route views
+   * - 2026-12-23
+     - plaster_acl
+     - s8 grt 1, af81621
+     - global route, 12 overflows in the west pin band, stopped after repair (EST-0005)
+     - -227.6 (after repair)
+     - -1,046.5 ps
+     - not reached
+     - 12
+     - not run
+     - not read
+     - Seventh pass: router mend, the top on the tree's global-route views
+   * - 2026-12-23
+     - plaster_acl
+     - s8 grt 2, af81621
+     - global route with repair, 20% on horizontal layers
+     - -149.7 (profile gates)
+     - -676.8 ps
+     - +7.9
+     - 0
+     - not run
+     - not read
+     - Seventh pass: router mend, the top on the tree's global-route views
+   * - 2026-12-23
+     - plaster_acl
+     - s8, d38441e
+     - global route with repair, profile gates padded
+     - -58.8 (scan_out[2])
+     - -140.6 ps
+     - +5.9
+     - 0
+     - not run
+     - not read
+     - Seventh pass: router mend, the top on the tree's global-route views
+   * - 2026-12-23
+     - plaster_acl
+     - s9 (trial)
+     - global route, scan output buffers at their pins
+     - -71.9 (scan_out[2])
+     - -157.7 ps
+     - -93.8
+     - 0
+     - not run
+     - not read
+     - Seventh pass: router mend, the top on the tree's global-route views
+   * - 2026-12-23
+     - plaster_acl
+     - s8, d38441e
+     - detailed route, 0 violations in 12 iterations; final report before the clock ECO
+     - -111.9
+     - -3,552 ps
+     - -106.6
+     - 0
+     - 0 router
+     - 206,960 um2 die
+     - Seventh pass: router mend, the top on the tree's global-route views
 
 Tree engine global route
 ------------------------

@@ -15,28 +15,32 @@ counters. It is built in the ASAP7 kit as three hardened levels: the top
 
 The design is **not signed off**. No `make signoff` has run since the
 fourth pass (record "Fourth full pass", commit 39f0723, resumed at
-1460862). The fifth and sixth passes were run by stages with the same make
-targets (records "Closure by class: fifth pass, run by stages" and "Sixth
-pass: tree repaired on its global routes, top routed clean"):
+1460862). The fifth to seventh passes were run by stages with the same make
+targets (records "Closure by class: fifth pass, run by stages", "Sixth
+pass: tree repaired on its global routes, top routed clean" and "Seventh
+pass: router mend, the top on the tree's global-route views"):
 
 - `acl_merge`: **SIGNOFF PASS** (28 checks), flow of commit d691360
   (fifth pass): setup +16.7 ps, hold +12.2 ps.
-- `acl_tree`: the sixth pass repairs it on its global routes, sets each
-  slot's match registers in its own channel and relays far spare flops'
-  clocks. At global route (flow of commit b2583a7) it has no overflow,
-  hold +2.0 ps and setup -88.6 ps against the leaf select's 800 ps bound
-  (+111.4 ps against the clock). Its detailed route had 15 violations
-  left after 27 iterations and was still running when this was written,
-  so it has no routed sign-off yet. The fifth pass's routed tree was OPEN
-  (setup -833.5 ps).
-- `plaster_acl`: routed clean (0 violations in 12 iterations, flow of
-  commit d0da8e2) and judged on the fifth pass's tree views. Its sign-off
-  run ended in SIGNOFF FAIL only on rows of `signoff/pending` under which
-  nothing failed any more (routing, DRC, LVS, IR drop, now removed) and on
-  its record, since it was not run with `--record`. Open: slack (setup
-  -199.2 ps from a scan input into a tree, hold -72.6 ps), port register
-  skew (101.1 ps), spare flop clock slew (186.0 ps) and slew. IR drop
-  1.15% (estimate), DRC 0 judged markers.
+- `acl_tree`: the seventh pass routes the sixth pass's tree (variant
+  `t11`, flow of commit af81621) with its router capped at 24 iterations,
+  where it again stood at 15 violations, and the new mend step. The
+  mend's first round took the 15 down to 3, all at the level-2 memory's
+  pin corner, and its second round was still running when this was
+  written, so the tree has no routed sign-off yet. At global route it has
+  setup -88.6 ps against the leaf select's 800 ps bound. The fifth pass's
+  routed tree was OPEN (setup -833.5 ps).
+- `plaster_acl`: placed and routed again in the seventh pass (flow of
+  commit d38441e) on the tree's global-route views: 0 router violations in
+  12 iterations. Its flow report before the clock ECO gives setup -111.9 ps
+  (a placement buffer left on the tree result bus to the merge), hold
+  -106.6 ps (the trees' reset pins) and 337 pins over the slew limit. The
+  clock ECO on the routed top (commit af81621) took 22 pads out of its
+  trunk taps and was routing its changed nets when this was written. The
+  last sign-off
+  of the top is the sixth pass's (SIGNOFF FAIL on stale pending rows and
+  the missing record; open: setup -199.2 ps, hold -72.6 ps, port register
+  skew 101.1 ps, spare flop clock slew 186.0 ps, slew).
 - B1: the merge's spare-cell ECO gives a netlist that passes equivalence
   with the B1 RTL, with no cell added or moved, but it fails the frozen M1
   item on the new V1 vias to the spare pins, keeps one router short, and
@@ -60,23 +64,25 @@ fourth `make signoff` run, at commit 39f0723 and resumed at 1460862 (record
 and third full passes"), and "first pass" the run of the record "First full
 pass". The merge and the tree engine gave the same figures in passes 3 and 4.
 "Pass 5 stages" is the run by stages of the record "Closure by class: fifth
-pass, run by stages", and "pass 6 stages" that of the record "Sixth pass:
-tree repaired on its global routes, top routed clean", each figure with
-the commit of its flow.
+pass, run by stages", "pass 6 stages" that of the record "Sixth pass:
+tree repaired on its global routes, top routed clean" and "pass 7 stages"
+that of the record "Seventh pass: router mend, the top on the tree's
+global-route views", each figure with the commit of its flow. Figures of
+pass 7 come from the flow's own final report, not from a sign-off run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lookup rate | 1.0 G lookups/s | 1000 results per 1000 cycles | bench `+test=workload` |
 | Latency, header to result | at most 20 cycles, fixed | 17, checked on every result | every bench run |
-| Core clock at SS, routed | 1.0 ns | merge +16.7 ps (pass 5 stages, d691360); tree -833.5 ps (pass 5 stages, a6838c0), -88.6 ps against the leaf select's 800 ps bound at global route (pass 6 stages, b2583a7); top -199.2 ps (pass 6 stages, d0da8e2, on the pass 5 tree views) | sign-off |
-| Hold, routed | 8 ps uncertainty | merge +12.2 ps (pass 5 stages); tree -39.3 ps (pass 5 stages), +2.0 ps at global route (pass 6 stages); top -72.6 ps (pass 6 stages) | sign-off |
+| Core clock at SS, routed | 1.0 ns | merge +16.7 ps (pass 5 stages, d691360); tree -833.5 ps (pass 5 stages, a6838c0), -88.6 ps against the leaf select's 800 ps bound at global route (pass 6 stages, b2583a7); top -199.2 ps (pass 6 stages, d0da8e2, on the pass 5 tree views); top -111.9 ps (pass 7 stages, d38441e, flow report before the clock ECO) | sign-off, flow |
+| Hold, routed | 8 ps uncertainty | merge +12.2 ps (pass 5 stages); tree -39.3 ps (pass 5 stages), +2.0 ps at global route (pass 6 stages); top -72.6 ps (pass 6 stages); top -106.6 ps (pass 7 stages, flow report) | sign-off, flow |
 | Reserve on leaf select and merge compare | 200 ps | merge 279.3 ps (pass 4), tree -15.1 ps (pass 5 stages) | own check, routed |
 | SLVT share per level | at most 28% | merge 9.8%, tree 10.8% (pass 4); top 12.5% (pass 6 stages) | own check, routed |
 | Starting utilization | 52% tree, 46% merge | 51.7%, 45.8% | own check |
 | Top outline | about 2:1, channels at most 12 um, die at most 207,000 um2 | 2.17, 10.8 um channels, 206,960 um2 (pass 5 stages, placed) | floorplan |
 | Clock insertion at the top's port registers | 300 ps | clk 659.7 ps, hclk 286.3 ps (routed, SS, pass 6 stages); clk 568.3 ps in pass 4 | own check |
-| Global route | no overflow | tree 0 (pass 6 stages, at 12% layer adjustment), merge 0 (pass 5 stages), top 0 (pass 6 stages) | flow |
-| Detailed route, DRC and LVS | no violation | merge: 0 router violations, DRC deck and LVS clean (pass 5 stages); top: 0 router violations in 12 iterations, LVS clean (pass 6 stages); tree of pass 6: 15 router violations after 27 iterations, not finished | sign-off, router |
+| Global route | no overflow | tree 0 (pass 6 stages, at 12% layer adjustment), merge 0 (pass 5 stages), top 0 (pass 6 stages; pass 7 stages at 20% on the horizontal layers, after 12 overflows at 25%) | flow |
+| Detailed route, DRC and LVS | no violation | merge: 0 router violations, DRC deck and LVS clean (pass 5 stages); top: 0 router violations in 12 iterations, LVS clean (pass 6 stages); tree of pass 6: 15 router violations after 27 iterations, not finished; top of pass 7: 0 router violations in 12 iterations; tree of pass 7: 15 after the 24-iteration cap, 3 after the first round of the mend step, second round running | sign-off, router |
 | Spares | 2% of cell area, within 30 um | merge 2.95%, 16.0 um; tree 3.38%, 20.0 um (pass 4); top 3.44%, own check passes (pass 6 stages) | own check, routed |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | top 29, 18; tree 30, 20; merge 30, 19 | doc/verification.rst |
 | Line and branch coverage | 90% | top 99.8%, 99.5%; tree 100%; merge 100% | doc/verification.rst |
@@ -109,10 +115,11 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI checks, about 20 minutes: model, function, coverage and mutants of every level, the four-state reset check, the staging hold proof, the tree engine through placement with its floorplan, scan and early sign-off checks, and the constraints of the merge and the top |
+| `make ci` | the CI checks, about 20 minutes: model, function, coverage and mutants of every level, the four-state reset check, the staging hold proof, the router report reader, the tree engine through placement with its floorplan, scan and early sign-off checks, and the constraints of the merge and the top |
 | `make signoff` | every level from an empty work folder to GDS, the timing ECO on the partitions, the sign-off command at every level, then the project's own checks (hours); `RESUME=1 make signoff` continues a stopped run: steps that finished keep their status, and the rest run |
 | `make place-acl_tree` | synthesis, floorplan and placement of one level (also `acl_merge`, `plaster_acl`) |
-| `make final-acl_tree`, `make eco-acl_tree` | routing to GDS, and the timing repair on the routed database |
+| `make final-acl_tree`, `make eco-acl_tree` | routing to GDS, with the mend step after the detailed route, and the timing repair on the routed database |
+| `make clock-eco-plaster_acl` | the top's clock taps balanced again on its extracted wires, then its final report and GDS |
 | `make abstracts` | the partitions' abstracts for the top (`VIEW_STAGE=6_final` from the routed partitions) |
 | `make views` | the hand-off views of every level and revision in `build/views` (`VIEW_LEVELS`, `VIEW_REVISIONS` for a subset); it fails while a routed database is missing |
 | `make report-spares-acl_tree` | spare cells used and left by master on a routed level, as a table in its reports folder |
