@@ -19,14 +19,24 @@ report_tns
 # cell's footprint and pin shapes, so the routed wires stay as they are and
 # nothing is routed again.
 if {[info exists ::env(ECO_SWAP_ONLY)] && $::env(ECO_SWAP_ONLY)} {
-    repair_timing -setup -sequence vt_swap -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+    # Open an incremental global route first. A swap marks the cell's nets
+    # for the global router, and with no route open the seventh pass's
+    # tree ECO crashed there (GlobalRouter::addDirtyNet, signal 11). Keep
+    # every footprint and pin: without these flags the repair also sized
+    # 11 cells up and swapped the pins of 14, which the routed wires no
+    # longer reach.
+    global_route -start_incremental
+    repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_pin_swap \
+        -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp \
+        -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+    global_route -end_incremental
     puts "After the threshold voltage swaps:"
     report_worst_slack -max
     report_worst_slack -min
     report_tns
     orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
     orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-    return
+    exit
 }
 
 # Record every cell's master and place, to find what the repair touches.
