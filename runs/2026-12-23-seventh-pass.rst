@@ -206,14 +206,47 @@ on M2 and M4 to the memory's outline and one V3 cut pair::
    Metal Spacing         net:data_8\[117\] inst:u_level2.u_macro  M4  (113.987, 83.088)
    Lef58CutSpacingTable  net:data_8\[63\] net:clknet_leaf_3_clock_7  V3  (113.634, 87.336)
 
-The second round removed the wires of the 4 nets named there and was still
-running when this record was written.
+The second round removed the wires of the 4 nets named there and ended
+with 5 (35, 13, 13 ... 5), at the same corner, so the step failed as it
+must. The run script of that moment wrote no database on failure (it now
+writes it before failing), so the route went on as the router had capped
+it, with 15 violations.
+
+Tree engine: sign-off of the capped route
+-----------------------------------------
+
+The capped route was filled, finished and signed off (``signoff run
+signoff/acl_tree.toml --record``) without its timing ECO, which crashed
+(below)::
+
+   FAIL  routing      15 router violations (the sign-off counts 14)
+   FAIL  drc          rule/M4.S.1: 2 at (105.25, 99.10)
+   FAIL  lvs          3 shorts: VDD to data_6[134], data_8[17] to net2965 to net3428, _03209_ to net4653
+   OPEN  slack        setup -98.4 ps at SS, root_word[24] to u_level1.u_macro/addr_in[0]; 45 of 5,903 endpoints
+   OPEN  clocks       port_skew 66.6 ps (data_4[65], 1 of 172); slew 230.2 ps at spare_c6 (20 pins)
+   OPEN  electrical   slew 0.78 ns at place2682/A (81 pins at SS)
+   PASS  equiv, rtl, bench, gatesim, mutants, coverage, crossings, sdc, constrained,
+         exceptions, corners, power (34.6 mW), ir (0.77%, estimate), grid, placement, goals
+
+Hold passes at every corner (+0.6 ps at FF, +21.6 ps at SS), against
+-39.3 ps in the fifth pass, and setup moved from -833.5 to -98.4 ps.
+
+The swap-only timing ECO crashed at its first swap (signal 11 in
+``GlobalRouter::addDirtyNet``, called from ``dbInst::swapMaster``), because
+no incremental global route was open. Run again on a copy (variant
+``t11e``), it also sized 11 cells up and swapped the pins of 14, which would
+leave the routed wires short of their pins. With the route open and
+footprints and pins kept it swaps 478 cells and takes the flow's setup
+from -98.4 to -64.8 ps (TNS -2,059 to -1,016 ps).
 
 ===================================  ===================  ===================
 Item                                 Sixth pass           Seventh pass
 ===================================  ===================  ===================
-tree router violations               15 (27 iterations)   15 (cap of 24), 3
-                                                          after mend round 1
+tree router violations               15 (27 iterations)   15 (cap of 24); 3
+                                                          and 5 after the
+                                                          mend's rounds
+tree setup, sign-off, SS             -833.5 ps (fifth)    -98.4 ps
+tree hold, sign-off                  -39.3 ps (fifth)     +0.6 ps
 top global route overflow            0                    0 (12 at 25%)
 top setup at global route            -74.5 ps             -58.8 ps
 top router violations                0 (12 iterations)    0 (12 iterations)
@@ -224,9 +257,9 @@ top hold, flow report, routed        -65.6 ps             -106.6 ps
 Not run
 -------
 
-No ``make signoff`` ran, and no sign-off of the tree or the top of this
-pass had run when this record was written. The top's clock ECO was routing
-its changed nets. The top takes no timing repair on its routed database
+No ``make signoff`` ran. The tree's sign-off ran on its capped route
+without the timing ECO. The top's sign-off on its clock ECO database was
+running when this record was written. The top takes no timing repair on its routed database
 yet, so its slew, the tree result bus and the hold at the trees' reset
 pins stay as the flow report gives them. The B1 ECO scripts were not run
 again. Flat timing and the IR sum were not run.

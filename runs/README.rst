@@ -790,7 +790,7 @@ named. The DRC column counts the sign-off deck's judged markers.
      - not read
      - not read
      - 0
-     - 3 router, second round running
+     - 3 after round 1, 5 after round 2, step failed
      - not read
      - Seventh pass: router mend, the top on the tree's global-route views
    * - 2026-12-23
@@ -880,6 +880,28 @@ named. The DRC column counts the sign-off deck's judged markers.
      - 0
      - 0 router
      - 206,960 um2 die
+     - Seventh pass: router mend, the top on the tree's global-route views
+   * - 2026-12-23
+     - acl_tree
+     - t11 sign-off, af81621
+     - capped route finished, sign-off (SIGNOFF FAIL: routing, DRC, LVS)
+     - -98.4
+     - -2,079 ps
+     - +0.6
+     - 0
+     - 14 router, 2 judged
+     - 28,478.8 um2 die
+     - Seventh pass: router mend, the top on the tree's global-route views
+   * - 2026-12-23
+     - acl_tree
+     - t11e, aecf397
+     - t11 with the swap ECO (478 swaps), flow report
+     - -64.8
+     - -1,016 ps
+     - +0.6
+     - 0
+     - 14 router
+     - 28,478.8 um2 die
      - Seventh pass: router mend, the top on the tree's global-route views
 
 Tree engine global route

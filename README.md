@@ -24,20 +24,25 @@ pass: router mend, the top on the tree's global-route views"):
   (fifth pass): setup +16.7 ps, hold +12.2 ps.
 - `acl_tree`: the seventh pass routes the sixth pass's tree (variant
   `t11`, flow of commit af81621) with its router capped at 24 iterations,
-  where it again stood at 15 violations, and the new mend step. The
-  mend's first round took the 15 down to 3, all at the level-2 memory's
-  pin corner, and its second round was still running when this was
-  written, so the tree has no routed sign-off yet. At global route it has
-  setup -88.6 ps against the leaf select's 800 ps bound. The fifth pass's
-  routed tree was OPEN (setup -833.5 ps).
+  where it again stood at 15 violations. The new mend step took them to 3
+  in its first round and 5 in its second, all at the level-2 memory's pin
+  corner, and failed, as it must. Its sign-off on the capped route
+  (SIGNOFF FAIL, recorded) fails routing, DRC and LVS on those violations
+  (3 shorts) and leaves slack, clocks and electrical open: setup -98.4 ps
+  at SS (the level-1 memory's address, 45 endpoints), hold +0.6 ps at FF,
+  port register skew 66.6 ps (one of 172 registers), spare flop clock slew
+  230.2 ps, 81 pins over the slew limit. Function, equivalence, gate-level
+  simulation, mutants, coverage, crossings, power and IR drop (0.77%,
+  estimate) pass. The fifth pass's tree had setup -833.5 ps and hold
+  -39.3 ps.
 - `plaster_acl`: placed and routed again in the seventh pass (flow of
   commit d38441e) on the tree's global-route views: 0 router violations in
   12 iterations. Its flow report before the clock ECO gives setup -111.9 ps
   (a placement buffer left on the tree result bus to the merge), hold
   -106.6 ps (the trees' reset pins) and 337 pins over the slew limit. The
   clock ECO on the routed top (commit af81621) took 22 pads out of its
-  trunk taps and was routing its changed nets when this was written. The
-  last sign-off
+  trunk taps and routed the changed nets clean; the top's sign-off on that
+  database was running when this was written. The last finished sign-off
   of the top is the sixth pass's (SIGNOFF FAIL on stale pending rows and
   the missing record; open: setup -199.2 ps, hold -72.6 ps, port register
   skew 101.1 ps, spare flop clock slew 186.0 ps, slew).
@@ -74,15 +79,15 @@ pass 7 come from the flow's own final report, not from a sign-off run.
 |---|---|---|---|
 | Lookup rate | 1.0 G lookups/s | 1000 results per 1000 cycles | bench `+test=workload` |
 | Latency, header to result | at most 20 cycles, fixed | 17, checked on every result | every bench run |
-| Core clock at SS, routed | 1.0 ns | merge +16.7 ps (pass 5 stages, d691360); tree -833.5 ps (pass 5 stages, a6838c0), -88.6 ps against the leaf select's 800 ps bound at global route (pass 6 stages, b2583a7); top -199.2 ps (pass 6 stages, d0da8e2, on the pass 5 tree views); top -111.9 ps (pass 7 stages, d38441e, flow report before the clock ECO) | sign-off, flow |
-| Hold, routed | 8 ps uncertainty | merge +12.2 ps (pass 5 stages); tree -39.3 ps (pass 5 stages), +2.0 ps at global route (pass 6 stages); top -72.6 ps (pass 6 stages); top -106.6 ps (pass 7 stages, flow report) | sign-off, flow |
+| Core clock at SS, routed | 1.0 ns | merge +16.7 ps (pass 5 stages, d691360); tree -833.5 ps (pass 5 stages, a6838c0), -98.4 ps (pass 7 stages, af81621, sign-off on the capped route), -88.6 ps against the leaf select's 800 ps bound at global route (pass 6 stages, b2583a7); top -199.2 ps (pass 6 stages, d0da8e2, on the pass 5 tree views); top -111.9 ps (pass 7 stages, d38441e, flow report before the clock ECO) | sign-off, flow |
+| Hold, routed | 8 ps uncertainty | merge +12.2 ps (pass 5 stages); tree -39.3 ps (pass 5 stages), +0.6 ps (pass 7 stages, sign-off), +2.0 ps at global route (pass 6 stages); top -72.6 ps (pass 6 stages); top -106.6 ps (pass 7 stages, flow report) | sign-off, flow |
 | Reserve on leaf select and merge compare | 200 ps | merge 279.3 ps (pass 4), tree -15.1 ps (pass 5 stages) | own check, routed |
 | SLVT share per level | at most 28% | merge 9.8%, tree 10.8% (pass 4); top 12.5% (pass 6 stages) | own check, routed |
 | Starting utilization | 52% tree, 46% merge | 51.7%, 45.8% | own check |
 | Top outline | about 2:1, channels at most 12 um, die at most 207,000 um2 | 2.17, 10.8 um channels, 206,960 um2 (pass 5 stages, placed) | floorplan |
 | Clock insertion at the top's port registers | 300 ps | clk 659.7 ps, hclk 286.3 ps (routed, SS, pass 6 stages); clk 568.3 ps in pass 4 | own check |
 | Global route | no overflow | tree 0 (pass 6 stages, at 12% layer adjustment), merge 0 (pass 5 stages), top 0 (pass 6 stages; pass 7 stages at 20% on the horizontal layers, after 12 overflows at 25%) | flow |
-| Detailed route, DRC and LVS | no violation | merge: 0 router violations, DRC deck and LVS clean (pass 5 stages); top: 0 router violations in 12 iterations, LVS clean (pass 6 stages); tree of pass 6: 15 router violations after 27 iterations, not finished; top of pass 7: 0 router violations in 12 iterations; tree of pass 7: 15 after the 24-iteration cap, 3 after the first round of the mend step, second round running | sign-off, router |
+| Detailed route, DRC and LVS | no violation | merge: 0 router violations, DRC deck and LVS clean (pass 5 stages); top: 0 router violations in 12 iterations, LVS clean (pass 6 stages); tree of pass 6: 15 router violations after 27 iterations, not finished; top of pass 7: 0 router violations in 12 iterations; tree of pass 7: 15 after the 24-iteration cap, 3 after the first round of the mend step and 5 after the second, so the route stays at 15 and its sign-off fails routing, DRC and LVS (3 shorts) | sign-off, router |
 | Spares | 2% of cell area, within 30 um | merge 2.95%, 16.0 um; tree 3.38%, 20.0 um (pass 4); top 3.44%, own check passes (pass 6 stages) | own check, routed |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | top 29, 18; tree 30, 20; merge 30, 19 | doc/verification.rst |
 | Line and branch coverage | 90% | top 99.8%, 99.5%; tree 100%; merge 100% | doc/verification.rst |
