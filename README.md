@@ -81,14 +81,14 @@ pass 7 come from the flow's own final report, not from a sign-off run.
 | Latency, header to result | at most 20 cycles, fixed | 17, checked on every result | every bench run |
 | Core clock at SS, routed | 1.0 ns | merge +16.7 ps (pass 5 stages, d691360); tree -833.5 ps (pass 5 stages, a6838c0), -98.4 ps (pass 7 stages, af81621, sign-off on the capped route), -88.6 ps against the leaf select's 800 ps bound at global route (pass 6 stages, b2583a7); top -199.2 ps (pass 6 stages, d0da8e2, on the pass 5 tree views); top -111.9 ps (pass 7 stages, d38441e, flow report before the clock ECO) | sign-off, flow |
 | Hold, routed | 8 ps uncertainty | merge +12.2 ps (pass 5 stages); tree -39.3 ps (pass 5 stages), +0.6 ps (pass 7 stages, sign-off), +2.0 ps at global route (pass 6 stages); top -72.6 ps (pass 6 stages); top -106.6 ps (pass 7 stages, flow report) | sign-off, flow |
-| Reserve on leaf select and merge compare | 200 ps | merge 279.3 ps (pass 4), tree -15.1 ps (pass 5 stages) | own check, routed |
+| Reserve on leaf select and merge compare | 200 ps | merge 279.3 ps (pass 4), tree -15.1 ps (pass 5 stages), 123.0 ps (pass 7 stages, capped route) | own check, routed |
 | SLVT share per level | at most 28% | merge 9.8%, tree 10.8% (pass 4); top 12.5% (pass 6 stages) | own check, routed |
 | Starting utilization | 52% tree, 46% merge | 51.7%, 45.8% | own check |
 | Top outline | about 2:1, channels at most 12 um, die at most 207,000 um2 | 2.17, 10.8 um channels, 206,960 um2 (pass 5 stages, placed) | floorplan |
 | Clock insertion at the top's port registers | 300 ps | clk 659.7 ps, hclk 286.3 ps (routed, SS, pass 6 stages); clk 568.3 ps in pass 4 | own check |
 | Global route | no overflow | tree 0 (pass 6 stages, at 12% layer adjustment), merge 0 (pass 5 stages), top 0 (pass 6 stages; pass 7 stages at 20% on the horizontal layers, after 12 overflows at 25%) | flow |
 | Detailed route, DRC and LVS | no violation | merge: 0 router violations, DRC deck and LVS clean (pass 5 stages); top: 0 router violations in 12 iterations, LVS clean (pass 6 stages); tree of pass 6: 15 router violations after 27 iterations, not finished; top of pass 7: 0 router violations in 12 iterations; tree of pass 7: 15 after the 24-iteration cap, 3 after the first round of the mend step and 5 after the second, so the route stays at 15 and its sign-off fails routing, DRC and LVS (3 shorts) | sign-off, router |
-| Spares | 2% of cell area, within 30 um | merge 2.95%, 16.0 um; tree 3.38%, 20.0 um (pass 4); top 3.44%, own check passes (pass 6 stages) | own check, routed |
+| Spares | 2% of cell area, within 30 um | merge 2.95%, 16.0 um; tree 3.38%, 20.0 um (pass 4), 2.92%, 18.6 um (pass 7 stages); top 3.44%, own check passes (pass 6 stages) | own check, routed |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | top 29, 18; tree 30, 20; merge 30, 19 | doc/verification.rst |
 | Line and branch coverage | 90% | top 99.8%, 99.5%; tree 100%; merge 100% | doc/verification.rst |
 | Static IR drop | 3% in all, 1.5% per level | merge and tree pass at sign-off (pass 5 stages, estimates); top 1.15% (8.07 mV) at sign-off, map in `runs/plaster_acl-ir.png` (pass 6 stages, estimate) | sign-off |
