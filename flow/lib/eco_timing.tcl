@@ -19,22 +19,46 @@ report_tns
 # cell's footprint and pin shapes, so the routed wires stay as they are and
 # nothing is routed again.
 if {[info exists ::env(ECO_SWAP_ONLY)] && $::env(ECO_SWAP_ONLY)} {
-    # Open an incremental global route first. A swap marks the cell's nets
-    # for the global router, and with no route open the seventh pass's
-    # tree ECO crashed there (GlobalRouter::addDirtyNet, signal 11). Keep
-    # every footprint and pin: without these flags the repair also sized
-    # 11 cells up and swapped the pins of 14, which the routed wires no
-    # longer reach.
+    # Choose the swaps on the loaded database, inside an open incremental
+    # global route, then make them on a second copy of the routed database,
+    # which no router watches. With no route open the seventh pass's tree
+    # ECO crashed at its first swap (GlobalRouter::addDirtyNet, signal 11),
+    # and with one open, the router's incremental update removed the wires
+    # of the 1,236 nets on the swapped cells, which sign-off found open.
+    # Footprints and pins are kept: without these flags the repair also
+    # sized 11 cells up and swapped the pins of 14.
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
     global_route -start_incremental
     repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_pin_swap \
         -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp \
         -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-    global_route -end_incremental
     puts "After the threshold voltage swaps:"
     report_worst_slack -max
     report_worst_slack -min
     report_tns
-    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    set routed [odb::dbDatabase_create]
+    if {[odb::read_db $routed $::env(RESULTS_DIR)/6_final.odb] eq "NULL"} {
+        error "cannot read the routed database again"
+    }
+    set routed_block [[$routed getChip] getBlock]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne $master} {
+            set copy [$routed_block findInst $name]
+            if {$copy eq "NULL" || ![dict exists $masters $name]} {
+                error "the repair changed more than masters: $name"
+            }
+            $copy swapMaster [$routed findMaster $master]
+            incr swapped
+        }
+    }
+    puts "Threshold voltage swaps made on the routed database: $swapped"
+    odb::write_db $routed $::env(RESULTS_DIR)/6_1_fill.odb
     orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
     exit
 }
