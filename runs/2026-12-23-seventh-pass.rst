@@ -237,7 +237,21 @@ no incremental global route was open. Run again on a copy (variant
 ``t11e``), it also sized 11 cells up and swapped the pins of 14, which would
 leave the routed wires short of their pins. With the route open and
 footprints and pins kept it swaps 478 cells and takes the flow's setup
-from -98.4 to -64.8 ps (TNS -2,059 to -1,016 ps).
+from -98.4 to -64.8 ps (TNS -2,059 to -1,016 ps). Closing the route,
+though, made the router remove the wires of every net on a swapped cell,
+and the sign-off of that database found 1,236 nets open. The ECO now
+chooses the swaps on the loaded database and makes them on a second copy
+of the routed database, which no router watches. A partial sign-off of
+the result (``--only parasitics,lvs,slack,clocks,electrical``) finds no
+open and every parasitic annotated::
+
+   OPEN  slack    setup -64.8 ps at SS, slot[0].u_slot/priority_10[0] to priority_11[9]; 19 endpoints
+                  hold met at SS, TT and FF
+   OPEN  clocks   port_skew 66.6 ps, slew 230.2 ps at spare_c6 (unchanged)
+   OPEN  lvs      the 3 shorts of the capped route; no open
+
+The worst path is now the leaf select's priority compare against its
+800 ps bound, which keeps the 200 ps that the B1 deny override needs.
 
 ===================================  ===================  ===================
 Item                                 Sixth pass           Seventh pass
@@ -247,6 +261,7 @@ tree router violations               15 (27 iterations)   15 (cap of 24); 3
                                                           mend's rounds
 tree setup, sign-off, SS             -833.5 ps (fifth)    -98.4 ps
 tree hold, sign-off                  -39.3 ps (fifth)     +0.6 ps
+tree setup after the swap ECO                             -64.8 ps (partial)
 top global route overflow            0                    0 (12 at 25%)
 top setup at global route            -74.5 ps             -58.8 ps
 top router violations                0 (12 iterations)    0 (12 iterations)

@@ -894,11 +894,11 @@ named. The DRC column counts the sign-off deck's judged markers.
      - Seventh pass: router mend, the top on the tree's global-route views
    * - 2026-12-23
      - acl_tree
-     - t11e, aecf397
-     - t11 with the swap ECO (478 swaps), flow report
+     - t11e, d4da4c0
+     - t11 with the swap ECO (478 swaps) on a copy of the routed database, partial sign-off
      - -64.8
      - -1,016 ps
-     - +0.6
+     - met
      - 0
      - 14 router
      - 28,478.8 um2 die
