@@ -68,7 +68,7 @@ for status in "$out"/*.status; do
     tail -n 12 "$out/$name.log" | sed 's/^/      /'
   fi
 done
-expected=13
+expected=14
 if [ $((passed + failed)) -ne $expected ]; then
   echo "FAIL  $((passed + failed)) checks reported a status, $expected were expected"
   failed=$((failed + 1))
