@@ -269,12 +269,53 @@ top setup, flow report, routed       -134.1 ps            -111.9 ps
 top hold, flow report, routed        -65.6 ps             -106.6 ps
 ===================================  ===================  ===================
 
+Top: sign-off after the clock ECO
+---------------------------------
+
+The clock ECO routed its 5 changed nets clean (77, 77 ... 0 violations) and
+the top was signed off on its result, with the tree of ``t11`` as its
+routed views (``signoff run signoff/plaster_acl.toml --record``, 45
+minutes)::
+
+   FAIL  drc          rule/M4.S.1: 6 at (150.61, 155.76) and others
+   OPEN  slack        setup -132.1 ps at SS, lookup_data[124] into u_tree2; 204 endpoints
+                      hold -32.2 ps at FF, scan_in[2] into u_tree1; -5.8 ps at SS into u_tree2/rst_n
+   OPEN  clocks       port_skew 62.9 ps at SS (body_data2[51] at 451.4, mean 514.2), 56.1 at TT, 51.7 at FF
+                      slew 123.9 ps at spare_c17 (11 pins)
+   OPEN  electrical   slew 0.77 ns at hold32426/A (335 pins), capacitance 111.5 fF (11 pins)
+   OPEN  levels       acl_tree: no run of its own has judged this GDS
+   PASS  routing, lvs, ir (0.90%, estimate), equiv, rtl, bench, gatesim, mutants,
+         coverage, crossings, sdc, constrained, exceptions, power, grid, goals
+
+The 6 DRC markers are the tree's own two M4.S.1 markers of its capped
+route, seen in the copies that the deck's windows drew: the tree's
+(105.25, 99.10) lands at (150.61, 155.78) in ``u_tree0`` (MX at 45.36,
+133.92) and at (396.85, 101.26) in ``u_tree3`` (R0 at 291.6, 2.16).
+
+The own checks on the same top: spares pass, SLVT 11.3%, outline 2.17 and
+channels 10.8 um pass, ``clk`` insertion at the port registers 532.5 ps
+(659.7 ps in the sixth pass) and ``hclk`` insertion 374.0 ps (286.3 ps in
+the sixth pass) miss their 300 ps. The IR sum of the top's and tree's runs
+of this pass and the merge's fifth pass run (``scripts/ir_sum.py``) passes:
+VDD 12.3 mV (1.76%), VSS 8.5 mV (1.22%), against 3%, estimates.
+
+=====================================  ===================  ===================
+Top item, sign-off                     Sixth pass           Seventh pass
+=====================================  ===================  ===================
+setup, SS                              -199.2 ps            -132.1 ps
+hold                                   -72.6 ps             -32.2 ps
+port register skew, SS                 101.1 ps             62.9 ps
+spare flop clock slew, TT              186.0 ps (193 pins)  123.9 ps (11 pins)
+worst slew, SS                         0.81 ns (385 pins)   0.77 ns (335 pins)
+clk insertion, SS (own check)          659.7 ps             532.5 ps
+IR drop (estimate)                     1.15%                0.90%
+=====================================  ===================  ===================
+
 Not run
 -------
 
 No ``make signoff`` ran. The tree's sign-off ran on its capped route
-without the timing ECO. The top's sign-off on its clock ECO database was
-running when this record was written. The top takes no timing repair on its routed database
+without the timing ECO, and the swap ECO was judged by a partial run only. The top takes no timing repair on its routed database
 yet, so its slew, the tree result bus and the hold at the trees' reset
 pins stay as the flow report gives them. The B1 ECO scripts were not run
-again. Flat timing and the IR sum were not run.
+again.

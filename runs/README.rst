@@ -903,6 +903,17 @@ named. The DRC column counts the sign-off deck's judged markers.
      - 14 router
      - 28,478.8 um2 die
      - Seventh pass: router mend, the top on the tree's global-route views
+   * - 2026-12-23
+     - plaster_acl
+     - s8 clock ECO, af81621
+     - 22 pads out, 5 nets routed again (77 to 0), sign-off (SIGNOFF FAIL: DRC of the tree's markers)
+     - -132.1
+     - -3,705 ps
+     - -32.2
+     - 0
+     - 6 judged (the tree's)
+     - 206,959.5 um2 die
+     - Seventh pass: router mend, the top on the tree's global-route views
 
 Tree engine global route
 ------------------------

@@ -35,19 +35,18 @@ acl_tree,timed_endpoints,14214
 acl_tree,wire_length_um,262668
 plaster_acl,bench_cycles,189386
 plaster_acl,bench_lookups_per_kcycle,1000
-plaster_acl,bench_traffic_end_ns,187464
+plaster_acl,bench_traffic_end_ns,187465
 plaster_acl,bench_traffic_start_ns,175161
-plaster_acl,cell_area_um2,4022.08
-plaster_acl,core_area_um2,198802
-plaster_acl,die_area_um2,202956
-plaster_acl,excepted_endpoints,7138
-plaster_acl,exceptions,12
-plaster_acl,hold_slack_ns,-0.082431
+plaster_acl,cell_area_um2,4290.05
+plaster_acl,core_area_um2,202749
+plaster_acl,die_area_um2,206959
+plaster_acl,excepted_endpoints,1036
+plaster_acl,exceptions,8
+plaster_acl,hold_slack_ns,-0.032152
 plaster_acl,max_delays_ns,1
-plaster_acl,multicycles,19
 plaster_acl,period_ns,1
-plaster_acl,power_mw,213.463
-plaster_acl,setup_slack_ns,-3.58177
+plaster_acl,power_mw,73.9703
+plaster_acl,setup_slack_ns,-0.132052
 plaster_acl,synth_cells,20597
-plaster_acl,timed_endpoints,18077
-plaster_acl,wire_length_um,1.03924e+06
+plaster_acl,timed_endpoints,18080
+plaster_acl,wire_length_um,946064

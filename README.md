@@ -36,16 +36,19 @@ pass: router mend, the top on the tree's global-route views"):
   estimate) pass. The fifth pass's tree had setup -833.5 ps and hold
   -39.3 ps.
 - `plaster_acl`: placed and routed again in the seventh pass (flow of
-  commit d38441e) on the tree's global-route views: 0 router violations in
-  12 iterations. Its flow report before the clock ECO gives setup -111.9 ps
-  (a placement buffer left on the tree result bus to the merge), hold
-  -106.6 ps (the trees' reset pins) and 337 pins over the slew limit. The
-  clock ECO on the routed top (commit af81621) took 22 pads out of its
-  trunk taps and routed the changed nets clean; the top's sign-off on that
-  database was running when this was written. The last finished sign-off
-  of the top is the sixth pass's (SIGNOFF FAIL on stale pending rows and
-  the missing record; open: setup -199.2 ps, hold -72.6 ps, port register
-  skew 101.1 ps, spare flop clock slew 186.0 ps, slew).
+  commit d38441e) on the tree's global-route views, 0 router violations in
+  12 iterations, then balanced by the clock ECO on its routed wires
+  (commit af81621, 22 pads taken out) and signed off on the routed views
+  of the seventh pass's tree (SIGNOFF FAIL, recorded). DRC fails on 6
+  M4.S.1 markers, which are the tree's own (acl_tree:drc) seen in the flat
+  layout. Open: setup -132.1 ps at SS (the lookup bus into `u_tree2`, 204
+  endpoints), hold -32.2 ps at FF (`scan_in[2]` into `u_tree1`) and
+  -5.8 ps at SS (the core reset into `u_tree2`), port register skew
+  62.9 ps at SS (101.1 ps in the sixth pass), spare flop clock slew
+  123.9 ps (186.0 ps), 335 pins over the slew limit and 11 over the
+  capacitance limit, and the levels item for the tree. Routing, LVS, IR
+  drop (0.90%, estimate), function, equivalence and crossings pass. The
+  top takes no timing repair on its routed database yet.
 - B1: the merge's spare-cell ECO gives a netlist that passes equivalence
   with the B1 RTL, with no cell added or moved, but it fails the frozen M1
   item on the new V1 vias to the spare pins, keeps one router short, and
@@ -79,19 +82,19 @@ pass 7 come from the flow's own final report, not from a sign-off run.
 |---|---|---|---|
 | Lookup rate | 1.0 G lookups/s | 1000 results per 1000 cycles | bench `+test=workload` |
 | Latency, header to result | at most 20 cycles, fixed | 17, checked on every result | every bench run |
-| Core clock at SS, routed | 1.0 ns | merge +16.7 ps (pass 5 stages, d691360); tree -833.5 ps (pass 5 stages, a6838c0), -98.4 ps (pass 7 stages, af81621, sign-off on the capped route), -88.6 ps against the leaf select's 800 ps bound at global route (pass 6 stages, b2583a7); top -199.2 ps (pass 6 stages, d0da8e2, on the pass 5 tree views); top -111.9 ps (pass 7 stages, d38441e, flow report before the clock ECO) | sign-off, flow |
-| Hold, routed | 8 ps uncertainty | merge +12.2 ps (pass 5 stages); tree -39.3 ps (pass 5 stages), +0.6 ps (pass 7 stages, sign-off), +2.0 ps at global route (pass 6 stages); top -72.6 ps (pass 6 stages); top -106.6 ps (pass 7 stages, flow report) | sign-off, flow |
+| Core clock at SS, routed | 1.0 ns | merge +16.7 ps (pass 5 stages, d691360); tree -833.5 ps (pass 5 stages, a6838c0), -98.4 ps (pass 7 stages, af81621, sign-off on the capped route), -88.6 ps against the leaf select's 800 ps bound at global route (pass 6 stages, b2583a7); top -199.2 ps (pass 6 stages, d0da8e2, on the pass 5 tree views); top -132.1 ps (pass 7 stages, d38441e, sign-off after the clock ECO) | sign-off, flow |
+| Hold, routed | 8 ps uncertainty | merge +12.2 ps (pass 5 stages); tree -39.3 ps (pass 5 stages), +0.6 ps (pass 7 stages, sign-off), +2.0 ps at global route (pass 6 stages); top -72.6 ps (pass 6 stages); top -32.2 ps (pass 7 stages, sign-off) | sign-off, flow |
 | Reserve on leaf select and merge compare | 200 ps | merge 279.3 ps (pass 4), tree -15.1 ps (pass 5 stages), 123.0 ps (pass 7 stages, capped route) | own check, routed |
 | SLVT share per level | at most 28% | merge 9.8%, tree 10.8% (pass 4); top 12.5% (pass 6 stages) | own check, routed |
 | Starting utilization | 52% tree, 46% merge | 51.7%, 45.8% | own check |
 | Top outline | about 2:1, channels at most 12 um, die at most 207,000 um2 | 2.17, 10.8 um channels, 206,960 um2 (pass 5 stages, placed) | floorplan |
-| Clock insertion at the top's port registers | 300 ps | clk 659.7 ps, hclk 286.3 ps (routed, SS, pass 6 stages); clk 568.3 ps in pass 4 | own check |
+| Clock insertion at the top's port registers | 300 ps | clk 532.5 ps, hclk 374.0 ps (routed, SS, pass 7 stages, after the clock ECO); clk 659.7 ps, hclk 286.3 ps in pass 6 stages | own check |
 | Global route | no overflow | tree 0 (pass 6 stages, at 12% layer adjustment), merge 0 (pass 5 stages), top 0 (pass 6 stages; pass 7 stages at 20% on the horizontal layers, after 12 overflows at 25%) | flow |
 | Detailed route, DRC and LVS | no violation | merge: 0 router violations, DRC deck and LVS clean (pass 5 stages); top: 0 router violations in 12 iterations, LVS clean (pass 6 stages); tree of pass 6: 15 router violations after 27 iterations, not finished; top of pass 7: 0 router violations in 12 iterations; tree of pass 7: 15 after the 24-iteration cap, 3 after the first round of the mend step and 5 after the second, so the route stays at 15 and its sign-off fails routing, DRC and LVS (3 shorts) | sign-off, router |
 | Spares | 2% of cell area, within 30 um | merge 2.95%, 16.0 um; tree 3.38%, 20.0 um (pass 4), 2.92%, 18.6 um (pass 7 stages); top 3.44%, own check passes (pass 6 stages) | own check, routed |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | top 29, 18; tree 30, 20; merge 30, 19 | doc/verification.rst |
 | Line and branch coverage | 90% | top 99.8%, 99.5%; tree 100%; merge 100% | doc/verification.rst |
-| Static IR drop | 3% in all, 1.5% per level | merge and tree pass at sign-off (pass 5 stages, estimates); top 1.15% (8.07 mV) at sign-off, map in `runs/plaster_acl-ir.png` (pass 6 stages, estimate) | sign-off |
+| Static IR drop | 3% in all, 1.5% per level | merge and tree pass at sign-off (pass 5 stages, estimates); top 1.15% (8.07 mV) at sign-off, map in `runs/plaster_acl-ir.png` (pass 6 stages, estimate); top 0.90% and the sum over the levels 1.76% VDD, 1.22% VSS (pass 7 stages, scripts/ir_sum.py on the sign-off runs of the top and tree of pass 7 and the merge of pass 5, estimates) | sign-off, own check |
 
 ## Layout of the repository
 
