@@ -292,12 +292,35 @@ route, seen in the copies that the deck's windows drew: the tree's
 (105.25, 99.10) lands at (150.61, 155.78) in ``u_tree0`` (MX at 45.36,
 133.92) and at (396.85, 101.26) in ``u_tree3`` (R0 at 291.6, 2.16).
 
-The own checks on the same top: spares pass, SLVT 11.3%, outline 2.17 and
+The own checks on the same top: scan shift through all 13 chains and
+spares pass, SLVT 11.3%, outline 2.17 and
 channels 10.8 um pass, ``clk`` insertion at the port registers 532.5 ps
 (659.7 ps in the sixth pass) and ``hclk`` insertion 374.0 ps (286.3 ps in
 the sixth pass) miss their 300 ps. The IR sum of the top's and tree's runs
 of this pass and the merge's fifth pass run (``scripts/ir_sum.py``) passes:
 VDD 12.3 mV (1.76%), VSS 8.5 mV (1.22%), against 3%, estimates.
+
+Flat timing (``scripts/flat_timing.tcl``) ran on the same sign-off runs
+after a fix: its port reference had called ``all_registers -clock clk
+-rise_clock -clock_pins``, where ``-rise_clock`` took ``-clock_pins`` as its
+clock, so the script had failed in every session since it was changed to
+the top's own registers. It fails on timing::
+
+   mode   corner   setup (ps)    hold (ps)
+   func   SS           -373.0         -6.0
+   func   FF             86.9        -40.9
+   shift  SS            395.8         -6.0
+   shift  FF            613.8        -40.9
+
+   lookup_data[124]/QN              564.8
+   hold28773 .. hold28752 (HB4)    1191.1   five delay cells, 590 ps
+   place23004/Y (BUFx3)            1328.7
+   u_tree2/hold5679/Y              2087.0   758 ps, the top's wire into the tree
+   u_tree2/data_3[124]/D           2118.8   -373.0 ps (VIOLATED)
+
+The top's own sign-off reads this path as -132.1 ps at the tree's pin. The
+hold delay cells that the top put on the lookup bus for the tree's input
+hold spend the setup that the long wire needs.
 
 =====================================  ===================  ===================
 Top item, sign-off                     Sixth pass           Seventh pass

@@ -253,7 +253,7 @@ proc flat_port_reference {clock} {
     sta::set_propagated_clock [sta::find_clock $clock]
     sta::worst_slack_cmd max
     set arrivals {}
-    foreach pin [all_registers -clock $clock -rise_clock -clock_pins] {
+    foreach pin [all_registers -rise_clock $clock -clock_pins] {
         if {[regexp {^u_(tree[0-3]|merge)/} [get_full_name $pin]]} {
             continue
         }
