@@ -483,7 +483,31 @@ of each late tap, or adds pads ahead of an early one, at about 16 ps a pad,
 towards the earlier of the two column taps, with the clock tree stage's
 offsets (merge 60 ps early, north-west tap 20 ps late). It routes the
 changed nets with the mend step, refills the rows and writes the fill stage,
-from which the final report and GDS are written again.
+from which the final report and GDS are written again. In the seventh pass
+it took port register skew from 101.1 to 62.9 ps at SS in sign-off, which
+still misses 50 ps, because it balances on the flow's extraction.
+
+The key profile gates in the west column are clocked later than their tap.
+Their enable, the update engine's profile write, comes from the north
+region 380 um away, and a clock gate's own clock runs about 90 ps ahead of
+the registers behind it. The clock tree stage puts pad buffers ahead of
+each gate's clock pin, by half the difference between the gates' setup
+slack and the worst slack from the profile registers, which move with the
+gate. In the seventh pass this was 16 pads a gate, and the global route
+then gave the gates +3.5 to +12.6 ps and the profile registers +3.6 ps,
+against -150.9 and +253.4 ps without them.
+
+Timing ECO of the tree engine
+-----------------------------
+
+The tree engine's timing ECO (``ECO_SWAP_ONLY``) swaps threshold voltages
+only, since any new cell or wire sent its router through the whole block
+again. It chooses the swaps with ``repair_timing`` inside an open
+incremental global route, keeping every footprint and pin, and then makes
+them on a second copy of the routed database, which no router watches:
+closing the route would remove the wires of every net on a swapped cell.
+In the seventh pass 478 swaps took setup from -98.4 to -64.8 ps at SS and
+kept hold met at every corner.
 
 Placement results
 -----------------
