@@ -304,6 +304,15 @@ test-own-checks: test-report-spares test-ir-map test-route-mend
 	else \
 		echo "TEST FAIL: the spare check failed for another reason, see $(OWN_FAULTS)/spares.log"; exit 1; \
 	fi
+	FAULT_RESULTS=$(MERGE_RESULTS) openroad -no_init -exit -no_splash scripts/faults/spares_chain.tcl > $(OWN_FAULTS)/spares_chain_make.log 2>&1
+	@if $(call orfs,acl_merge) CHECK_STAGE=fault_spares_chain run RUN_SCRIPT=$(CURDIR)/scripts/check_spares.tcl \
+		RUN_LOG_NAME_STEM=fault_spares_chain > $(OWN_FAULTS)/spares_chain.log 2>&1; then \
+		echo "TEST FAIL: the spare check passed a spare chain that drives logic"; exit 1; \
+	elif grep -q "FAIL: .* spare outputs drive logic" $(OWN_FAULTS)/spares_chain.log; then \
+		echo "TEST PASS: the spare check found the spare chain that drives logic"; \
+	else \
+		echo "TEST FAIL: the spare check failed for another reason, see $(OWN_FAULTS)/spares_chain.log"; exit 1; \
+	fi
 	FAULT_RESULTS=$(MERGE_RESULTS) openroad -no_init -exit -no_splash scripts/faults/slvt_heavy.tcl > $(OWN_FAULTS)/slvt_make.log 2>&1
 	@if CHECK_DB=$(MERGE_RESULTS)/fault_slvt.odb CHECK_FLOORPLAN=$(MERGE_RESULTS)/2_floorplan.odb \
 		openroad -no_splash -exit scripts/check_targets.tcl > $(OWN_FAULTS)/targets.log 2>&1; then \

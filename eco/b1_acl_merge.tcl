@@ -22,23 +22,19 @@ foreach tree {0 1 2 3} {
 # not read the class bit, A0 has no true class net to take the NOR3 from.
 # The gates are therefore built on the inverted bits: a majority is its own
 # dual, so MAJ(hit_n, class_n, any class) gives the inverted masked hit, and
-# any class is OR2(NAND2(class0_n, class1_n), NAND2(class2_n, class3_n)).
-# The second NAND2 is the cluster's OAI21 with both A inputs on one net.
+# any class is NAND4 of the four inverted class bits, from the compare
+# cluster's NAND4.
 
-# Take a majority gate beside each tree's compare, and the class gates
-# beside those
+# Take a majority gate beside each tree's compare, and the NAND4 beside
+# those
 foreach tree {0 1 2 3} {
     set majority($tree) [take_spare MAJx2_ASAP7_75t_R [centre [list $hit_bar($tree)]] {A B C Y}]
 }
 set point [spare_centre [list $majority(0) $majority(1) $majority(2) $majority(3)]]
-set lower [take_spare NAND2x1_ASAP7_75t_R $point {A B Y}]
-set upper [take_spare OAI21x1_ASAP7_75t_R $point {A1 A2 B Y}]
-set any [take_spare OR2x2_ASAP7_75t_R $point {A B Y}]
+set any [take_spare NAND4xp75_ASAP7_75t_R $point {A B C D Y}]
 
 # Build the any-class term
-set lower [wire_spare $lower b1_class_lower [list A $class_bar(0) B $class_bar(1)]]
-set upper [wire_spare $upper b1_class_upper [list A1 $class_bar(2) A2 $class_bar(2) B $class_bar(3)]]
-set any [wire_spare $any b1_class_any [list A $lower B $upper]]
+set any [wire_spare $any b1_class_any [list A $class_bar(0) B $class_bar(1) C $class_bar(2) D $class_bar(3)]]
 
 # Mask each hit ahead of the compares and the pair multiplexers
 foreach tree {0 1 2 3} {

@@ -159,8 +159,12 @@ proc centre {nets} {
     return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
-# A spare is free while every input is on its cluster's tie net and its
-# output drives nothing
+proc is_chain {net} {
+    return [expr {$net ne "NULL" && [string match spare_*_chain_* [$net getName]]}]
+}
+
+# A spare is free while every input is on its cluster's tie net or chain,
+# and its output drives nothing or the chain
 proc free_spare {inst} {
     if {![string match spare_* [$inst getName]] || [$inst getName] in $::wired || [$inst getName] in $::avoided} {
         return 0
@@ -170,14 +174,59 @@ proc free_spare {inst} {
             continue
         }
         set net [$iterm getNet]
-        if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [loads $net]]} {
+        if {[$iterm isOutputSignal] && $net ne "NULL" && ![is_chain $net] && [llength [loads $net]]} {
             return 0
         }
-        if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match spare_*_tielo [$net getName]])} {
+        if {[$iterm isInputSignal] && ($net eq "NULL" || !([string match spare_*_tielo [$net getName]] || [is_chain $net]))} {
             return 0
         }
     }
     return 1
+}
+
+# Take a spare out of its cluster's chain. A0 links each spare's output to
+# the next spare's first input, so that every spare pin already has its
+# via to M2. The gate before this one now drives the gate after it, and
+# both keep their pins' vias. Without a gate before, the one after goes to
+# the tie net.
+proc unchain_spare {inst tie} {
+    set in_chain NULL
+    set out_chain NULL
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [is_chain [$iterm getNet]]} {
+            set in_chain [$iterm getNet]
+        }
+        if {[$iterm isOutputSignal] && [is_chain [$iterm getNet]]} {
+            set out_chain [$iterm getNet]
+        }
+    }
+    if {$out_chain eq "NULL"} {
+        return
+    }
+    set next [lindex [loads $out_chain] 0]
+    set target [expr {$in_chain ne "NULL" ? $in_chain : $tie}]
+    foreach net [list $out_chain $target] {
+        $net setDoNotTouch 0
+    }
+    move_pin $next $target
+    if {$in_chain ne "NULL"} {
+        foreach iterm [$in_chain getITerms] {
+            if {[$iterm getInst] eq $inst} {
+                move_pin $iterm $tie
+            }
+        }
+    }
+    foreach iterm [$out_chain getITerms] {
+        $iterm disconnect
+    }
+    if {[$out_chain getWire] ne "NULL"} {
+        odb::dbWire_destroy [$out_chain getWire]
+    }
+    dict unset ::touched [$out_chain getName]
+    set name [$out_chain getName]
+    odb::dbNet_destroy $out_chain
+    $target setDoNotTouch 1
+    puts "ECO: [$inst getName] taken out of its chain ([plain $name]), [plain [[$next getInst] getName]]/[[$next getMTerm] getName] on [plain [$target getName]]"
 }
 
 # Index the M2 wires and first-layer vias of every net as rectangles, in
@@ -375,6 +424,8 @@ proc wire_spare {inst output pins} {
     set dbu [$::block getDbUnitsPerMicron]
     lassign [$inst getLocation] x y
     $inst setDoNotTouch 0
+    regexp {^(spare_.+)_[a-z0-9]+_[0-9]+$} [$inst getName] -> cluster
+    unchain_spare $inst [$::block findNet ${cluster}_tielo]
     foreach {pin net} $pins {
         set iterm [$inst findITerm $pin]
         set tie [$iterm getNet]

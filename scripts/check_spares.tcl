@@ -269,6 +269,26 @@ proc is_tied {net} {
     }
     return [expr {[[[$driver getInst] getMaster] getType] in {CORE_TIEHIGH CORE_TIELOW}}]
 }
+# A chain net links one spare's output to the next spare's input in the
+# same cluster, so that every spare pin has its via in A0
+proc is_spare_chain {net} {
+    if {$net eq "NULL" || ![regexp {^spare_(.+)_chain_[0-9]+$} [$net getName] -> cluster]} {
+        return 0
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match "spare_${cluster}_*" [[$driver getInst] getName]]} {
+        return 0
+    }
+    if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 2} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {![string match "spare_${cluster}_*" [[$iterm getInst] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
 proc reaches_port {net port} {
     set inversions 0
     for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
@@ -297,16 +317,17 @@ proc reaches_port {net port} {
     return 0
 }
 
-# Check that every spare gate input is tied and every output is free
+# Check that every spare gate input is tied or on its cluster's chain, and
+# that every output is free or drives its cluster's chain
 set open_inputs {}
 set used_outputs {}
 foreach inst $spare_gates {
     foreach iterm [$inst getITerms] {
         set name "[$inst getName]/[[$iterm getMTerm] getName]"
-        if {[$iterm isInputSignal] && ![is_tied [$iterm getNet]]} {
+        if {[$iterm isInputSignal] && ![is_tied [$iterm getNet]] && ![is_spare_chain [$iterm getNet]]} {
             lappend open_inputs $name
         }
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![is_spare_chain [$iterm getNet]]} {
             set net [$iterm getNet]
             if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} {
                 lappend used_outputs $name
@@ -332,12 +353,12 @@ if {[llength $unpowered]} {
     fail "[llength $unpowered] spare supply pins off their supply net: [lrange $unpowered 0 9]"
 }
 
-# Check the flops: D tied, SE on scan_en, CLK on a clock
+# Check the flops: D tied or on the chain, SE on scan_en, CLK on a clock
 set on_port 0
 set on_leaf 0
 foreach inst $spare_flops {
     set name [$inst getName]
-    if {![is_tied [[$inst findITerm D] getNet]]} {
+    if {![is_tied [[$inst findITerm D] getNet]] && ![is_spare_chain [[$inst findITerm D] getNet]]} {
         lappend open_inputs $name/D
     }
     if {![reaches_port [[$inst findITerm SE] getNet] scan_en]} {
@@ -358,7 +379,7 @@ foreach inst $spare_flops {
 if {[llength $open_inputs]} {
     fail "[llength $open_inputs] spare inputs not tied: [lrange $open_inputs 0 9]"
 } else {
-    note "every input of [llength $spare_gates] spare gates and D of [llength $spare_flops] spare flops tied"
+    note "every input of [llength $spare_gates] spare gates and D of [llength $spare_flops] spare flops tied or on their cluster's chain"
 }
 if {[llength $used_outputs]} {
     fail "[llength $used_outputs] spare outputs drive logic: [lrange $used_outputs 0 9]"

@@ -108,8 +108,9 @@ puts "Classifying [llength $spares] spare cells against [format %.2f $cell_area]
 # Classify every spare. spares.tcl ties each gate input and each flop's D
 # to the TIELOx1 of its own cluster, leaves gate outputs open and links a
 # flop's QN only to the next scan input, so a spare counts as used once any
-# of those inputs is off its cluster's tie net or its output reaches
-# anything but a scan input (SI or scan_out) through buffers and inverters.
+# of those inputs is off its cluster's tie net and chain or its output
+# reaches anything but its cluster's chain or a scan input (SI or scan_out)
+# through buffers and inverters.
 set counts {}
 foreach inst $spares {
     set name [$inst getName]
@@ -126,12 +127,14 @@ foreach inst $spares {
     set used 0
     foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
-        if {[$iterm isInputSignal] && ($kind eq "gate" || $pin eq "D")} {
-            if {$tie_net eq "NULL" || [$iterm getNet] ne $tie_net} {
+        set net [$iterm getNet]
+        set chained [expr {$net ne "NULL" && [string match "spare_${cluster}_chain_*" [$net getName]]}]
+        if {[$iterm isInputSignal] && ($kind eq "gate" || $pin eq "D") && !$chained} {
+            if {$tie_net eq "NULL" || $net ne $tie_net} {
                 set used 1
             }
         }
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [drives_logic [$iterm getNet]]} {
+        if {[$iterm isOutputSignal] && $net ne "NULL" && !$chained && [drives_logic $net]} {
             set used 1
         }
     }

@@ -62,6 +62,11 @@ export SCAN_CHAINS                    = clk:0 clk:1
 export SPARE_AREA_PERCENT = 2.8
 export SPARE_BESIDE       = *winner_*_13*
 export SPARE_COMPARATORS  = 4
+# The compare keeps only the inverted class bits, and a NAND4 gives the
+# any-class term from all four in one gate, where the two-input spares
+# took three. It is the one xp master in the spares, as no full-drive
+# NAND4 exists, and it drives a single majority gate beside it.
+export SPARE_BESIDE_EXTRA = NAND4xp75
 # Clock the spare flops on the functional tree (tree, see spares.tcl).
 # Hung on leaves after the tree, one left a clock pin slew of 63.6 ps
 # against 60 ps, while as ordinary sinks the merge passed sign-off.

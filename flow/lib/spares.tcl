@@ -30,6 +30,7 @@ set percent [expr {[info exists ::env(SPARE_AREA_PERCENT)] ? $::env(SPARE_AREA_P
 set reach [expr {[info exists ::env(SPARE_REACH)] ? $::env(SPARE_REACH) : 30.0}]
 set beside [expr {[info exists ::env(SPARE_BESIDE)] ? $::env(SPARE_BESIDE) : {}}]
 set comparators [expr {[info exists ::env(SPARE_COMPARATORS)] ? $::env(SPARE_COMPARATORS) : 0}]
+set beside_extra [expr {[info exists ::env(SPARE_BESIDE_EXTRA)] ? $::env(SPARE_BESIDE_EXTRA) : {}}]
 
 # Sum the logic area and the area of one cluster
 proc master_area {master} {
@@ -52,6 +53,14 @@ foreach cell $::spare_mix {
     set cluster_area [expr {$cluster_area + [master_area $master]}]
 }
 set pair_area [expr {[master_area [$db findMaster INVx2$::spare_suffix]] + [master_area [$db findMaster MAJx2$::spare_suffix]]}]
+set beside_extra_area 0.0
+foreach cell $beside_extra {
+    set master [$db findMaster $cell$::spare_suffix]
+    if {$master eq "NULL"} {
+        error "no master $cell$::spare_suffix"
+    }
+    set beside_extra_area [expr {$beside_extra_area + [master_area $master]}]
+}
 
 # Read the rows and mark what is fixed in them
 set ::rows {}
@@ -261,7 +270,7 @@ if {[llength $beside]} {
 # first pitch is 1.2 times the reach, so that its half diagonal leaves 15%
 # of the reach for the spread of a cluster and for points moved off a macro.
 set needed [expr {$logic_area * $percent / 100.0}]
-set extra_area [expr {[llength $anchors] * $cluster_area + $comparators * $pair_area}]
+set extra_area [expr {[llength $anchors] * ($cluster_area + $beside_extra_area) + $comparators * $pair_area}]
 set core [$block getCoreArea]
 set pitch [expr {$reach * 1.2}]
 while {1} {
@@ -386,6 +395,14 @@ proc scan_enable_near {flops x y} {
 # and scan enable. Gates and ties are dont_touch so that repair leaves them.
 # The flop is left free, because the tree builder cannot reconnect the CLK
 # of a dont_touch instance.
+#
+# Each gate's output drives the first input of the next gate, and the last
+# gate's output the flop's D, with every other input on the tie. Every
+# spare pin then has a routed wire and its via to M2 in A0, so that a
+# metal-only change reconnects it above M1. A pin first reached in the
+# change would get a new via, whose M1 enclosure is a change to the frozen
+# M1 (the merge's first B1 trial had 20, all on spare outputs). Every
+# node of the chain is a constant.
 proc build_cluster {name tx ty cells clock_net scan_enable} {
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -394,12 +411,18 @@ proc build_cluster {name tx ty cells clock_net scan_enable} {
     [$tie findITerm L] connect $tie_net
     lappend ::spare_kept $tie $tie_net
     set count 0
+    set chain_net ""
     foreach cell $cells {
         set inst [odb::dbInst_create $block [$db findMaster $cell$::spare_suffix] \
             "spare_${name}_[string tolower $cell]_$count"]
         incr count
         if {[[$inst getMaster] isSequential]} {
-            [$inst findITerm D] connect $tie_net
+            if {$chain_net ne ""} {
+                [$inst findITerm D] connect $chain_net
+                set chain_net ""
+            } else {
+                [$inst findITerm D] connect $tie_net
+            }
             [$inst findITerm SE] connect $scan_enable
             if {$::env(SPARE_CLOCK) eq "leaf"} {
                 [$inst findITerm CLK] connect [spare_clock_net $clock_net]
@@ -409,10 +432,23 @@ proc build_cluster {name tx ty cells clock_net scan_enable} {
             dict set ::spare_port_clock [$inst getName] $clock_net
         } else {
             foreach iterm [$inst getITerms] {
-                if {[$iterm isInputSignal]} {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                if {$chain_net ne ""} {
+                    $iterm connect $chain_net
+                    set chain_net ""
+                } else {
                     $iterm connect $tie_net
                 }
             }
+            set chain_net [odb::dbNet_create $block "spare_${name}_chain_$count"]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    $iterm connect $chain_net
+                }
+            }
+            lappend ::spare_kept $chain_net
             lappend ::spare_kept $inst
         }
         place_spare $inst $tx $ty
@@ -428,7 +464,7 @@ set created 0
 set flops 0
 foreach anchor $anchors {
     lassign $anchor name x y
-    set cells [concat [lrepeat $comparators MAJx2] [lrepeat $comparators INVx2] $::spare_mix]
+    set cells [concat [lrepeat $comparators MAJx2] [lrepeat $comparators INVx2] $beside_extra $::spare_mix]
     incr created [build_cluster $name $x $y $cells \
         [clock_net_near $functional_flops $x $y] \
         [scan_enable_near $functional_flops $x $y]]
