@@ -62,30 +62,30 @@ The requirement allows 30 spare gates for each change, counting every
 placed copy. These are the gates of the RTL change as the ECO is to build
 it.
 
-=============  ===============  ===========================  =====  ======  ==========
-Change         Level            Gates                        Each   Copies  All copies
-=============  ===============  ===========================  =====  ======  ==========
-deny override  ``acl_tree``     4 MAJx2, 1 NOR3x1, 1 OR2x2   6      4       24
-deny override  ``acl_merge``    4 MAJx2, 1 NOR3x1, 1 OR2x2   6      1       6
-no-match flag  ``plaster_acl``  1 INVx2, 1 NOR3x1, 1 OR2x2   3      1       3
-=============  ===============  ===========================  =====  ======  ==========
+=============  ===============  ===============================  =====  ======  ==========
+Change         Level            Gates                            Each   Copies  All copies
+=============  ===============  ===============================  =====  ======  ==========
+deny override  ``acl_tree``     4 MAJx2, 1 NOR3x1, 1 OR2x2       6      4       24
+deny override  ``acl_merge``    4 MAJx2, 1 NAND4xp75             5      1       5
+no-match flag  ``plaster_acl``  1 INVx2, 1 NOR3x1, 1 OR2x2       3      1       3
+=============  ===============  ===============================  =====  ======  ==========
 
-The deny override takes 6 + 6 gates in the designs and 30 counting copies,
-exactly at the limit. The no-match flag takes 3. The spare cluster beside
-each leaf select and beside the merge compare holds the five majority
-gates, the NOR3 and the OR2 that the deny override needs. The general
-clusters near the status word in the east column hold the inverter, NOR3
-and OR2 of the flag.
+The deny override takes 6 + 5 gates in the designs and 29 counting copies,
+one under the limit of 30. The no-match flag takes 3. The spare cluster
+beside each leaf select holds the majority gates, the NOR3 and the OR2 that
+the deny override needs, and the one beside the merge compare the majority
+gates and a NAND4. The general clusters near the status word in the east
+column hold the inverter, NOR3 and OR2 of the flag.
 
-The ECO script of the merge could not build the NOR3 of the plan. A0's
-merge keeps every register bit on its inverted output only, and since its
-compare never reads the class bit, no net in A0 carries a class bit true.
-From the inverted bits the merge takes seven gates: four MAJx2, with a
-majority gate being its own dual, and any class as
-OR2(NAND2(class0_n, class1_n), NAND2(class2_n, class3_n)), the second
-NAND2 an OAI21x1 with both A inputs on one net. That makes 31 gates counting
-copies, one over the limit (record "B1: spare-cell ECO of the partitions").
-A0 must carry a true class net in the merge to bring the count back to 30.
+A0's merge keeps every register bit on its inverted output only, and since
+its compare never reads the class bit, no net in A0 carries a class bit
+true. The merge's gates are therefore built on the inverted bits: a
+majority gate is its own dual, so MAJ(hit_n, class_n, any class) gives the
+inverted masked hit, and any class is NAND4 of the four inverted class
+bits. With the two-input spares alone, any class took three gates
+(OR2 of two NAND2), and the override 31 gates counting copies (record
+"B1: spare-cell ECO of the partitions"), so the merge's compare cluster now
+holds a NAND4.
 
 The sign-off command reports cells added, removed, resized and moved, which
 the B1 configurations hold at 0, but it counts no spare cell wired in. The

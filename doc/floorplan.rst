@@ -404,8 +404,19 @@ logic gates    1      ``INVx2``, ``NAND2x1``, ``NOR2x1``, ``AND2x2``,
                       general logic and a sticky flag's set and clear terms
 ``BUFx2``      1      a long wire
 ``SDFHx1``     1      a new register bit, on a scan chain
-``TIELOx1``    1      holds every input of the cluster low
+``TIELOx1``    1      holds the cluster's first inputs low
 =============  =====  ===================================================
+
+Within a cluster the gates are chained. Each gate's output drives the first
+input of the next gate, the last gate drives the spare flop's D, and every
+other input is on the tie. Every spare pin therefore has a routed wire and a
+via up to M2 in A0, and a metal-only revision reconnects it above M1. A pin
+that is first reached in the revision would get a new via, and the via's M1
+enclosure is a change to the frozen M1: the merge's first B1 trial drew 20
+of them, one on each spare output. The chain holds constants only, so no
+spare switches. A revision that takes a gate out of a chain connects the
+gate before it to the gate after it (``unchain_spare`` in
+``eco/b1_lib.tcl``).
 
 All are RVT. The gates and ties are dont_touch, so that timing repair leaves
 them. A spare flop is clocked from the free-running clock of the functional
@@ -430,7 +441,11 @@ free-running net of its clock. A cluster of its own,
 with four more majority gates and inverters, sits beside the logic that feeds
 the compare stage's result registers (``SPARE_BESIDE``: the tree result
 registers in the tree engine, the winner registers in the merge) and beside
-the core status word at the top. ``scripts/check_spares.tcl`` (``make
+the core status word at the top. The merge's compare cluster also holds a
+NAND4xp75 (``SPARE_BESIDE_EXTRA``), which gives the deny override's
+any-class term from the four inverted class registers in one gate. It is
+the only xp master among the spares, since no NAND4 of full drive exists,
+and it drives one majority gate beside it. ``scripts/check_spares.tcl`` (``make
 check-spares-BLOCK``) measures the share, the reach, the ties, the clocks and
 the chains, and the beside cluster.
 

@@ -914,6 +914,72 @@ named. The DRC column counts the sign-off deck's judged markers.
      - 6 judged (the tree's)
      - 206,959.5 um2 die
      - Seventh pass: router mend, the top on the tree's global-route views
+   * - 2026-12-23
+     - acl_tree
+     - t12, 7bc6f41
+     - scan chains by clock gate group; clock tree, then global route stopped in its repair (GRT-0232)
+     - -119.9 (repair, global routes)
+     - -1,636 ps
+     - +14.5 (clock tree stage)
+     - stopped
+     - not run
+     - 28,478.8 um2 die
+     - Eighth pass: spare chains, scan order and the level-2 corner
+   * - 2026-12-23
+     - acl_tree
+     - t13, 7bc6f41
+     - t12 with -balance_levels (obsolete, CTS-0132), equal to t12, stopped
+     - as t12
+     - as t12
+     - as t12
+     - not run
+     - not run
+     - 28,478.8 um2 die
+     - Eighth pass: spare chains, scan order and the level-2 corner
+   * - 2026-12-23
+     - acl_tree
+     - t14, 7bc6f41
+     - t12 placement, spares chained; global route, detailed route stopped after 9 iterations at 3,253 violations
+     - -111.7 (global route)
+     - -953 ps
+     - met at global route
+     - 0
+     - not run
+     - 28,478.8 um2 die
+     - Eighth pass: spare chains, scan order and the level-2 corner
+   * - 2026-12-23
+     - acl_tree
+     - t15, trial script
+     - t14 with the clock gate groups padded to the latest; clock tree stage only (1,998 hold endpoints, 3,014 buffers)
+     - +8.9 (clock tree stage)
+     - 0
+     - +15.0 (clock tree stage)
+     - not run
+     - not run
+     - 28,478.8 um2 die
+     - Eighth pass: spare chains, scan order and the level-2 corner
+   * - 2026-12-23
+     - acl_merge
+     - m9, 7bc6f41
+     - spares chained, NAND4 in the compare cluster; routed (0 violations), ECO stopped on DRT-1231, sign-off SIGNOFF PASS
+     - +12.2
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 7,468.7 um2 die
+     - Eighth pass: spare chains, scan order and the level-2 corner
+   * - 2026-12-23
+     - plaster_acl
+     - s8e, trial script
+     - timing ECO on a copy of s8: repair to +0.04 ps estimated, detailed route stopped twice (25,981 and 2,867 violations)
+     - -132.1 before
+     - -3,583 ps before
+     - -32.0 before
+     - 0 before
+     - not run
+     - 206,959.5 um2 die
+     - Eighth pass: spare chains, scan order and the level-2 corner
 
 Tree engine global route
 ------------------------

@@ -58,7 +58,6 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL   = $(BLOCK_DIR)/place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_LIB)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL          = $(FLOW_LIB)/spares.tcl
 export SCAN_CHAINS                    = clk:0 clk:1
-export SCAN_ORDER                     = gate
 
 # Spare cells
 # The compare stage gets a cluster of its own with a majority gate and an

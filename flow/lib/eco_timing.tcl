@@ -115,7 +115,6 @@ foreach inst [$block getInsts] {
 # stay. Ripping those too sent 4,021 nets of the tree engine back through
 # global routing.
 set touched {}
-set changed {}
 set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -135,48 +134,7 @@ foreach inst [$block getInsts] {
             dict set touched [$net getName] $net
         }
     }
-    lappend changed [$inst getBBox]
 }
-
-# Rip up the nets of the cells that abut a changed one in its row as well.
-# A new cell beside a routed pin can take the pin's access point, and the
-# router then stops (DRT-1231, on the merge's ECO at a counter flop's SI
-# next to a new buffer).
-set bucket [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
-set near_changed {}
-foreach box $changed {
-    for {set i [expr {([$box xMin] - $bucket) / $bucket}]} {$i <= ([$box xMax] + $bucket) / $bucket} {incr i} {
-        for {set j [expr {[$box yMin] / $bucket}]} {$j <= [$box yMax] / $bucket} {incr j} {
-            dict lappend near_changed "$i $j" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-}
-set reach [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
-set neighbours 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE"} {
-        continue
-    }
-    set box [$inst getBBox]
-    set key "[expr {([$box xMin] + [$box xMax]) / 2 / $bucket}] [expr {([$box yMin] + [$box yMax]) / 2 / $bucket}]"
-    if {![dict exists $near_changed $key]} {
-        continue
-    }
-    foreach other [dict get $near_changed $key] {
-        lassign $other x0 y0 x1 y1
-        if {[$box yMin] < $y1 && $y0 < [$box yMax] && [$box xMin] <= $x1 + $reach && $x0 - $reach <= [$box xMax]} {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
-                    dict set touched [$net getName] $net
-                    incr neighbours
-                }
-            }
-            break
-        }
-    }
-}
-puts "ECO: $neighbours nets of abutting cells to route again"
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -189,10 +147,6 @@ global_connect
 
 # Route the ripped nets and fill again
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-
-# Mend what the router left
-set ::mend_report $::env(REPORTS_DIR)/6_eco_drc.rpt
-source [file join [file dirname [info script]] route_mend.tcl]
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

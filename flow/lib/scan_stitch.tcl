@@ -39,50 +39,17 @@ proc serpentine_key {inst strip} {
     return [list $column $y $x]
 }
 
-proc serpentine_order {insts strip} {
+dict for {clock indices} $chains {
+    if {![dict exists $flops $clock]} {
+        error "no scan flop on clock $clock"
+    }
     set keyed {}
-    foreach inst $insts {
+    foreach inst [dict get $flops $clock] {
         lappend keyed [list {*}[serpentine_key $inst $strip] $inst]
     }
     set ordered {}
     foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
         lappend ordered [lindex $item 3]
-    }
-    return $ordered
-}
-
-# Name the cell that drives a flop's clock pin, or the port
-proc clock_driver {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-        return "port"
-    }
-    return [[$driver getInst] getName]
-}
-
-# With SCAN_ORDER = gate, a chain takes all the flops behind one clock gate
-# before it moves on to the next gate, the gates in serpentine order of
-# their first flop. Links between flops of different gates see the skew
-# between the gated branches, and in the tree engine they took half of its
-# 3,309 hold buffers when the chain followed location alone.
-set scan_order [expr {[info exists ::env(SCAN_ORDER)] ? $::env(SCAN_ORDER) : "location"}]
-if {$scan_order ni {location gate}} {
-    error "SCAN_ORDER is $scan_order, not location or gate"
-}
-
-dict for {clock indices} $chains {
-    if {![dict exists $flops $clock]} {
-        error "no scan flop on clock $clock"
-    }
-    set ordered [serpentine_order [dict get $flops $clock] $strip]
-    if {$scan_order eq "gate"} {
-        set groups {}
-        foreach inst $ordered {
-            dict lappend groups [clock_driver $inst] $inst
-        }
-        set ordered [concat {*}[dict values $groups]]
-        puts "Scan order on $clock: [dict size $groups] clock gate groups"
     }
 
     set count [llength $ordered]

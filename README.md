@@ -15,13 +15,17 @@ counters. It is built in the ASAP7 kit as three hardened levels: the top
 
 The design is **not signed off**. No `make signoff` has run since the
 fourth pass (record "Fourth full pass", commit 39f0723, resumed at
-1460862). The fifth to seventh passes were run by stages with the same make
+1460862). The fifth to eighth passes were run by stages with the same make
 targets (records "Closure by class: fifth pass, run by stages", "Sixth
-pass: tree repaired on its global routes, top routed clean" and "Seventh
-pass: router mend, the top on the tree's global-route views"):
+pass: tree repaired on its global routes, top routed clean", "Seventh
+pass: router mend, the top on the tree's global-route views" and "Eighth
+pass: spare chains, scan order and the level-2 corner"):
 
-- `acl_merge`: **SIGNOFF PASS** (28 checks), flow of commit d691360
-  (fifth pass): setup +16.7 ps, hold +12.2 ps.
+- `acl_merge`: **SIGNOFF PASS** (29 checks, recorded), eighth pass run
+  `m9`, flow of commit 7bc6f41, with the spare cells chained so that every
+  spare pin has its via in A0 and a NAND4 in the compare cluster for B1:
+  setup +12.2 ps, hold +7.1 ps, compare stage reserve 248.9 ps (record
+  "Eighth pass: spare chains, scan order and the level-2 corner").
 - `acl_tree`: the seventh pass routes the sixth pass's tree (variant
   `t11`, flow of commit af81621) with its router capped at 24 iterations,
   where it again stood at 15 violations. The new mend step took them to 3
@@ -49,11 +53,14 @@ pass: router mend, the top on the tree's global-route views"):
   capacitance limit, and the levels item for the tree. Routing, LVS, IR
   drop (0.90%, estimate), function, equivalence and crossings pass. The
   top takes no timing repair on its routed database yet.
-- B1: the merge's spare-cell ECO gives a netlist that passes equivalence
-  with the B1 RTL, with no cell added or moved, but it fails the frozen M1
-  item on the new V1 vias to the spare pins, keeps one router short, and
-  needs 31 gates counting copies against 30 (record "B1: spare-cell ECO of
-  the partitions"). The tree's and the top's B1 databases do not exist yet.
+- B1: the merge's first spare-cell ECO gave a netlist that passes
+  equivalence with the B1 RTL, with no cell added or moved, but it failed
+  the frozen M1 item on new V1 vias to the spare outputs, kept one router
+  short, and needed 31 gates counting copies against 30 (record "B1:
+  spare-cell ECO of the partitions"). A0's spares are now chained, which
+  gives every spare pin its via, and the merge takes 5 gates with its
+  NAND4 spare (29 counting copies), but the ECO has not been run on the
+  new merge yet. The tree's and the top's B1 databases do not exist yet.
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
@@ -82,16 +89,16 @@ pass 7 come from the flow's own final report, not from a sign-off run.
 |---|---|---|---|
 | Lookup rate | 1.0 G lookups/s | 1000 results per 1000 cycles | bench `+test=workload` |
 | Latency, header to result | at most 20 cycles, fixed | 17, checked on every result | every bench run |
-| Core clock at SS, routed | 1.0 ns | merge +16.7 ps (pass 5 stages, d691360); tree -833.5 ps (pass 5 stages, a6838c0), -98.4 ps (pass 7 stages, af81621, sign-off on the capped route), -88.6 ps against the leaf select's 800 ps bound at global route (pass 6 stages, b2583a7); top -199.2 ps (pass 6 stages, d0da8e2, on the pass 5 tree views); top -132.1 ps (pass 7 stages, d38441e, sign-off after the clock ECO) | sign-off, flow |
-| Hold, routed | 8 ps uncertainty | merge +12.2 ps (pass 5 stages); tree -39.3 ps (pass 5 stages), +0.6 ps (pass 7 stages, sign-off), +2.0 ps at global route (pass 6 stages); top -72.6 ps (pass 6 stages); top -32.2 ps (pass 7 stages, sign-off) | sign-off, flow |
-| Reserve on leaf select and merge compare | 200 ps | merge 279.3 ps (pass 4), tree -15.1 ps (pass 5 stages), 123.0 ps (pass 7 stages, capped route) | own check, routed |
+| Core clock at SS, routed | 1.0 ns | merge +16.7 ps (pass 5 stages, d691360), +12.2 ps (pass 8 stages, m9, 7bc6f41); tree -833.5 ps (pass 5 stages, a6838c0), -98.4 ps (pass 7 stages, af81621, sign-off on the capped route), -88.6 ps against the leaf select's 800 ps bound at global route (pass 6 stages, b2583a7); top -199.2 ps (pass 6 stages, d0da8e2, on the pass 5 tree views); top -132.1 ps (pass 7 stages, d38441e, sign-off after the clock ECO) | sign-off, flow |
+| Hold, routed | 8 ps uncertainty | merge +12.2 ps (pass 5 stages), +7.1 ps (pass 8 stages, m9); tree -39.3 ps (pass 5 stages), +0.6 ps (pass 7 stages, sign-off), +2.0 ps at global route (pass 6 stages); top -72.6 ps (pass 6 stages); top -32.2 ps (pass 7 stages, sign-off) | sign-off, flow |
+| Reserve on leaf select and merge compare | 200 ps | merge 279.3 ps (pass 4), 248.9 ps (pass 8 stages, m9), tree -15.1 ps (pass 5 stages), 123.0 ps (pass 7 stages, capped route) | own check, routed |
 | SLVT share per level | at most 28% | merge 9.8%, tree 10.8% (pass 4); top 12.5% (pass 6 stages) | own check, routed |
 | Starting utilization | 52% tree, 46% merge | 51.7%, 45.8% | own check |
 | Top outline | about 2:1, channels at most 12 um, die at most 207,000 um2 | 2.17, 10.8 um channels, 206,960 um2 (pass 5 stages, placed) | floorplan |
 | Clock insertion at the top's port registers | 300 ps | clk 532.5 ps, hclk 374.0 ps (routed, SS, pass 7 stages, after the clock ECO); clk 659.7 ps, hclk 286.3 ps in pass 6 stages | own check |
 | Global route | no overflow | tree 0 (pass 6 stages, at 12% layer adjustment), merge 0 (pass 5 stages), top 0 (pass 6 stages; pass 7 stages at 20% on the horizontal layers, after 12 overflows at 25%) | flow |
 | Detailed route, DRC and LVS | no violation | merge: 0 router violations, DRC deck and LVS clean (pass 5 stages); top: 0 router violations in 12 iterations, LVS clean (pass 6 stages); tree of pass 6: 15 router violations after 27 iterations, not finished; top of pass 7: 0 router violations in 12 iterations; tree of pass 7: 15 after the 24-iteration cap, 3 after the first round of the mend step and 5 after the second, so the route stays at 15 and its sign-off fails routing, DRC and LVS (3 shorts) | sign-off, router |
-| Spares | 2% of cell area, within 30 um | merge 2.95%, 16.0 um; tree 3.38%, 20.0 um (pass 4), 2.92%, 18.6 um (pass 7 stages); top 3.44%, own check passes (pass 6 stages) | own check, routed |
+| Spares | 2% of cell area, within 30 um | merge 2.95%, 16.0 um, 3.05%, 15.4 um with chained spares (pass 8 stages, m9); tree 3.38%, 20.0 um (pass 4), 2.92%, 18.6 um (pass 7 stages); top 3.44%, own check passes (pass 6 stages) | own check, routed |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | top 29, 18; tree 30, 20; merge 30, 19 | doc/verification.rst |
 | Line and branch coverage | 90% | top 99.8%, 99.5%; tree 100%; merge 100% | doc/verification.rst |
 | Static IR drop | 3% in all, 1.5% per level | merge and tree pass at sign-off (pass 5 stages, estimates); top 1.15% (8.07 mV) at sign-off, map in `runs/plaster_acl-ir.png` (pass 6 stages, estimate); top 0.90% and the sum over the levels 1.76% VDD, 1.22% VSS (pass 7 stages, scripts/ir_sum.py on the sign-off runs of the top and tree of pass 7 and the merge of pass 5, estimates) | sign-off, own check |
