@@ -52,9 +52,9 @@ t15     t14, each clock gate group padded at its        groups within 35 ps (157
         root to the latest group's mean arrival         but hold 1,998 endpoints and 3,014
         (107 BUFx12f pads)                              buffers, since the leaf memories'
                                                         gates were padded too; stopped
-t16     t11's synthesis, spares chained, a keep-out     see below
-        in the column channel beside the level-2
-        memory's top pins (104.11 to 111.78 um,
+t16     t11's synthesis, spares chained, a keep-out     hold at the clock tree stage: 1,555
+        in the column channel beside the level-2        endpoints, 3,325 buffers; global route
+        memory's top pins (104.11 to 111.78 um,         failed, see below; dropped
         75.36 to 88.32 um)
 ======  ==============================================  ==========================================
 
@@ -67,6 +67,30 @@ hold buffers. Grouping the chains by clock gate makes each link skip over
 the other groups' registers, which the north band interleaves, so the scan
 wires there grew while the hold buffers fell. The route was stopped and the
 scan order by location was kept.
+
+The keep-out of ``t16`` was first set in the floorplan script, where the
+rows it cut left 93 end cells outside the rows (DPL-0004, then DPL-0033 in
+detailed placement), so it moved to the placement script, after the tap
+cells, ending at the row end cells. Its first global route needed 45 extra
+iterations, turned off the clock root's non-default rule and stopped on a
+hold buffer's net::
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_clk
+   [ERROR GRT-0183] Net net4065: heap underflow during 3D maze routing.
+
+With the clock nets' rule removed before global routing, the first route
+ended with no overflow at 22.79% usage (``t11``: 21.37%), but the repair's
+incremental route then stopped::
+
+   [WARNING GRT-0704] Try reduce the layer adjustment from 12% to 9%
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The cells that the keep-out moved went into the north band, which the
+corner's wires also cross, so the band's demand rose. Both changes were
+taken out again. The corner's fix has to lower the band's demand, and the
+hold buffers are most of it: the next step is to cut the skew between the
+key pipeline's clock gates on their own, leaving the leaf memories' gates
+early, which ``t15`` showed matters for the memories' hold.
 
 Spare cells chained
 -------------------
@@ -86,14 +110,14 @@ The merge was run again with both (``m9``, flow of commit 7bc6f41):
 Item                                  Fifth pass (``base``)      ``m9``
 ====================================  =========================  =========================
 detailed route                        0 violations               0 violations
-sign-off                              SIGNOFF PASS, 28 checks    SIGNOFF PASS, 29 checks
+sign-off                              SIGNOFF PASS, 28 checks    SIGNOFF PASS, 28 checks
 setup, hold (SS, FF)                  +16.7 ps, +12.2 ps         +12.2 ps, +7.1 ps
 B1 compare reserve                    279.3 ps                   248.9 ps
 ====================================  =========================  =========================
 
 ::
 
-   SIGNOFF PASS acl_merge: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS acl_merge: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The spare check (``scripts/check_spares.tcl``) accepts a cluster's chain
 and fails on a chain that reaches logic: a fault that moves a functional

@@ -961,7 +961,7 @@ named. The DRC column counts the sign-off deck's judged markers.
    * - 2026-12-23
      - acl_merge
      - m9, 7bc6f41
-     - spares chained, NAND4 in the compare cluster; routed (0 violations), ECO stopped on DRT-1231, sign-off SIGNOFF PASS
+     - spares chained, NAND4 in the compare cluster; routed (0 violations), ECO stopped on DRT-1231, sign-off SIGNOFF PASS (recorded)
      - +12.2
      - 0
      - +7.1
@@ -979,6 +979,17 @@ named. The DRC column counts the sign-off deck's judged markers.
      - 0 before
      - not run
      - 206,959.5 um2 die
+     - Eighth pass: spare chains, scan order and the level-2 corner
+   * - 2026-12-23
+     - acl_tree
+     - t16, trial script
+     - t11 synthesis, keep-out beside the level-2 pins, spares chained; global route failed twice (GRT-0183, then GRT-0232 in the repair)
+     - not reached
+     - not reached
+     - +15.0 (clock tree stage)
+     - 0 before the repair
+     - not run
+     - 28,478.8 um2 die
      - Eighth pass: spare chains, scan order and the level-2 corner
 
 Tree engine global route

@@ -3,19 +3,19 @@ acl_merge,bench_cycles,189386
 acl_merge,bench_lookups_per_kcycle,1000
 acl_merge,bench_traffic_end_ns,187465
 acl_merge,bench_traffic_start_ns,175161
-acl_merge,cell_area_um2,826.54
+acl_merge,cell_area_um2,821.306
 acl_merge,core_area_um2,6701.67
 acl_merge,die_area_um2,7468.69
 acl_merge,excepted_endpoints,29
 acl_merge,exceptions,2
-acl_merge,hold_slack_ns,0.012201
+acl_merge,hold_slack_ns,0.007138
 acl_merge,max_delays_ns,0.8
 acl_merge,period_ns,1
-acl_merge,power_mw,39.9548
-acl_merge,setup_slack_ns,0.01671
+acl_merge,power_mw,39.9439
+acl_merge,setup_slack_ns,0.012156
 acl_merge,synth_cells,3264
 acl_merge,timed_endpoints,6477
-acl_merge,wire_length_um,58484.6
+acl_merge,wire_length_um,58661.3
 acl_tree,bench_cycles,189386
 acl_tree,bench_lookups_per_kcycle,1000
 acl_tree,bench_traffic_end_ns,187465

@@ -31,40 +31,6 @@ foreach slot {0 1 2 3} {
         }]
 }
 
-# Keep cells out of the column channel beside the level-2 memory's top
-# pins, up to the stage-8 registers. Its address, enable and write data pins
-# there are reached on M4 from the channel, where the wires from the
-# channel to the north band also turn. Hold buffers filled that corner,
-# and the router left its last violations there in the sixth and seventh
-# passes (15 after 24 iterations). The keep-out is set here, after the
-# tap cells, because rows cut by a blockage at the floorplan left 93 end
-# cells outside the rows.
-set level2 [$block findInst u_level2.u_macro]
-set west [$block findInst "slot\\\[1\\\].u_slot/u_leaf_high.u_macro"]
-if {$level2 eq "NULL" || $west eq "NULL"} {
-    error "no level-2 memory or slot 1 high leaf memory"
-}
-set dbu [$block getDbUnitsPerMicron]
-set back_gap [expr {round(4.32 * $dbu)}]
-set level2_box [$level2 getBBox]
-set keep_x0 [expr {[[$west getBBox] xMax] + $back_gap}]
-set keep_y0 [expr {[$level2_box yMax] - round(10.8 * $dbu)}]
-set keep_x1 [$level2_box xMin]
-set keep_y1 [expr {[$level2_box yMax] + round(2.16 * $dbu)}]
-
-# End the keep-out at the row end cells, which must stay in their rows
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[[$inst getMaster] getType] ne "CORE" && ![[$inst getMaster] isBlock]
-        && [$box xMin] < $keep_x1 && [$box xMax] > $keep_x0 && [$box yMin] < $keep_y1 && [$box yMax] > $keep_y0} {
-        set keep_x1 [expr {min($keep_x1, [$box xMin])}]
-    }
-}
-odb::dbBlockage_create $block $keep_x0 $keep_y0 $keep_x1 $keep_y1
-puts [format "Keep-out beside the level-2 memory: (%.2f, %.2f) to (%.2f, %.2f) um" \
-    [expr {$keep_x0 / double($dbu)}] [expr {$keep_y0 / double($dbu)}] \
-    [expr {$keep_x1 / double($dbu)}] [expr {$keep_y1 / double($dbu)}]]
-
 # Set the stage-7 and stage-8 data registers and the slots' row address
 # registers in the north band over the centre column, where the level-2
 # step and the bus to the four channels start. With the row address

@@ -21,7 +21,7 @@ pass: tree repaired on its global routes, top routed clean", "Seventh
 pass: router mend, the top on the tree's global-route views" and "Eighth
 pass: spare chains, scan order and the level-2 corner"):
 
-- `acl_merge`: **SIGNOFF PASS** (29 checks, recorded), eighth pass run
+- `acl_merge`: **SIGNOFF PASS** (28 checks, recorded), eighth pass run
   `m9`, flow of commit 7bc6f41, with the spare cells chained so that every
   spare pin has its via in A0 and a NAND4 in the compare cluster for B1:
   setup +12.2 ps, hold +7.1 ps, compare stage reserve 248.9 ps (record
@@ -38,7 +38,12 @@ pass: spare chains, scan order and the level-2 corner"):
   230.2 ps, 81 pins over the slew limit. Function, equivalence, gate-level
   simulation, mutants, coverage, crossings, power and IR drop (0.77%,
   estimate) pass. The fifth pass's tree had setup -833.5 ps and hold
-  -39.3 ps.
+  -39.3 ps. The eighth pass tried scan chains stitched by clock gate
+  group and a placement keep-out at that corner. Both made routing worse
+  (3,253 router violations after nine iterations against 588; a global
+  route that failed in its repair) and were dropped. The corner holds 629
+  hold buffers, and the skew between the key pipeline's clock gates that
+  they repair is the next cause to fix.
 - `plaster_acl`: placed and routed again in the seventh pass (flow of
   commit d38441e) on the tree's global-route views, 0 router violations in
   12 iterations, then balanced by the clock ECO on its routed wires
