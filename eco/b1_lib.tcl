@@ -205,10 +205,14 @@ proc unchain_spare {inst tie} {
     }
     set next [lindex [loads $out_chain] 0]
     set target [expr {$in_chain ne "NULL" ? $in_chain : $tie}]
-    foreach net [list $out_chain $target] {
+    foreach net [list $out_chain $target $tie] {
         $net setDoNotTouch 0
     }
+    set next_inst [$next getInst]
+    set next_kept [$next_inst isDoNotTouch]
+    $next_inst setDoNotTouch 0
     move_pin $next $target
+    $next_inst setDoNotTouch $next_kept
     if {$in_chain ne "NULL"} {
         foreach iterm [$in_chain getITerms] {
             if {[$iterm getInst] eq $inst} {
@@ -226,6 +230,7 @@ proc unchain_spare {inst tie} {
     set name [$out_chain getName]
     odb::dbNet_destroy $out_chain
     $target setDoNotTouch 1
+    $tie setDoNotTouch 1
     puts "ECO: [$inst getName] taken out of its chain ([plain $name]), [plain [[$next getInst] getName]]/[[$next getMTerm] getName] on [plain [$target getName]]"
 }
 

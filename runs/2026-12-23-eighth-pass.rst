@@ -137,6 +137,27 @@ one removed::
 so the signed-off ``m9`` is its routed database without the ECO, as in the
 fifth pass.
 
+The merge's B1 ECO (``make b1-eco-acl_merge``, A0 = ``m9``) took each
+spare out of its chain and wired 5 gates::
+
+   ECO: spare_beside_nand4xp75_8     NAND4xp75_ASAP7_75t_R at (13.23, 43.20) um  A=_0663_ B=_0654_ C=_0635_ D=_0626_ -> b1_class_any
+   ECO: 5 spare gates wired, 19 nets touched
+   ECO: 0 routing violations on touched nets, 0 on A0's wires, 0 touched nets unrouted, 0 other nets rerouted
+
+Its first runs stopped on dont_touch spares and tie nets in the new chain
+step (ODB-0370, ODB-0373), which ``unchain_spare`` now releases and sets
+again. Judged with ``signoff run signoff/acl_merge_b1.toml --only
+equiv,rtl,frozen``::
+
+   OPEN  frozen       7 of 8 items passed, 15 s
+           fail layer/M1: 22 changes: _0626_ (VIA12 new at 11.961 41.229), _0635_ (VIA12 new at 11.961 40.689), ...
+   PASS  equiv        6 of 6 items passed, 17 s
+   PASS  rtl          6 of 6 items passed, 18 s
+
+Each change is a VIA12 new on a net that now reaches a spare pin. Whether
+these vias stand where A0 had the chain or tie net's via on the same pin
+was not checked in this pass.
+
 The top's timing ECO
 --------------------
 

@@ -63,9 +63,10 @@ pass: spare chains, scan order and the level-2 corner"):
   the frozen M1 item on new V1 vias to the spare outputs, kept one router
   short, and needed 31 gates counting copies against 30 (record "B1:
   spare-cell ECO of the partitions"). A0's spares are now chained, which
-  gives every spare pin its via, and the merge takes 5 gates with its
-  NAND4 spare (29 counting copies), but the ECO has not been run on the
-  new merge yet. The tree's and the top's B1 databases do not exist yet.
+  gives every spare pin its via, and the merge's ECO on the new merge
+  (run `m9`) wires 5 gates with its NAND4 spare (29 counting copies),
+  routes clean and passes equivalence, but the frozen M1 item still finds
+  22 new VIA12 on the nets that reach spare pins. The tree's and the top's B1 databases do not exist yet.
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
