@@ -39,6 +39,34 @@ proc serpentine_key {inst strip} {
     return [list $column $y $x]
 }
 
+# Move the flop nearest the end of a list that suits a chain end there:
+# an ungated flop that takes an input port, else any ungated flop
+proc is_ungated {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    return [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
+}
+proc takes_port {inst} {
+    set net [[$inst findITerm D] getNet]
+    return [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
+}
+proc move_end {members} {
+    foreach rule {{is_ungated takes_port} {is_ungated}} {
+        for {set i [expr {[llength $members] - 1}]} {$i >= 0} {incr i -1} {
+            set inst [lindex $members $i]
+            set suits 1
+            foreach test $rule {
+                if {![$test $inst]} {
+                    set suits 0
+                }
+            }
+            if {$suits} {
+                return [linsert [lreplace $members $i $i] end $inst]
+            }
+        }
+    }
+    return $members
+}
+
 dict for {clock indices} $chains {
     if {![dict exists $flops $clock]} {
         error "no scan flop on clock $clock"
@@ -59,6 +87,13 @@ dict for {clock indices} $chains {
         set first [expr {$position * $count / $chain_count}]
         set last [expr {($position + 1) * $count / $chain_count - 1}]
         set members [lrange $ordered $first $last]
+
+        # Start and end the chain on input port registers of the ungated
+        # clock. A chain's end flops become port registers, which must lie
+        # within 50 ps of the mean clock arrival, and a stage-4 register on a
+        # gated branch ran 60 ps early there in the ninth pass.
+        set members [move_end [lreverse $members]]
+        set members [move_end [lreverse $members]]
 
         # Start at the scan input
         set scan_in [$block findBTerm "scan_in\[$index\]"]
