@@ -101,8 +101,10 @@ export POST_CTS_TCL           = $(BLOCK_DIR)/clock.tcl
 # Clock each slot's match registers 60 ps ahead of the tree result
 # registers at the clock tree stage (skew_launch.tcl). The global routes
 # add up to 70 ps to the gated branches that the placement estimate does
-# not see.
+# not see. The slots' free match and class registers are split off their
+# leaf into a clock buffer of their own.
 export LAUNCH_GATES           = *u_gate_match.u_icg
+export LAUNCH_REGISTERS       = *match_10* *class_10*
 export LAUNCH_CAPTURE         = hit_11* class_11* priority_11* action_11*
 export LAUNCH_LEAD            = 60
 

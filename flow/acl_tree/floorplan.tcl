@@ -59,13 +59,18 @@ foreach inst [macros_of fakeram_256x128] {
 # its rows tie the east and west halves of the supply grid together. The
 # level-1 memory first stood in the north band over slot 1 and left a 9 um
 # gap, which the west-bound bus overflowed at global route.
-set level2 [macros_of fakeram_256x64]
-set level2_x [snap_down [expr {$column_x1 - $back_gap - $level2_width}] $::grid_x]
-place_at $level2 $level2_x [expr {$core_y0 + $leaf_height - $level2_height}] R0
-
 set level1 [macros_of fakeram7_128x64]
 set level1_x [snap_down [expr {$column_x1 - $back_gap - $level1_width}] $::grid_x]
 place_at $level1 $level1_x $core_y0 R0
+
+# Stack the level-2 memory on the level-1 memory, so that the column's free
+# rows lie above it and widen the channel's mouth into the north band. With
+# the memory's top at the leaf tops, all of its 137 signal pins left through
+# the 10 um channel beside slot 1, and the router's last violations lay at
+# that mouth in every pass.
+set level2 [macros_of fakeram_256x64]
+set level2_x [snap_down [expr {$column_x1 - $back_gap - $level2_width}] $::grid_x]
+place_at $level2 $level2_x [expr {$core_y0 + $level1_height + 2 * $halo_y}] R0
 
 # Place the pins by edge
 set die_width [expr {$core_x1 + $core_x0}]
