@@ -50,7 +50,8 @@ help:
 	@echo "  b1-rtl                                    the B1 RTL and testbenches in $(B1_DIR), from eco/b1.patch"
 	@echo "  b1-bench                                  every B1 testbench run on that copy"
 	@echo "  test-b1-bench                             the B1 testbenches on the A0 RTL, with A0 and with B1 results"
-	@echo "  b1-synth-PARTITION b1-eco-PARTITION       B1 synthesis, then the spare-cell ECO on the routed A0 database"
+	@echo "  b1-synth-BLOCK b1-eco-BLOCK               B1 synthesis, then the spare-cell ECO on the routed A0 database"
+	@echo "  b1-views-PARTITION                        the partition's B1 LEF and Liberty views for the top's B1"
 	@echo "Variables: VARIANT=$(VARIANT) WORK=$(WORK) THREADS=$(THREADS) VIEW_STAGE=$(VIEW_STAGE) EXTRA='ORFS overrides'"
 	@echo "           VIEW_LEVELS='$(VIEW_LEVELS)' VIEW_REVISIONS='$(VIEW_REVISIONS)' VIEW_DIR=$(VIEW_DIR)"
 	@echo "A new level needs flow/NAME/config.mk, an entry in BLOCKS and floorplan targets in scripts/check_floorplan.tcl."
@@ -264,19 +265,29 @@ test-b1-bench: b1-rtl
 		echo "TEST FAIL: the B1 testbenches failed for another reason, see $(B1_EXPECT)"; exit 1; \
 	fi
 
-# B1 netlists and layouts of the partitions, in the b1 variant of WORK.
+# B1 netlists and layouts of every level, in the b1 variant of WORK.
 # Synthesis reads the patched RTL copy. The ECO reads the level's routed A0
 # database from the base variant, wires spare cells in and writes the fill
-# stage of b1, and the final report and GDS then run on it.
+# stage of b1, and the final report and GDS then run on it. The top reads
+# the partitions' b1 views, so its B1 runs after theirs.
 orfs_b1 = $(call orfs,$(1)) FLOW_VARIANT=b1
 B1_BASE = $(abspath $(WORK))/results/asap7/$(1)/base
-.PHONY: $(foreach b,$(PARTITIONS),b1-synth-$(b) b1-eco-$(b))
-$(addprefix b1-synth-,$(PARTITIONS)): b1-synth-%: b1-rtl
+.PHONY: $(foreach b,$(BLOCKS),b1-synth-$(b) b1-eco-$(b))
+$(addprefix b1-synth-,$(BLOCKS)): b1-synth-%: b1-rtl
 	$(call orfs_b1,$*) RTL_DIR=$(CURDIR)/$(B1_DIR)/rtl synth
 
-$(addprefix b1-eco-,$(PARTITIONS)): b1-eco-%:
+$(addprefix b1-eco-,$(BLOCKS)): b1-eco-%:
 	$(call orfs_b1,$*) A0_RESULTS=$(call B1_BASE,$*) run RUN_SCRIPT=$(CURDIR)/eco/b1_$*.tcl RUN_LOG_NAME_STEM=6_b1_eco
 	$(call orfs_b1,$*) do-6_report do-gds
+
+# The partitions' B1 views for the top, one corner a session as for A0
+.PHONY: $(addprefix b1-views-,$(PARTITIONS))
+b1_view = $(call orfs_b1,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl ABSTRACT_SOURCE=6_final \
+	CORNERS=$(2) ABSTRACT_CORNER=$(2) RUN_LOG_NAME_STEM=abstract_$(2)
+$(addprefix b1-views-,$(PARTITIONS)): b1-views-%:
+	$(call b1_view,$*,slow)
+	$(call b1_view,$*,fast)
+	$(call b1_view,$*,typical)
 
 # Each sign-off script must refuse a broken input. These need the routed
 # merge partition in WORK and its sign-off run in build/signoff/acl_merge.

@@ -109,7 +109,7 @@ step flat-timing env FLAT_TOP="$runs/plaster_acl" FLAT_TREE="$runs/acl_tree" FLA
 step ir-sum python3 scripts/ir_sum.py --top "$runs/plaster_acl" --tree "$runs/acl_tree" --merge "$runs/acl_merge"
 
 # B1 from the routed A0 databases, then its sign-off at every level. The
-# top has no ECO script yet, so its B1 sign-off finds no database and fails.
+# top's B1 synthesis and ECO read the partitions' B1 views.
 step b1-eco env WORK="$work" THREADS=4 scripts/b1.sh
 for level in acl_tree acl_merge plaster_acl; do
   step signoff-${level}_b1 signoff run signoff/${level}_b1.toml -D flow="$work" -j 4 --record

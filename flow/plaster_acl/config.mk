@@ -10,8 +10,10 @@ export DESIGN_NICKNAME = plaster_acl
 export PLATFORM        = asap7
 
 # Design
-# The partitions come in as hardened blocks, so only the top's own RTL is read.
-export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/, \
+# The partitions come in as hardened blocks, so only the top's own RTL is
+# read. The B1 variant is synthesised from the patched copy in build/b1.
+RTL_DIR             ?= $(PROJECT_DIR)/rtl
+export VERILOG_FILES = $(addprefix $(RTL_DIR)/, \
 	plaster_acl.v acl_reset_host.v acl_reset_core.v acl_reset_sync.v acl_sync.v \
 	acl_ahb_slave.v acl_update_engine.v acl_key_crossbar.v acl_byte_select.v \
 	acl_status.v acl_clock_gate.v)
