@@ -565,33 +565,46 @@ proc first_path_type {net} {
 }
 
 # Return a spare to its cluster's tie and wire the next usable one of its
-# master in its place
+# master in its place. A spare whose master has no other usable one is kept,
+# and 0 is returned.
 proc replace_spare {inst} {
     set name [$inst getName]
     lassign [dict get $::spare_use $name] output pins
+    set used {}
+    foreach {pin net} $pins {
+        lappend used $pin
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend used [[$iterm getMTerm] getName]
+        }
+    }
     lappend ::avoided $name
+    if {[catch {nearest_spare [[$inst getMaster] getName] [spare_centre [list $inst]] $used} new]} {
+        puts "ECO: $name kept, no other usable [[$inst getMaster] getName] spare"
+        set ::avoided [lrange $::avoided 0 end-1]
+        return 0
+    }
     set ::wired [lsearch -all -inline -not -exact $::wired $name]
     regexp {^(spare_[^_]+)_} $name -> cluster
     set tie [$::block findNet ${cluster}_tielo]
     $inst setDoNotTouch 0
     $tie setDoNotTouch 0
-    set used {}
     foreach {pin net} $pins {
         move_pin [$inst findITerm $pin] $tie
-        lappend used $pin
     }
     $tie setDoNotTouch 1
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
             touch [$iterm getNet]
-            lappend used [[$iterm getMTerm] getName]
             $iterm disconnect
         }
     }
     $inst setDoNotTouch 1
-    set new [take_spare [[$inst getMaster] getName] [spare_centre [list $inst]] $used]
+    lappend ::wired [$new getName]
     puts "ECO: $name given up, its pins unreachable"
     wire_spare $new $output $pins
+    return 1
 }
 
 # Count the violations in a router report that involve a touched net
@@ -599,8 +612,18 @@ proc touched_violations {file} {
     set ours 0
     set others 0
     set nets {}
+    set ::violation_points [dict create]
+    set dbu [$::block getDbUnitsPerMicron]
+    set names {}
     set report [open $file]
     foreach line [split [read $report] \n] {
+        if {[regexp {^\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1]} {
+            foreach name $names {
+                dict lappend ::violation_points $name [list [expr {($x0 + $x1) / 2.0 * $dbu}] [expr {($y0 + $y1) / 2.0 * $dbu}]]
+            }
+            set names {}
+            continue
+        }
         if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
             continue
         }
@@ -620,10 +643,26 @@ proc touched_violations {file} {
             puts "ECO: violation on$sources"
         } else {
             incr others
+            set names {}
         }
     }
     close $report
     return [list $ours $others [lsort -unique $nets]]
+}
+
+# Distance from a cell to the nearest violation of a net
+proc violation_distance {inst name} {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set best 1e18
+    if {[dict exists $::violation_points $name]} {
+        foreach point [dict get $::violation_points $name] {
+            lassign $point px py
+            set best [expr {min($best, abs($px - $x) + abs($py - $y))}]
+        }
+    }
+    return $best
 }
 
 # List a net's shapes on M1 by place alone, first-layer vias by their cut
@@ -872,7 +911,8 @@ proc route_and_write {} {
     # Give the touched nets new guides, then take away their wires only
     global_route -end_incremental
     dict for {name net} $::touched {
-        if {[$net getWire] ne "NULL"} {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
@@ -902,6 +942,9 @@ proc route_and_write {} {
         set fixed {}
         dict for {name data} $kept {
             set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                continue
+            }
             if {![dict exists $::touched $name] && ![$net isSpecial] && [first_path_type $net] eq "ROUTED"} {
                 recode_wire $net FIXED
                 lappend fixed $net
@@ -922,16 +965,30 @@ proc route_and_write {} {
         }
         set replaced 0
         global_route -start_incremental
+        # Replace the net's spare nearest the violation that has another
+        # usable spare of its master
         foreach name $nets {
             set net [$block findNet $name]
             if {$net eq "NULL"} {
                 continue
             }
+            set order {}
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
-                if {[$iterm isOutputSignal] && [$inst getName] in $::wired} {
-                    replace_spare $inst
+                if {[$inst getName] in $::wired} {
+                    lappend order [list [violation_distance $inst $name] $inst]
+                }
+            }
+            set nearest {}
+            foreach item [lsort -real -index 0 $order] {
+                if {[lindex $item 1] ni $nearest} {
+                    lappend nearest [lindex $item 1]
+                }
+            }
+            foreach inst $nearest {
+                if {[replace_spare $inst]} {
                     incr replaced
+                    break
                 }
             }
         }
@@ -940,7 +997,8 @@ proc route_and_write {} {
             break
         }
         dict for {name net} $::touched {
-            if {[$net getWire] ne "NULL"} {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
         }
@@ -948,6 +1006,10 @@ proc route_and_write {} {
 
     set unrouted 0
     dict for {name net} $::touched {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
         if {[$net getWire] eq "NULL"} {
             puts "ECO: $name has no wire"
             incr unrouted
@@ -956,7 +1018,7 @@ proc route_and_write {} {
     set changed 0
     dict for {name data} $kept {
         set net [$block findNet $name]
-        if {[dict exists $::touched $name]} {
+        if {[dict exists $::touched $name] || $name in $::removed} {
             continue
         }
         if {$net eq "NULL" || [$net getWire] eq "NULL" || [wire_signature [$net getWire]] ne $data} {

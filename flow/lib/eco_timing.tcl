@@ -39,6 +39,59 @@ if {[info exists ::env(ECO_SWAP_ONLY)] && $::env(ECO_SWAP_ONLY)} {
     report_worst_slack -max
     report_worst_slack -min
     report_tns
+
+    # Swap the driver of each net over the slew limit at the slow corner to
+    # a faster threshold voltage, which drives harder on the same pins. The
+    # repair on the global routes left slot 3's match register driving its
+    # scan neighbour with 385 ps, and hold buffers and placement buffers on
+    # long wires with up to 367 ps.
+    proc faster_master {master} {
+        foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+            if {[string match *$from $master]} {
+                set name [string range $master 0 end-[string length $from]]$to
+                if {[[ord::get_db] findMaster $name] ne "NULL"} {
+                    return $name
+                }
+            }
+        }
+        return ""
+    }
+    for {set round 1} {$round <= 3} {incr round} {
+        sta::with_output_to_variable text {
+            report_check_types -max_slew -violators -corner slow
+        }
+        set drivers {}
+        foreach line [split $text \n] {
+            if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} {
+                continue
+            }
+            set net [get_nets -quiet -of_objects [get_pins $pin_name]]
+            if {$net eq ""} {
+                continue
+            }
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+            }
+        }
+        set changed 0
+        foreach name [dict keys $drivers] {
+            set inst [sta::sta_to_db_inst [get_cells $name]]
+            set faster [faster_master [[$inst getMaster] getName]]
+            if {$faster ne ""} {
+                $inst swapMaster [[ord::get_db] findMaster $faster]
+                incr changed
+            }
+        }
+        puts "Slew round $round: [dict size $drivers] drivers of nets over the slew limit, $changed swapped to a faster threshold voltage"
+        if {!$changed} {
+            break
+        }
+    }
+    puts "After the slew swaps:"
+    report_check_types -max_slew -violators -corner slow
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
     set routed [odb::dbDatabase_create]
     if {[odb::read_db $routed $::env(RESULTS_DIR)/6_final.odb] eq "NULL"} {
         error "cannot read the routed database again"
