@@ -12,16 +12,25 @@ if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
 global_route -start_incremental
 
 # Find the match and class of each slot. Each leaf slot inverts its QN
-# registers at its outputs, so the leaf select reads both bits true.
+# registers at its outputs, so the leaf select reads both bits true. The
+# repairs can put buffers between the register and its inverter.
 proc true_output {register} {
     set inverters {}
-    foreach iterm [loads [output_net $register]] {
-        if {[string match INV* [[[$iterm getInst] getMaster] getName]]} {
-            lappend inverters [$iterm getInst]
+    set nets [list [output_net $register]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [loads $net] {
+            set inst [$iterm getInst]
+            if {[string match INV* [[$inst getMaster] getName]]} {
+                lappend inverters $inst
+            } elseif {[is_buffer $inst]} {
+                lappend nets [output_net $inst]
+            }
         }
     }
     if {[llength $inverters] != 1} {
-        error "[$register getName] has [llength $inverters] inverters on QN"
+        error "[$register getName] has [llength $inverters] inverters on QN and its buffered copies"
     }
     return [output_net [lindex $inverters 0]]
 }

@@ -163,3 +163,30 @@ their neighbours' wires, the router went from 270 violations to 8 and held
 there, at about 5 minutes an iteration over the whole block, and the step
 was stopped at its 30 minute limit. It is not in the flow either, so the
 two nets stay over the limit (336.7 and 323.8 ps at SS).
+
+Sign-off of the tree engine after the ECO (``signoff run
+signoff/acl_tree.toml --record``, the ninth pass's pending rows for
+routing, DRC, LVS, slack and clocks removed)::
+
+   SIGNOFF OPEN acl_tree (not signed off): 27 passed; open: electrical
+
+Own checks on the same database: scan shift through both chains, B1 reserve
+at the leaf select 210.5 ps, SLVT share 11.9%, outline 1.95 and starting
+utilization 51.8% pass. The spare check fails on one inverter beside the
+leaf select::
+
+   FAIL: 3 spare INVx2 within 10.0 um of the 280 cells before *hit_11* *class_11* *priority_11* *action_11* at (145.9, 77.9) um, 4 needed
+
+Picture of the route: ``runs/acl_tree-route.png``.
+
+Merge partition
+---------------
+
+The merge was rebuilt on the flow of commit 08ea02a (the new chain ends),
+routed clean and passed its own checks and sign-off::
+
+   SIGNOFF PASS acl_merge: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +16.0 ps, hold +6.8 ps, port register skew 17.1 ps, clock pin slew
+46.7 ps at TT, static drop 0.86%, compare stage reserve 263.7 ps, spares
+2.98% of cell area. Picture: ``runs/acl_merge-route.png``.

@@ -1079,6 +1079,61 @@ named. The DRC column counts the sign-off deck's judged markers.
      - not run
      - 19,524 cells
      - Ninth pass: hold buffers and launch skew in the tree engine
+   * - 2026-12-24
+     - acl_merge
+     - m10, 08ea02a
+     - sign-off SIGNOFF PASS (recorded), 28 checks
+     - +16.0
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 7,468.7 um2 die, 6,363 cells
+     - Tenth pass: level-2 memory, clock splits and scan chain ends
+   * - 2026-12-24
+     - acl_merge
+     - m10 B1, cdcc9f8
+     - B1 ECO on m10: 5 spares wired, routing left 1 violation and 3 unrouted nets after 3 rounds, 23 M1 changes; no database
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+     - Tenth pass: level-2 memory, clock splits and scan chain ends
+   * - 2026-12-24
+     - acl_tree
+     - base, 08ea02a
+     - global route, then detailed route stopped for t2
+     - -69.9
+     - -1,390.8 ps
+     - +6.1
+     - 0 (13 at iteration 10)
+     - not run
+     - 28,479 um2 die
+     - Tenth pass: level-2 memory, clock splits and scan chain ends
+   * - 2026-12-24
+     - acl_tree
+     - c1 (trial)
+     - node memories back to back with slot 2; global route did not converge, stopped
+     - not run
+     - not run
+     - not run
+     - 4,751 boxes at iteration 25
+     - not run
+     - 28,479 um2 die
+     - Tenth pass: level-2 memory, clock splits and scan chain ends
+   * - 2026-12-24
+     - acl_tree
+     - t2, cf426e4
+     - routed clean in 21 iterations, swap ECO (94 timing and 11 slew swaps, commit cdcc9f8), sign-off SIGNOFF OPEN (recorded): electrical, 2 slew pins
+     - +3.2
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 28,479 um2 die, 15,123 cells
+     - Tenth pass: level-2 memory, clock splits and scan chain ends
 
 Tree engine global route
 ------------------------
