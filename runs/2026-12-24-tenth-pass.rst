@@ -190,3 +190,86 @@ routed clean and passed its own checks and sign-off::
 Setup +16.0 ps, hold +6.8 ps, port register skew 17.1 ps, clock pin slew
 46.7 ps at TT, static drop 0.86%, compare stage reserve 263.7 ps, spares
 2.98% of cell area. Picture: ``runs/acl_merge-route.png``.
+
+Top
+---
+
+The top (flow of commit cbf5f5d) was placed on the tree's clock-tree
+views of ``t2``, since the tree's pins follow its placement and a first
+start on the base run's views would not have matched ``t2``'s pins. At
+global route it read setup -26.4 ps, TNS -189.9 ps and hold +6.7 ps with no
+overflow, and the router finished clean in 10 iterations::
+
+   24,703 → 10,561 → 9,761 → 1,350 → 275 → 64 → 40 → 30 → 30 → 0
+
+It was finished on the routed views of the tree and the merge. The clock
+ECO (``make clock-eco-plaster_acl``) took 14 delay pads off the taps, but
+its detailed route stood at 57 and then 55 violations after passes of
+about ten minutes each and was stopped, so the signed-off database has no
+clock ECO::
+
+   SIGNOFF FAIL plaster_acl (not signed off): 24 passed; failed: drc; open: slack, clocks, electrical, levels
+
+   setup/func/SS      -79.0 ps  header[17] to lookup_data[26], 164 of 6,801 endpoints
+   hold/func/FF       -16.8 ps  lookup_data[22] to u_tree1/lookup_data[22], 14 endpoints
+   port_skew/func/SS  88.4 ps   body_data2[64] at 426.6 ps, mean 515.0 ps
+   slew/func/SS       201 pins over 320 ps, worst input988/A 0.61 ns
+
+DRC and LVS pass at the top for the first time; the one failed item is the
+pending row for the seventh pass's DRC markers, which no longer fail. The
+levels item stays open because the tree's recorded run judged the copy of
+its GDS that its final report wrote again at 03:40, while the top had
+merged the copy of 02:58 from the same database.
+
+Own checks at the top: scan shift through all 13 chains, four-state reset,
+the staging proof, spares and B1 hooks pass; SLVT share 12.1%, outline
+2.17 and the widest channel 10.8 um pass; clock insertion at the port
+registers 534.6 ps (clk) and 339.1 ps (hclk) against 300 ps fails. Picture:
+``runs/plaster_acl-route.png``.
+
+Flat timing and IR sum
+----------------------
+
+``scripts/ir_sum.py`` on the three sign-off runs::
+
+   VDD        6.301     5.903     5.988   merge    12.289    21.000   1.756  PASS
+   VSS        2.436     6.073     5.794    tree     8.509    21.000   1.216  PASS
+
+``scripts/flat_timing.tcl`` fails in both modes: func SS setup -161.2 ps
+from ``scan_in[3]`` to ``u_tree1/data_3[80]``, hold -8.2 ps at SS and
+-24.0 ps at FF, the worst from a tree's staging register to its low leaf
+memory, which the tree's own constraints exclude from hold on the staging
+proof and the flat run does not.
+
+B1
+--
+
+The tree's B1 script now follows buffers from each slot's match and class
+registers to their output inverters, which the repairs had moved behind
+buffers. On ``t2`` it wired 6 spares, routed clean in its first round with
+A0's M1 unchanged, and its sign-off proves the frozen layers, equivalence
+to the synthesised B1 RTL and the RTL, but fails timing::
+
+   SIGNOFF FAIL acl_tree_b1 (not signed off): 27 passed; failed: slack, electrical
+
+   setup/func/SS  -163.8 ps  slot[1].u_slot/class_10 to action_11[0], 20 endpoints
+   slew/func/SS   8 pins over, worst spare_beside_majx2_2/A 0.43 ns
+
+The spare cluster beside the leaf select lies at about (146, 78) um, up to
+about 130 um from the slots' match and class registers in the compare
+channels, so the deny override's wires cost more than the 200 ps reserve
+that A0 keeps (210.5 ps on this database).
+
+The merge's B1 ECO failed on this pass's merge. The first try stopped when
+its routing left a cut short on the any-class net and the NAND4, the only
+one of its master, could not be replaced. The library now keeps such a
+spare and replaces the spare nearest the violation instead, and skips nets
+that the ECO destroyed. The second try ended its three rounds with 1
+violation, 3 unrouted nets and 23 M1 changes against A0, and wrote no
+database. The top's B1 needs the merge's B1 views and did not run.
+
+Not run in this pass
+--------------------
+
+``make signoff`` as one run, the clock ECO on the routed top, the hand-off
+views (``make views``), and CI.

@@ -1134,6 +1134,28 @@ named. The DRC column counts the sign-off deck's judged markers.
      - 0
      - 28,479 um2 die, 15,123 cells
      - Tenth pass: level-2 memory, clock splits and scan chain ends
+   * - 2026-12-24
+     - acl_tree
+     - t2 B1, 39c1549
+     - B1 ECO on t2 (6 spares, M1 unchanged, routed clean), sign-off acl_tree_b1 SIGNOFF FAIL (recorded): slack, electrical
+     - -163.8
+     - -2.736 ns
+     - not read
+     - 0
+     - 0
+     - 28,479 um2 die
+     - Tenth pass: level-2 memory, clock splits and scan chain ends
+   * - 2026-12-24
+     - plaster_acl
+     - base, cbf5f5d
+     - routed clean in 10 iterations, finished on the routed views, no clock ECO; sign-off SIGNOFF FAIL (recorded): pending DRC row, open slack, clocks, electrical, levels
+     - -79.0
+     - -3.494 ns
+     - -16.8
+     - 0
+     - 0
+     - 206,959 um2 die, 32,434 cells
+     - Tenth pass: level-2 memory, clock splits and scan chain ends
 
 Tree engine global route
 ------------------------

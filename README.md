@@ -15,55 +15,54 @@ counters. It is built in the ASAP7 kit as three hardened levels: the top
 
 The design is **not signed off**. No `make signoff` has run since the
 fourth pass (record "Fourth full pass", commit 39f0723, resumed at
-1460862). The fifth to ninth passes were run by stages with the same make
-targets (records "Closure by class: fifth pass, run by stages", "Sixth
-pass: tree repaired on its global routes, top routed clean", "Seventh
-pass: router mend, the top on the tree's global-route views", "Eighth
-pass: spare chains, scan order and the level-2 corner" and "Ninth pass:
-hold buffers and launch skew in the tree engine"):
+1460862). The fifth to tenth passes were run by stages with the same make
+targets. The tenth pass (record "Tenth pass: level-2 memory, clock splits
+and scan chain ends") rebuilt every level from an empty work folder:
 
-- `acl_merge`: **SIGNOFF PASS** (28 checks, recorded), eighth pass run
-  `m9`, flow of commit 7bc6f41, with the spare cells chained so that every
-  spare pin has its via in A0 and a NAND4 in the compare cluster for B1:
-  setup +12.2 ps, hold +7.1 ps, compare stage reserve 248.9 ps.
-- `acl_tree`: the ninth pass repairs hold with the kit's HB4xp67 hold
-  buffer (hold cells 2,987 to 1,461) and clocks each slot's match
-  registers ahead of the result registers they feed
-  (`flow/lib/skew_launch.tcl`). Run `t19` (flow of commit 105f18f) routed
-  to 9 violations at its 24-iteration cap, against 15 for the seventh
-  pass, in the channel beside the level-2 memory; the mend step took them to 4 in
-  its first round and held at 6 in its second, which was stopped. Its capped route with the
-  swap-only timing ECO (`t19c`) gives SIGNOFF OPEN (recorded, 22 checks
-  pass): routing, DRC and LVS on those violations (2 shorts), setup
-  -12.6 ps at SS on one endpoint, hold -4.6 ps at FF in shift mode on one
-  spare flop's scan enable, port register skew 59.5 ps (one of 172
-  registers), spare flop clock slew 240.1 ps, and 63 pins over the slew
-  limit. The leaf select now keeps its B1 reserve (214.6 ps, own check). The flow
-  now also gives every spare flop a clock relay and repairs again after
-  global route (trial `t22`: setup -16.8 ps, no slew violation at global
-  route); it has not been routed with them.
-- `plaster_acl`: placed and routed in the seventh pass (flow of commit
-  d38441e) on the tree's global-route views, 0 router violations in 12
-  iterations, then balanced by the clock ECO on its routed wires (commit
-  af81621) and signed off on the routed views of the seventh pass's tree
-  (SIGNOFF FAIL, recorded). DRC fails on 6 M4.S.1 markers, which are the
-  tree's own seen in the flat layout. Open: setup -132.1 ps at SS (the
-  lookup bus into `u_tree2`, 204 endpoints), hold -32.2 ps at FF, port
-  register skew 62.9 ps at SS, spare flop clock slew 123.9 ps, 335 pins
-  over the slew limit and 11 over the capacitance limit, and the levels
-  item for the tree. The top takes no timing repair on its routed database
-  yet. On the ninth pass's tree views, with the tree taps now clocked
-  early by the tree's own insertion and a second repair after global
-  route, the top reaches setup -8.0 ps, hold +10.1 ps and 6 slew pins at
-  global route (trial `v4`); it was not routed with these changes.
-- B1: the merge's spare-cell ECO on `m9` wires 5 gates and now keeps every
-  A0 via on M1 (temporary V1 blockages while it routes). Its sign-off,
-  `signoff/acl_merge_b1.toml`, gives **SIGNOFF PASS** (29 checks,
-  recorded), frozen layers included, with the B1 copy of the SDC timing
-  the compare stage on the whole cycle. The tree's ECO wires 6 gates on
-  `t19c` (29 counting copies); its database is not written yet. The top's
-  B1 database does not exist.
-
+- `acl_merge`: **SIGNOFF PASS** (28 checks, recorded), tenth pass, flow of
+  commit 08ea02a: setup +16.0 ps, hold +6.8 ps, port register skew 17.1 ps,
+  clock pin slew 46.7 ps at TT, static drop 0.86%. Own checks pass: scan
+  shift through both chains, spares (2.98% of cell area), B1 hooks with a
+  compare stage reserve of 263.7 ps, SLVT share 10.2%, outline 1.90.
+- `acl_tree`: **SIGNOFF OPEN** (recorded), tenth pass run `t2`, flow of
+  commit cf426e4 with the timing ECO of commit cdcc9f8. The level-2 memory now sits on the level-1 memory, which
+  opened the column channel's mouth, and the block routed clean inside the
+  router's cap for the first time since the first pass. After the
+  swap-only timing ECO 27 checks pass and electrical stays open: 2 pins over the
+  320 ps slew limit at SS (336.7 and 323.8 ps), on two long nets whose
+  drivers are already SLVT. Setup +3.2 ps, hold +1.4 ps, port register
+  skew 26.7 ps, clock pin slew 55.6 ps at TT, static drop 0.87%, die
+  28,479 um2. Own checks: B1 reserve at the leaf select 210.5 ps, scan
+  shift through both chains, SLVT share 11.9%, outline 1.95 and starting
+  utilization 51.8% pass; spares fail on one inverter (3 of the 4 INVx2
+  asked for lie within 10 um of the leaf select).
+- `plaster_acl`: placed on the tenth pass tree's clock-tree views (flow of
+  commit cbf5f5d), routed clean in 10 iterations and finished on the
+  tree's and merge's routed views. The clock ECO on its routed wires was
+  stopped in its detailed route (55 violations after three passes of
+  about ten minutes), so the signed-off database has none. Sign-off
+  (recorded) gives SIGNOFF FAIL with 24 checks passing, DRC and LVS clean
+  for the first time at the top: open setup -79.0 ps at SS (164
+  endpoints, header to lookup bus registers), hold -16.8 ps at FF on the
+  lookup bus into `u_tree1`, port register skew 88.4 ps, 201 pins over
+  the slew limit at SS, and the levels item, since the tree's own run
+  judged a later copy of the tree's GDS. The one failed item is a pending
+  row for DRC that no longer fails. Own checks: scan shift through all 13
+  chains, four-state reset, the staging proof, spares and B1 hooks pass;
+  SLVT share 12.1%, outline 2.17 and channels 10.8 um pass; clock insertion
+  at the port registers is 534.6 ps (clk) and 339.1 ps (hclk) against
+  300 ps; the IR sum passes (VDD 1.76%, VSS 1.22%); flat timing fails
+  (setup -161.2 ps on a scan input path, hold -24.0 ps at FF).
+- B1: the tree's ECO on `t2` wires 6 spare gates with A0's M1 unchanged,
+  routes clean and proves equivalent to the B1 RTL, but its sign-off
+  (`acl_tree_b1`, recorded) fails setup by 163.8 ps at SS on the leaf
+  select and 8 slew pins, because the spares beside the leaf select sit
+  up to about 130 um from the slots' match and class registers. The
+  merge's ECO on this pass's merge did not route clean in its three rounds
+  (1 violation, 23 M1 changes), so no merge B1 database exists, and the
+  top's no-match ECO (4 gates, proved equivalent on the placed top only)
+  could not run without the merge's B1 views. On the eighth pass's merge
+  `m9`, the merge's B1 passed sign-off.
 Every miss stands in `signoff/pending` with its figure and cause.
 
 **RTL freeze:** the RTL was frozen at commit a5401e1. The leaf row address
@@ -73,38 +72,38 @@ pass's routed timing and the review rows L1 to L9 in `doc/design_review.rst`.
 ## Targets and results
 
 Every figure names the run that made it (runs are listed in
-`runs/README.rst`, on 2026-12-21 to 2026-12-23). Timing is at the slow corner (SS)
-with 5% OCV derates and the setup uncertainty. It rests on the typical-only
-SRAM views, derated by 10%, so these figures are estimates. "Pass 4" is the
-fourth `make signoff` run, at commit 39f0723 and resumed at 1460862 (record
-"Fourth full pass"), "pass 3" the third, at commit 35ed777 (record "Second
-and third full passes"), and "first pass" the run of the record "First full
-pass". The merge and the tree engine gave the same figures in passes 3 and 4.
-"Pass 5 stages" is the run by stages of the record "Closure by class: fifth
-pass, run by stages", "pass 6 stages" that of the record "Sixth pass:
-tree repaired on its global routes, top routed clean" and "pass 7 stages"
-that of the record "Seventh pass: router mend, the top on the tree's
-global-route views", "pass 9 stages" that of the record "Ninth pass: hold
-buffers and launch skew in the tree engine", each figure with the commit of its flow. Figures of
-pass 7 come from the flow's own final report, not from a sign-off run.
+`runs/README.rst`). "Pass 10" is the tenth pass, run by stages on
+2026-12-24 (record "Tenth pass: level-2 memory, clock splits and scan chain
+ends"): the merge on the flow of commit 08ea02a, the tree engine as run
+`t2` on the flow of commit cf426e4 with the timing ECO of commit cdcc9f8,
+and the top on the flow of commit cbf5f5d, placed on the tree's clock-tree
+views and finished on its routed views. Earlier figures name their pass
+and record. Timing is at the slow corner (SS) with 5% OCV derates and the
+setup uncertainty, from the sign-off command unless the row says
+otherwise. It rests on the typical-only SRAM views, derated by 10%, so
+these figures are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lookup rate | 1.0 G lookups/s | 1000 results per 1000 cycles | bench `+test=workload` |
 | Latency, header to result | at most 20 cycles, fixed | 17, checked on every result | every bench run |
-| Core clock at SS, routed | 1.0 ns | merge +16.7 ps (pass 5 stages, d691360), +12.2 ps (pass 8 stages, m9, 7bc6f41), B1 +12.2 ps (pass 9 stages, 37bde60); tree -833.5 ps (pass 5 stages, a6838c0), -98.4 ps (pass 7 stages, af81621, sign-off on the capped route), -12.6 ps on 1 endpoint (pass 9 stages, t19c, 105f18f, sign-off on the capped route after the swap ECO); top -199.2 ps (pass 6 stages, d0da8e2, on the pass 5 tree views); top -132.1 ps (pass 7 stages, d38441e, sign-off after the clock ECO) | sign-off, flow |
-| Hold, routed | 8 ps uncertainty | merge +12.2 ps (pass 5 stages), +7.1 ps (pass 8 stages, m9); tree -39.3 ps (pass 5 stages), +0.6 ps (pass 7 stages, sign-off), -4.6 ps at FF in shift mode on 1 endpoint (pass 9 stages, t19c, sign-off); top -72.6 ps (pass 6 stages); top -32.2 ps (pass 7 stages, sign-off) | sign-off, flow |
-| Reserve on leaf select and merge compare | 200 ps | merge 279.3 ps (pass 4), 248.9 ps (pass 8 stages, m9), tree -15.1 ps (pass 5 stages), 123.0 ps (pass 7 stages, capped route), 214.6 ps (pass 9 stages, t19c, capped route) | own check, routed |
-| SLVT share per level | at most 28% | merge 9.8%, tree 10.8% (pass 4); top 12.5% (pass 6 stages) | own check, routed |
-| Starting utilization | 52% tree, 46% merge | 51.7%, 45.8% | own check |
-| Top outline | about 2:1, channels at most 12 um, die at most 207,000 um2 | 2.17, 10.8 um channels, 206,960 um2 (pass 5 stages, placed) | floorplan |
-| Clock insertion at the top's port registers | 300 ps | clk 532.5 ps, hclk 374.0 ps (routed, SS, pass 7 stages, after the clock ECO); clk 659.7 ps, hclk 286.3 ps in pass 6 stages | own check |
-| Global route | no overflow | tree 0 (pass 6 stages, at 12% layer adjustment), merge 0 (pass 5 stages), top 0 (pass 6 stages; pass 7 stages at 20% on the horizontal layers, after 12 overflows at 25%) | flow |
-| Detailed route, DRC and LVS | no violation | merge: 0 router violations, DRC deck and LVS clean (pass 5 stages); top: 0 router violations in 12 iterations, LVS clean (pass 6 stages); tree of pass 6: 15 router violations after 27 iterations, not finished; top of pass 7: 0 router violations in 12 iterations; tree of pass 7: 15 after the 24-iteration cap, 3 after the first round of the mend step and 5 after the second, so the route stays at 15 and its sign-off fails routing, DRC and LVS (3 shorts); tree of pass 9 (t19): 9 after the cap, sign-off of the capped route fails routing, DRC and LVS (2 shorts) | sign-off, router |
-| Spares | 2% of cell area, within 30 um | merge 2.95%, 16.0 um, 3.05%, 15.4 um with chained spares (pass 8 stages, m9); tree 3.38%, 20.0 um (pass 4), 2.92%, 18.6 um (pass 7 stages), 3.07%, 18.6 um (pass 9 stages, t19c); top 3.44%, own check passes (pass 6 stages) | own check, routed |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 29, 18; tree 30, 20; merge 30, 19 | doc/verification.rst |
-| Line and branch coverage | 90% | top 99.8%, 99.5%; tree 100%; merge 100% | doc/verification.rst |
-| Static IR drop | 3% in all, 1.5% per level | merge and tree pass at sign-off (pass 5 stages, estimates); top 1.15% (8.07 mV) at sign-off, map in `runs/plaster_acl-ir.png` (pass 6 stages, estimate); top 0.90% and the sum over the levels 1.76% VDD, 1.22% VSS (pass 7 stages, scripts/ir_sum.py on the sign-off runs of the top and tree of pass 7 and the merge of pass 5, estimates) | sign-off, own check |
+| Core clock at SS, routed | 1.0 ns | merge +16.0 ps, tree +3.2 ps (pass 10); top -79.0 ps, 164 endpoints (pass 10, no clock ECO) | sign-off |
+| Hold, routed | 8 ps uncertainty | merge +6.8 ps, tree +1.4 ps at FF (pass 10); top -16.8 ps at FF (pass 10) | sign-off |
+| Port register skew | 50 ps | merge 17.1 ps, tree 26.7 ps (pass 10); top 88.4 ps (pass 10, no clock ECO), 62.9 ps after the clock ECO (pass 7 stages) | sign-off |
+| Clock pin slew at TT | 60 ps | merge 46.7 ps, tree 55.6 ps (pass 10); top 51.0 ps (pass 10) | sign-off |
+| Slew at SS | 320 ps | merge none over, tree 2 pins over (336.7 ps, pass 10); top 201 pins over, worst 0.61 ns (pass 10) | sign-off |
+| Reserve on leaf select and merge compare | 200 ps | merge 263.7 ps, tree 210.5 ps (pass 10) | own check, routed |
+| SLVT share per level | at most 28% | merge 10.2%, tree 11.9% (pass 10); top 12.1% (pass 10) | own check, routed |
+| Starting utilization | 52% tree, 46% merge | tree 51.8%, merge 45.7% (pass 10) | own check |
+| Outline | die at most 29,000, 7,600 and 207,000 um2; about 2:1 | tree 28,479 um2, 1.95; merge 7,468.7 um2, 1.90 (pass 10); top 206,959 um2, 2.17, channels 10.8 um (pass 10) | sign-off, own check |
+| Clock insertion at the top's port registers | 300 ps | clk 532.5 ps, hclk 374.0 ps (pass 7 stages, after the clock ECO); not measured in pass 10 | own check |
+| Global route | no overflow | tree 0, merge 0, top 0 (pass 10) | flow |
+| Detailed route, DRC and LVS | no violation | tree: 0 router violations in 21 iterations, DRC and LVS clean; merge: 0, DRC and LVS clean; top: 0 router violations in 23 iterations, DRC and LVS clean (pass 10) | sign-off, router |
+| Spares | 2% of cell area, within 30 um | merge 2.98% (pass 10); tree 3.07%, 18.6 um (pass 9), check fails in pass 10 on one inverter beside the leaf select; top check passes (pass 10) | own check, routed |
+| Mutants caught (all, control) | 85%, 70% | tree 29 of 30, 18 of 20; merge 30 of 30, 19 of 20 (pass 10); top 28 of 30, 18 of 20 (pass 10) | sign-off |
+| Line and branch coverage | 90% | tree 100%, 100%; merge 100%, 100% (pass 10); top 99.8%, 99.5% (pass 10) | sign-off |
+| Static IR drop | 3% in all, 1.5% per level | merge 0.86%, tree 0.87% (pass 10); top 0.90%; sum over the levels VDD 1.76%, VSS 1.22% (pass 10, scripts/ir_sum.py) | sign-off, own check |
+| B1, deny override and no-match flag | 30 gates each, metal only | merge 5 gates, tree 6 (29 counting copies), top 4 (scripts); merge B1 SIGNOFF PASS on pass 8's m9; on pass 10's databases the tree's B1 is routed with M1 unchanged and proved equivalent but misses setup by 163.8 ps; no merge or top B1 database | sign-off |
 
 ## Layout of the repository
 
