@@ -273,20 +273,48 @@ all                      both   5     196   0.729       23.561
 
 The left spares are 2.96% of the merge's 796.3 um2 of standard cells.
 
-On the tree engine's capped route of the ninth pass (``t19c``) the ECO
+On the tree engine's run ``t2`` of the tenth pass, routed clean, the ECO
 wires 6 gates (4 ``MAJx2``, an ``OR2x2`` and a ``NOR3x1``), so the
-override takes 29 gates counting the four tree copies. Its routing was
-stopped after the router's first pass (324 violations), and no tree B1
-database was written. That A0 route keeps 9 violations of its own among
-wires that the ECO holds fixed, so the tree's B1 waits for a clean A0
-route.
+override takes 29 gates counting the four tree copies. Its first routing
+round leaves no violation, M1 is unchanged against A0, and the sign-off
+(``signoff/acl_tree_b1.toml``, record "Tenth pass") proves the frozen
+layers and the equivalence with the B1 RTL. It fails timing, though: setup
+-163.8 ps at SS on the leaf select and 8 pins over the slew limit, because
+the spares beside the leaf select lie up to about 130 um from the slots'
+match and class registers in the compare channels. The spares of that
+database, by ``make report-spares-acl_tree VARIANT=b1``:
+
+=======================  =====  ====  ====  ==========  ==========
+Master                   Kind   Used  Left  Used (um2)  Left (um2)
+=======================  =====  ====  ====  ==========  ==========
+MAJx2_ASAP7_75t_R        gate   4     46    0.525       6.036
+NOR3x1_ASAP7_75t_R       gate   1     45    0.160       7.217
+OR2x2_ASAP7_75t_R        gate   1     45    0.087       3.937
+all                      both   6     554   0.773       67.053
+=======================  =====  ====  ====  ==========  ==========
+
+The left spares are 3.11% of the tree's 2,157.1 um2 of standard cells.
+
+On the merge of the tenth pass the same script did not finish: its
+routing left a cut short on the any-class net in each of its three rounds,
+replacing the nearest majority gates did not clear it, and the last round
+ended with 1 violation, 3 unrouted nets and 23 M1 changes, so no database
+was written. The merge's B1 result above stands for the eighth pass's
+``m9`` only.
+
+The top's script (``eco/b1_plaster_acl.tcl``) sets the no-match flag with
+4 spares, a ``NOR2x1`` and an ``AO21x1`` before each of the two bit-2
+flops of the status word and its transfer register. Its wiring was proved
+equivalent to the B1 RTL by the sign-off command's equivalence check on
+the placed top. It has not run on the routed top, because the top's B1
+reads the partitions' B1 views and the merge has none.
 
 Not yet done
 ------------
 
-- The tree engine's B1 database, its equivalence and its sign-off, on a
-  routed A0 tree without violations.
-- The top's ECO for the no-match flag, and the top's B1 sign-off.
+- B1 timing at the tree engine (the leaf select's spares are too far from
+  the registers they read) and a clean B1 route of the merge.
+- The top's B1 database and sign-off.
 - The B1 hand-off views.
 
 A0 does not sign off at the tree engine and the top yet, and B1 starts
