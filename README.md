@@ -25,10 +25,11 @@ and scan chain ends") rebuilt every level from an empty work folder:
   shift through both chains, spares (2.98% of cell area), B1 hooks with a
   compare stage reserve of 263.7 ps, SLVT share 10.2%, outline 1.90.
 - `acl_tree`: **SIGNOFF OPEN** (recorded), tenth pass run `t2`, flow of
-  commit cf426e4 with the timing ECO of commit cdcc9f8. The level-2 memory now sits on the level-1 memory, which
-  opened the column channel's mouth, and the block routed clean inside the
-  router's cap for the first time since the first pass. After the
-  swap-only timing ECO 27 checks pass and electrical stays open: 2 pins over the
+  commit cf426e4 with the timing ECO of commit cdcc9f8. The level-2
+  memory now sits on the level-1 memory, which opened the column
+  channel's mouth, and the block routed clean inside the router's cap
+  for the first time since the first pass. After the swap-only timing ECO
+  27 checks pass and electrical stays open: 2 pins over the
   320 ps slew limit at SS (336.7 and 323.8 ps), on two long nets whose
   drivers are already SLVT. Setup +3.2 ps, hold +1.4 ps, port register
   skew 26.7 ps, clock pin slew 55.6 ps at TT, static drop 0.87%, die
@@ -41,8 +42,8 @@ and scan chain ends") rebuilt every level from an empty work folder:
   tree's and merge's routed views. The clock ECO on its routed wires was
   stopped in its detailed route (55 violations after three passes of
   about ten minutes), so the signed-off database has none. Sign-off
-  (recorded) gives SIGNOFF FAIL with 24 checks passing, DRC and LVS clean
-  for the first time at the top: open setup -79.0 ps at SS (164
+  (recorded) gives SIGNOFF FAIL with 24 checks passing, DRC and LVS
+  among them: open setup -79.0 ps at SS (164
   endpoints, header to lookup bus registers), hold -16.8 ps at FF on the
   lookup bus into `u_tree1`, port register skew 88.4 ps, 201 pins over
   the slew limit at SS, and the levels item, since the tree's own run
@@ -63,6 +64,7 @@ and scan chain ends") rebuilt every level from an empty work folder:
   top's no-match ECO (4 gates, proved equivalent on the placed top only)
   could not run without the merge's B1 views. On the eighth pass's merge
   `m9`, the merge's B1 passed sign-off.
+
 Every miss stands in `signoff/pending` with its figure and cause.
 
 **RTL freeze:** the RTL was frozen at commit a5401e1. The leaf row address
@@ -96,10 +98,10 @@ these figures are estimates.
 | SLVT share per level | at most 28% | merge 10.2%, tree 11.9% (pass 10); top 12.1% (pass 10) | own check, routed |
 | Starting utilization | 52% tree, 46% merge | tree 51.8%, merge 45.7% (pass 10) | own check |
 | Outline | die at most 29,000, 7,600 and 207,000 um2; about 2:1 | tree 28,479 um2, 1.95; merge 7,468.7 um2, 1.90 (pass 10); top 206,959 um2, 2.17, channels 10.8 um (pass 10) | sign-off, own check |
-| Clock insertion at the top's port registers | 300 ps | clk 532.5 ps, hclk 374.0 ps (pass 7 stages, after the clock ECO); not measured in pass 10 | own check |
+| Clock insertion at the top's port registers | 300 ps | clk 534.6 ps, hclk 339.1 ps (pass 10, no clock ECO); clk 532.5 ps after the clock ECO (pass 7 stages) | own check |
 | Global route | no overflow | tree 0, merge 0, top 0 (pass 10) | flow |
-| Detailed route, DRC and LVS | no violation | tree: 0 router violations in 21 iterations, DRC and LVS clean; merge: 0, DRC and LVS clean; top: 0 router violations in 23 iterations, DRC and LVS clean (pass 10) | sign-off, router |
-| Spares | 2% of cell area, within 30 um | merge 2.98% (pass 10); tree 3.07%, 18.6 um (pass 9), check fails in pass 10 on one inverter beside the leaf select; top check passes (pass 10) | own check, routed |
+| Detailed route, DRC and LVS | no violation | tree: 0 router violations in 21 iterations, DRC and LVS clean; merge: 0, DRC and LVS clean; top: 0 router violations in 10 iterations, DRC and LVS clean (pass 10) | sign-off, router |
+| Spares | 2% of cell area, within 30 um | merge 2.98%, tree 3.14% (pass 10); tree check fails in pass 10 on one inverter beside the leaf select; merge and top checks pass (pass 10) | own check, routed |
 | Mutants caught (all, control) | 85%, 70% | tree 29 of 30, 18 of 20; merge 30 of 30, 19 of 20 (pass 10); top 28 of 30, 18 of 20 (pass 10) | sign-off |
 | Line and branch coverage | 90% | tree 100%, 100%; merge 100%, 100% (pass 10); top 99.8%, 99.5% (pass 10) | sign-off |
 | Static IR drop | 3% in all, 1.5% per level | merge 0.86%, tree 0.87% (pass 10); top 0.90%; sum over the levels VDD 1.76%, VSS 1.22% (pass 10, scripts/ir_sum.py) | sign-off, own check |
