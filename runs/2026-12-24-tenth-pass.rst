@@ -271,5 +271,7 @@ database. The top's B1 needs the merge's B1 views and did not run.
 Not run in this pass
 --------------------
 
-``make signoff`` as one run, the clock ECO on the routed top, the hand-off
-views (``make views``), and CI.
+``make signoff`` as one run, the clock ECO on the routed top and the
+hand-off views (``make views``). CI (``.ci/run`` with an empty home
+folder, in a clean checkout of commit 03a426a) passed 14 of 14 checks in
+16 min 48 s; the later commits change only documents.
