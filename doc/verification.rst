@@ -256,7 +256,11 @@ Flat timing reads the top SDC on the flat netlist. The SDC counts its port
 delays from the register nearest the mean clock arrival, and in the flat
 netlist that mean includes the partitions' registers, which the top's own
 sign-off leaves out. The script prints both means, and its port timing is
-only as good as that reference.
+only as good as that reference. Since the top SDC is the only one read, the
+script applies the one exception of the partitions that widens a check: the
+tree engine's hold waiver from its rule staging registers to its low leaf
+memories, which the staging proof covers. Without it the tenth pass's flat
+run read hold -24.0 ps at FF on such a path.
 
 In the fourth full pass, the first with a routed top, flat timing ran every
 mode and corner and failed on its own annotation test: 26,360 drivers had

@@ -286,6 +286,19 @@ set memories [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64 */fakeram_256
 set_timing_derate -early -cell_delay 0.90 $memories
 set_timing_derate -late -cell_delay 1.10 $memories
 
+# Waive hold from each tree's rule staging registers to its low leaf
+# memories, as the tree's own constraints do on the staging proof. A
+# staging register changes only on an edge at which the slot holds its leaf
+# memory gate shut, so no memory takes write data on such an edge.
+set staging [get_cells -quiet -hier *u_slot/staging*]
+set leaf_data [get_pins -quiet -hier *u_leaf_low.u_macro/wd_in*]
+if {![llength $staging] || ![llength $leaf_data]} {
+    lappend failures "no staging registers or low leaf memory data pins to waive hold on"
+} else {
+    puts "flat: hold waived from [llength $staging] staging registers to [llength $leaf_data] leaf memory data pins"
+    set_false_path -hold -from $staging -to $leaf_data
+}
+
 # Read every SPEF again, because the SDC sets the port loads after they were
 # read and OpenSTA times a later load wrongly until the SPEF is read again.
 # The top must come first again, or a net that crosses a partition edge
