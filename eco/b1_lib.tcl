@@ -12,7 +12,9 @@ proc load_a0 {} {
     set ::block [ord::get_db_block]
     set ::touched [dict create]
     set ::wired {}
-    set ::avoided {}
+    set ::avoided [expr {[info exists ::env(B1_AVOIDED)] ? $::env(B1_AVOIDED) : {}}]
+    set ::round [expr {[info exists ::env(B1_ROUND)] ? $::env(B1_ROUND) : 1}]
+    set ::eco_script [info script]
     set ::spare_use [dict create]
     set ::removed {}
     record_m1
@@ -564,47 +566,43 @@ proc first_path_type {net} {
     return [$decoder getWireType]
 }
 
-# Return a spare to its cluster's tie and wire the next usable one of its
-# master in its place. A spare whose master has no other usable one is kept,
-# and 0 is returned.
-proc replace_spare {inst} {
-    set name [$inst getName]
-    lassign [dict get $::spare_use $name] output pins
-    set used {}
-    foreach {pin net} $pins {
-        lappend used $pin
+# Name the wired spare of a net nearest its violation that has another
+# usable spare of its master, or return nothing
+proc spare_to_avoid {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+        return ""
     }
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend used [[$iterm getMTerm] getName]
+    set order {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getName] in $::wired} {
+            lappend order [list [violation_distance $inst $name] $inst]
         }
     }
-    lappend ::avoided $name
-    if {[catch {nearest_spare [[$inst getMaster] getName] [spare_centre [list $inst]] $used} new]} {
-        puts "ECO: $name kept, no other usable [[$inst getMaster] getName] spare"
+    set seen {}
+    foreach item [lsort -real -index 0 $order] {
+        set inst [lindex $item 1]
+        if {$inst in $seen} {
+            continue
+        }
+        lappend seen $inst
+        lassign [dict get $::spare_use [$inst getName]] output pins
+        set used [dict keys $pins]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend used [[$iterm getMTerm] getName]
+            }
+        }
+        lappend ::avoided [$inst getName]
+        set other [catch {nearest_spare [[$inst getMaster] getName] [spare_centre [list $inst]] $used}]
         set ::avoided [lrange $::avoided 0 end-1]
-        return 0
-    }
-    set ::wired [lsearch -all -inline -not -exact $::wired $name]
-    regexp {^(spare_[^_]+)_} $name -> cluster
-    set tie [$::block findNet ${cluster}_tielo]
-    $inst setDoNotTouch 0
-    $tie setDoNotTouch 0
-    foreach {pin net} $pins {
-        move_pin [$inst findITerm $pin] $tie
-    }
-    $tie setDoNotTouch 1
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            touch [$iterm getNet]
-            $iterm disconnect
+        if {!$other} {
+            return [$inst getName]
         }
+        puts "ECO: [$inst getName] kept, no other usable [[$inst getMaster] getName] spare"
     }
-    $inst setDoNotTouch 1
-    lappend ::wired [$new getName]
-    puts "ECO: $name given up, its pins unreachable"
-    wire_spare $new $output $pins
-    return 1
+    return ""
 }
 
 # Count the violations in a router report that involve a touched net
@@ -756,9 +754,10 @@ proc a0_vias_on {inst mterm} {
 }
 
 # Name two pins of a gate whose A0 vias sit on one M2 track closer than
-# 72 nm, or return nothing. As the pins take different nets, each via can
-# leave on one side only: on the merge the router could not reach
-# spare_beside_majx2_1/C, 54 nm from B, without a cut short.
+# 90 nm, or return nothing. As the pins take different nets, each via can
+# leave on one side only: on the merge the router could reach neither
+# spare_beside_majx2_1/C, 54 nm from B, nor spare_beside_majx2_3/C, 72 nm
+# from B, without a cut short, while 90 nm routed on both blocks.
 proc crowded_pins {inst pins} {
     set vias {}
     foreach pin $pins {
@@ -770,7 +769,7 @@ proc crowded_pins {inst pins} {
         foreach second $vias {
             lassign $first pin1 x1 y1
             lassign $second pin2 x2 y2
-            if {$pin1 ne $pin2 && $y1 == $y2 && abs($x1 - $x2) < 72} {
+            if {$pin1 ne $pin2 && $y1 == $y2 && abs($x1 - $x2) < 90} {
                 return "$pin1 and $pin2, [expr {abs($x1 - $x2)}] nm apart"
             }
         }
@@ -935,72 +934,47 @@ proc route_and_write {} {
     }
 
     # Allow 30 passes. With the pins held to A0's vias the merge needed five,
-    # and a cut short beside two crowded vias was still left after 30. A
-    # spare whose output still violates against an A0 wire is given up for
-    # the next one of its master, and the changed nets are routed again.
-    for {set round 1} {$round <= 3} {incr round} {
-        set fixed {}
-        dict for {name data} $kept {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                continue
-            }
-            if {![dict exists $::touched $name] && ![$net isSpecial] && [first_path_type $net] eq "ROUTED"} {
-                recode_wire $net FIXED
-                lappend fixed $net
-            }
+    # and a cut short beside two crowded vias was still left after 30.
+    set fixed {}
+    dict for {name data} $kept {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && [first_path_type $net] eq "ROUTED"} {
+            recode_wire $net FIXED
+            lappend fixed $net
         }
-        puts "ECO: routing round $round, [llength $fixed] routed nets fixed for the detailed router"
-        set guards [guard_pins]
-        detailed_route {*}$arguments
-        foreach guard $guards {
-            odb::dbObstruction_destroy $guard
-        }
-        foreach net $fixed {
-            recode_wire $net ROUTED
-        }
-        lassign [touched_violations $::env(REPORTS_DIR)/6_b1_eco_drc.rpt] violations kept_violations nets
-        if {$violations == 0 || $round == 3} {
-            break
-        }
-        set replaced 0
-        global_route -start_incremental
-        # Replace the net's spare nearest the violation that has another
-        # usable spare of its master
+    }
+    puts "ECO: routing round $::round, [llength $fixed] routed nets fixed for the detailed router"
+    set guards [guard_pins]
+    detailed_route {*}$arguments
+    foreach guard $guards {
+        odb::dbObstruction_destroy $guard
+    }
+    foreach net $fixed {
+        recode_wire $net ROUTED
+    }
+    lassign [touched_violations $::env(REPORTS_DIR)/6_b1_eco_drc.rpt] violations kept_violations nets
+
+    # Give up the spare nearest each violation and start again from A0 in a
+    # new session. A second detailed_route in one session keeps the router's
+    # own copy of the design: it reads the wires and pins again, but keeps
+    # the first call's V1 blockages and its fixed mark on every net that was
+    # fixed then. On the merge the chain and tie nets first touched by a
+    # replacement were left without wires, so their A0 vias were lost.
+    if {$violations > 0 && $::round < 3} {
+        set avoid {}
         foreach name $nets {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                continue
-            }
-            set order {}
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {[$inst getName] in $::wired} {
-                    lappend order [list [violation_distance $inst $name] $inst]
-                }
-            }
-            set nearest {}
-            foreach item [lsort -real -index 0 $order] {
-                if {[lindex $item 1] ni $nearest} {
-                    lappend nearest [lindex $item 1]
-                }
-            }
-            foreach inst $nearest {
-                if {[replace_spare $inst]} {
-                    incr replaced
-                    break
-                }
+            set spare [spare_to_avoid $name]
+            if {$spare ne "" && $spare ni $avoid} {
+                lappend avoid $spare
             }
         }
-        global_route -end_incremental
-        if {!$replaced} {
-            break
-        }
-        dict for {name net} $::touched {
-            set net [$block findNet $name]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
+        if {[llength $avoid]} {
+            set ::env(B1_AVOIDED) [concat $::avoided $avoid]
+            set ::env(B1_ROUND) [expr {$::round + 1}]
+            puts "ECO: [join $avoid {, }] given up, round $::env(B1_ROUND) starts again from A0"
+            flush stdout
+            exec {*}$::env(OPENROAD_CMD) -no_splash $::eco_script >@ stdout 2>@ stderr
+            return
         }
     }
 
