@@ -81,10 +81,10 @@ $(addprefix final-,$(BLOCKS)): final-%:
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_mend_run.tcl RUN_LOG_NAME_STEM=5_2_mend
 	$(call orfs,$*) finish
 
-# Route only, then finish the routed block on the views as they stand. The
-# top is routed on the partitions' clock-tree views while they route, and
-# finished once their routed views are written. Its finish target would
-# start again from synthesis, since the views are newer than its netlist.
+# Route only, then finish the routed block on the views as they stand. A
+# top routed on earlier views is finished on the routed ones. Its finish
+# target would start again from synthesis, since the views are newer than
+# its netlist.
 .PHONY: $(foreach b,$(BLOCKS),route-$(b) finish-routed-$(b))
 $(addprefix route-,$(BLOCKS)): route-%:
 	$(call orfs,$*) grt
@@ -96,10 +96,7 @@ $(addprefix finish-routed-,$(BLOCKS)): finish-routed-%:
 	$(call orfs,$*) do-finish do-gds
 
 # Global routing only, then the rest of the flow from the global routes on
-# the views as they stand. make signoff routes the top in detail on the
-# partitions' clock-tree views, whose outlines, pins and obstructions are
-# those of the routed views, and finishes it once the routed views are
-# written.
+# the views as they stand
 .PHONY: $(foreach b,$(BLOCKS),grt-$(b) complete-$(b) droute-$(b))
 $(addprefix grt-,$(BLOCKS)): grt-%:
 	$(call orfs,$*) grt

@@ -537,15 +537,24 @@ wires differ from it by up to 113 ps a tap: in the sixth pass the east
 column's registers were clocked 101 ps before the west column's, although
 the estimate and the global routes had them equal. The top therefore takes
 a clock ECO on its routed database (``flow/plaster_acl/clock_eco.tcl``).
-It times each tap on the extracted wires, takes pads out of the chain ahead
-of each late tap, or adds pads ahead of an early one, at about 16 ps a pad,
-towards the earlier of the two column taps, with the clock tree stage's
-offsets (merge 60 ps early, north-west tap 20 ps late, tree taps early by
-the tree's insertion). It routes the
-changed nets with the mend step, refills the rows and writes the fill stage,
-from which the final report and GDS are written again. In the seventh pass
-it took port register skew from 101.1 to 62.9 ps at SS in sign-off, which
-still misses 50 ps, because it balances on the flow's extraction.
+It swaps clock buffers to another threshold voltage, which keeps every
+footprint and pin shape, so no wire is routed again. An earlier form took
+pad buffers out of the chains and routed the changed nets, and on the tenth
+pass's top the router held at 55 violations for passes of ten minutes each.
+
+The ECO measures what the port register check measures: the clock arrival
+of each header, body and result register against the mean arrival of every
+``clk`` register, at the slow corner on the extracted wires. That mean
+includes the key profile registers, which are clocked about 250 ps late
+(below), so it lies about 35 ps after the column taps once these are
+balanced. The ECO moves, in turn, the east tap's chain and tree levels
+later, the profile gates' pads and gated tree earlier, and single leaf
+buffers of the port registers furthest from the mean. It keeps a move only
+if it brings the port registers nearer the mean (by the worst register, or
+by the sum of the distances beyond 40 ps) and leaves the worst setup slack
+and the total hold slack no worse by more than a picosecond. On a copy of
+the tenth pass's routed top it took the worst port register from 94.8 to
+43.4 ps off the mean (671 to 0 registers over 50 ps) with 126 swaps.
 
 The key profile gates in the west column are clocked later than their tap.
 Their enable, the update engine's profile write, comes from the north
@@ -557,17 +566,21 @@ gate. In the seventh pass this was 16 pads a gate, and the global route
 then gave the gates +3.5 to +12.6 ps and the profile registers +3.6 ps,
 against -150.9 and +253.4 ps without them.
 
-Timing ECO of the tree engine
------------------------------
+Timing ECO of the tree engine and the top
+-----------------------------------------
 
-The tree engine's timing ECO (``ECO_SWAP_ONLY``) swaps threshold voltages
-only, since any new cell or wire sent its router through the whole block
-again. It chooses the swaps with ``repair_timing`` inside an open
+The timing ECO of the tree engine and of the top (``ECO_SWAP_ONLY``) swaps
+threshold voltages only, since any new cell or wire sent the router through
+the whole block again. It chooses the swaps with ``repair_timing`` inside an open
 incremental global route, keeping every footprint and pin, and then makes
 them on a second copy of the routed database, which no router watches:
 closing the route would remove the wires of every net on a swapped cell.
-In the seventh pass 478 swaps took setup from -98.4 to -64.8 ps at SS and
-kept hold met at every corner.
+In the seventh pass 478 swaps took the tree's setup from -98.4 to -64.8
+ps at SS and kept hold met at every corner. The drivers of nets over the
+slew limit are then swapped to a faster threshold voltage, up to three
+rounds. On a copy of the tenth pass's routed top the ECO took setup from
+-79.0 to -43.0 ps and the total from -4,679.6 to -43.0 ps, and left 80 of
+108 slow drivers over the limit.
 
 Placement results
 -----------------
@@ -641,8 +654,9 @@ Target                     Action
 ``droute-BLOCK``           detailed routing, mend and fill of a globally routed
                            level
 ``mend-BLOCK``             the mend step alone, on a routed database
-``clock-eco-plaster_acl``  the top's clock taps balanced on its extracted
-                           wires, then the final report and GDS again
+``clock-eco-plaster_acl``  the top's port registers balanced on its
+                           extracted wires by clock buffer swaps, then the
+                           final report and GDS again
 ``eco-BLOCK``              timing repair on the routed database, on its
                            extracted wires, then the final report and GDS
                            again; stopped after ``ECO_TIMEOUT`` (30 minutes)
@@ -651,10 +665,10 @@ Target                     Action
 ``signoff``                every level from an empty work folder to GDS, the
                            sign-off command at every level, then the own
                            checks. The partitions take the timing ECO. The
-                           top is routed on the partitions' clock-tree
-                           views while they route (``TOP_THREADS``, 9
-                           threads beside the tree engine's 6), and
-                           finished on their routed views. ``RESUME=1``
+                           top is built once the partitions' routed views
+                           are written (``TOP_THREADS``, 9 threads for its
+                           detailed route), and takes the clock ECO and
+                           the timing ECO. ``RESUME=1``
                            continues a stopped run in the same work folder:
                            steps that finished keep their status, and the
                            rest run.

@@ -2,7 +2,7 @@
 # Full build and sign-off
 #
 # usage: scripts/signoff.sh   (make signoff; WORK and THREADS as for make, TOP_THREADS
-# for the top's detailed routing, which runs beside the tree engine's)
+# for the top's detailed routing)
 #        RESUME=1 scripts/signoff.sh   continue a stopped run in the same work
 #        folder: steps that finished, with the status that they recorded in
 #        build/signoff-run, are kept, and steps that did not finish run
@@ -48,17 +48,9 @@ else
   rm -rf "$work"
 fi
 
-# Build both partitions' clock trees, then the views that the top is placed on
-step cts-acl_tree make --no-print-directory cts-acl_tree WORK="$work" THREADS="$threads" &
-step cts-acl_merge make --no-print-directory cts-acl_merge WORK="$work" THREADS=4 &
-wait
-step early-views make --no-print-directory abstracts VIEW_STAGE=4_cts WORK="$work" THREADS=4
-
 # Route each partition, repair its last timing misses on the routed
 # database, write its routed views and sign it off. A stopped ECO leaves the
-# routed database as it was. The top is placed and routed on the early views
-# meanwhile: their outlines, pins and obstructions are those of the routed
-# views, which abstract.tcl covers whole on every layer the block routes.
+# routed database as it was.
 partition() {
   local block=$1
   local block_threads=$2
@@ -67,25 +59,20 @@ partition() {
   step views-$block make --no-print-directory abstract-$block VIEW_STAGE=6_final WORK="$work" THREADS=4 || return
   step signoff-$block signoff run signoff/$block.toml -D flow="$work" -j 4 --record
 }
-# The top's router takes the merge's threads once it is routed, and more
-# besides: its detailed routing needed about 40 minutes an iteration at four
-# threads, keeping all four busy, while the tree engine's router kept 3.5
-# threads busy on average at fifteen (third pass).
-top() {
-  step grt-plaster_acl make --no-print-directory grt-plaster_acl WORK="$work" THREADS=4 || return
-  step route-plaster_acl make --no-print-directory droute-plaster_acl WORK="$work" THREADS="$top_threads"
-}
 partition acl_tree "$threads" &
 partition acl_merge 4 &
-top &
 wait
 
-# Finish the top on the routed views and sign it off. Its levels check reads
-# the partitions' runs. The top takes no timing ECO while its router stops
-# with violations left, since the ECO's detailed routing would take them all
-# up again.
+# Build the top on the partitions' routed views. Placed on their clock-tree
+# views, the tenth pass's top came out 16.8 ps short of hold at the trees'
+# inputs and its taps 20 to 64 ps early against the trees' routed insertion.
+# The clock ECO and the timing ECO swap threshold voltages only, so nothing
+# is routed again. The levels check reads the partitions' runs.
+step grt-plaster_acl make --no-print-directory grt-plaster_acl WORK="$work" THREADS=4
+step route-plaster_acl make --no-print-directory droute-plaster_acl WORK="$work" THREADS="$top_threads"
 step finish-plaster_acl make --no-print-directory finish-routed-plaster_acl WORK="$work" THREADS=8
 step clock-eco-plaster_acl make --no-print-directory clock-eco-plaster_acl WORK="$work" THREADS=8
+step eco-plaster_acl make --no-print-directory eco-plaster_acl WORK="$work" THREADS=8
 step signoff-plaster_acl signoff run signoff/plaster_acl.toml -D flow="$work" -j 8 --record
 
 # Own checks of what the command does not measure
@@ -130,7 +117,7 @@ for status in "$out"/*.status; do
     tail -n 8 "$out/$name.log" | sed 's/^/      /'
   fi
 done
-expected=36
+expected=34
 if [ $((passed + failed)) -ne $expected ]; then
   echo "FAIL  $((passed + failed)) steps reported a status, $expected were expected"
   failed=$((failed + 1))

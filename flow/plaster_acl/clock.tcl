@@ -116,6 +116,42 @@ foreach enable $gate_enables {
 detailed_placement
 estimate_parasitics -placement
 
+# Move each input buffer that the placer drew more than 50 um from its pin
+# back to it. In the tenth pass the buffers of two scan inputs stood 227 um
+# from their pins, towards the trees' scan pins, and the pin nets, which
+# repair leaves alone from here on, gave 0.61 ns of slew at sign-off.
+set core [$block getCoreArea]
+set moved 0
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} {
+        continue
+    }
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]] || [$buffer isFixed]} {
+        continue
+    }
+    set box [$port getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set width [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    set x [expr {min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($pin_y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+    lassign [$buffer getLocation] old_x old_y
+    if {abs($old_x - $x) + abs($old_y - $y) > 50 * $dbu} {
+        $buffer setLocation $x $y
+        incr moved
+    }
+}
+puts "Input buffers moved to their pins: $moved"
+detailed_placement
+estimate_parasitics -placement
+
 # Keep each input buffer at its pin. Hold repair put a delay cell between
 # a header pin and its input buffer, which then drove 74 fF back along the
 # crowded west edge, so repair works on the buffer's output net, at the

@@ -102,6 +102,10 @@ export CTS_ARGS               = -clk_nets {clk_west clk_east clk_north_west clk_
 # this stage, so the path goes under a name of its own.
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
+# Repair setup with 30 ps in hand. On the tenth pass's top the crossbar's
+# profile select lost 53 ps between global and detailed routing (-26.4 to
+# -79.0 ps at sign-off).
+export SETUP_SLACK_MARGIN     = 30
 export CLOCK_SDC_FILE         = $(SDC_FILE)
 export POST_CTS_TCL           = $(BLOCK_DIR)/clock.tcl
 
@@ -125,6 +129,13 @@ export MEND_ROUNDS = 2
 # again, since the stock one reads it once.
 export PRE_FINAL_REPORT_TCL  = $(BLOCK_DIR)/final_rc.tcl
 export POST_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_timing.tcl
+
+# Timing ECO
+# Swap threshold voltages only, so that no wire is routed again. On the
+# tenth pass's routed top the swaps took setup from -79.0 to -43.0 ps and
+# the total from -4,679.6 to -43.0 ps, and the slew swaps left 80 of 108
+# drivers over the limit.
+export ECO_SWAP_ONLY = 1
 
 # Layout
 # The partitions' routed layouts are merged into the top's GDS. The kit has

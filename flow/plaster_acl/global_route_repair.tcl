@@ -14,8 +14,13 @@ report_tns
 
 # Repair slew and capacitance again. The stage repairs them before its hold
 # repair, whose buffers split long nets and are left on them unchecked.
+# Keep 20% of the slew limit in hand: sign-off's extraction read 201 pins
+# over the limit on the tenth pass's routed top, where this repair had left
+# 14.
+set ::env(SLEW_MARGIN) 20
 global_route -start_incremental
 repair_design_helper
+unset ::env(SLEW_MARGIN)
 detailed_placement
 global_route -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_second_repair_design.rpt
