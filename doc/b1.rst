@@ -254,13 +254,18 @@ route, temporary V1 blockages cover each touched pin except at A0's via,
 so every VIA12 stays where A0 has it, and the script writes no database
 when the touched nets' M1 differs from A0's.
 
-On the merge's run ``m9`` the ECO wires 5 gates (4 ``MAJx2`` and the
-compare cluster's ``NAND4xp75``), touches 21 nets, leaves no routing
-violation and reroutes no other net. ``signoff/acl_merge_b1.toml`` gives
-SIGNOFF PASS with 29 checks (record "Ninth pass"), with cells added,
-removed, resized and moved all 0, M1 unchanged, equivalence with the B1
-RTL, and setup +12.2 ps and hold +7.1 ps. The spares of that database, by
-``make report-spares-acl_merge VARIANT=b1``:
+On the tenth pass's merge (signed off at A0 on the flow of commit
+08ea02a) the ECO wires 5 gates (4 ``MAJx2`` and the compare cluster's
+``NAND4xp75``), touches 22 nets, routes them in one round with no
+violation and M1 unchanged against A0, and reroutes no other net.
+``signoff/acl_merge_b1.toml`` gives SIGNOFF PASS with 29 checks (recorded,
+record "Eleventh pass"), with cells added, removed, resized and moved all
+0, V0 and M1 unchanged, equivalence with the B1 RTL, setup +20.0 ps and
+hold +6.8 ps. Three of the compare cluster's majority gates are passed
+over because two of their pins' A0 vias share an M2 track less than 90 nm
+apart, so the majority gates of trees 1 to 3 come from the general
+clusters. The spares of that database, by ``make report-spares-acl_merge
+VARIANT=b1``:
 
 =======================  =====  ====  ====  ==========  ==========
 Master                   Kind   Used  Left  Used (um2)  Left (um2)
@@ -271,7 +276,15 @@ other masters            both   0     180   0.000       21.461
 all                      both   5     196   0.729       23.561
 =======================  =====  ====  ====  ==========  ==========
 
-The left spares are 2.96% of the merge's 796.3 um2 of standard cells.
+The left spares are 2.89% of the merge's 814.8 um2 of standard cells.
+
+Each routing round is a session of its own. A second ``detailed_route`` in
+one session keeps the router's own copy of the design, with the first
+call's V1 blockages and its fixed mark on every net fixed then, so a spare
+replaced after a first round left its chain and tie nets without wires. In
+the tenth pass this cost the merge's B1 23 A0 vias. A round that leaves a
+violation on a touched net now names the spare nearest it and starts again
+from A0 in a new session without that spare, up to three rounds.
 
 On the tree engine's run ``t2`` of the tenth pass, routed clean, the ECO
 wires 6 gates (4 ``MAJx2``, an ``OR2x2`` and a ``NOR3x1``), so the
@@ -295,25 +308,18 @@ all                      both   6     554   0.773       67.053
 
 The left spares are 3.11% of the tree's 2,157.1 um2 of standard cells.
 
-On the merge of the tenth pass the same script did not finish: its
-routing left a cut short on the any-class net in each of its three rounds,
-replacing the nearest majority gates did not clear it, and the last round
-ended with 1 violation, 3 unrouted nets and 23 M1 changes, so no database
-was written. The merge's B1 result above stands for the eighth pass's
-``m9`` only.
-
 The top's script (``eco/b1_plaster_acl.tcl``) sets the no-match flag with
 4 spares, a ``NOR2x1`` and an ``AO21x1`` before each of the two bit-2
 flops of the status word and its transfer register. Its wiring was proved
 equivalent to the B1 RTL by the sign-off command's equivalence check on
 the placed top. It has not run on the routed top, because the top's B1
-reads the partitions' B1 views and the merge has none.
+reads the partitions' B1 views, which were not all written on one pass.
 
 Not yet done
 ------------
 
 - B1 timing at the tree engine (the leaf select's spares are too far from
-  the registers they read) and a clean B1 route of the merge.
+  the registers they read).
 - The top's B1 database and sign-off.
 - The B1 hand-off views.
 

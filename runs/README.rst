@@ -1156,6 +1156,39 @@ named. The DRC column counts the sign-off deck's judged markers.
      - 0
      - 206,959 um2 die, 32,434 cells
      - Tenth pass: level-2 memory, clock splits and scan chain ends
+   * - 2026-12-24
+     - acl_tree
+     - t4 (from t2's clock tree)
+     - global route repair with a 20% slew margin; detailed route stopped at 5 violations at the cap of 24, mend failed (DRT-1231); dropped
+     - +5.2 (global route)
+     - 0
+     - +6.7
+     - 0
+     - not run
+     - 134 buffers added
+     - Eleventh pass: slew margins, the top on routed views, clock swaps
+   * - 2026-12-24
+     - acl_merge
+     - b1 on the tenth pass's merge
+     - B1 ECO routed in one round, 0 M1 changes; sign-off SIGNOFF PASS (recorded)
+     - +20.0
+     - 0
+     - +6.8
+     - not run
+     - 0
+     - 5 spares wired
+     - Eleventh pass: slew margins, the top on routed views, clock swaps
+   * - 2026-12-24
+     - plaster_acl
+     - base, 0906567
+     - built on t2's routed views, routed clean in 15 iterations, clock ECO and swap-only timing ECO; sign-off SIGNOFF FAIL (recorded): stale clocks row, open slack (hold), electrical, levels
+     - +30.2
+     - 0
+     - -17.6
+     - 0
+     - 0
+     - 206,960 um2 die
+     - Eleventh pass: slew margins, the top on routed views, clock swaps
 
 Tree engine global route
 ------------------------

@@ -20,7 +20,18 @@ acl_merge_b1,bench_cycles,189386
 acl_merge_b1,bench_lookups_per_kcycle,1000
 acl_merge_b1,bench_traffic_end_ns,187465
 acl_merge_b1,bench_traffic_start_ns,175161
+acl_merge_b1,cell_area_um2,839.793
+acl_merge_b1,core_area_um2,6701.67
+acl_merge_b1,die_area_um2,7468.69
+acl_merge_b1,excepted_endpoints,0
+acl_merge_b1,exceptions,1
+acl_merge_b1,hold_slack_ns,0.006838
+acl_merge_b1,period_ns,1
+acl_merge_b1,power_mw,39.9884
+acl_merge_b1,setup_slack_ns,0.020049
 acl_merge_b1,synth_cells,3268
+acl_merge_b1,timed_endpoints,6477
+acl_merge_b1,wire_length_um,59881.1
 acl_tree,bench_cycles,189386
 acl_tree,bench_lookups_per_kcycle,1000
 acl_tree,bench_traffic_end_ns,187465
@@ -58,16 +69,16 @@ plaster_acl,bench_cycles,189386
 plaster_acl,bench_lookups_per_kcycle,1000
 plaster_acl,bench_traffic_end_ns,187465
 plaster_acl,bench_traffic_start_ns,175161
-plaster_acl,cell_area_um2,4506.82
+plaster_acl,cell_area_um2,4580.86
 plaster_acl,core_area_um2,202749
 plaster_acl,die_area_um2,206959
 plaster_acl,excepted_endpoints,1036
 plaster_acl,exceptions,8
-plaster_acl,hold_slack_ns,-0.016839
+plaster_acl,hold_slack_ns,-0.017586
 plaster_acl,max_delays_ns,1
 plaster_acl,period_ns,1
-plaster_acl,power_mw,75.043
-plaster_acl,setup_slack_ns,-0.079018
+plaster_acl,power_mw,214.31
+plaster_acl,setup_slack_ns,0.030221
 plaster_acl,synth_cells,20597
 plaster_acl,timed_endpoints,18080
-plaster_acl,wire_length_um,949382
+plaster_acl,wire_length_um,941353
