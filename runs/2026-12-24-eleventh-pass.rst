@@ -188,7 +188,8 @@ port registers is 528.1 ps (clk) and 358.5 ps (hclk) against 300 ps,
 because the clock ECO moves the port registers towards the mean of every
 register, which the gated profile registers hold late. The IR sum passes
 (VDD 2.01%, VSS 2.03% of 0.7 V, worst paths through the merge and the
-tree). Scan shift passes through all 13 chains.
+tree). Scan shift passes through all 13 chains. Picture of the route:
+``runs/plaster_acl-route.png``.
 
 Flat timing
 -----------
@@ -213,9 +214,10 @@ On this pass's top (with the tenth pass's tree and merge)::
    func   SS   setup +7.1 ps     hold -14.2 ps
    func   FF   setup +160.7 ps   hold -23.1 ps
    shift  SS   setup +384.8 ps   hold -14.2 ps
+   shift  FF   setup +614.7 ps   hold -23.1 ps
 
 The scan input path passes now that its buffer is at its pin. Every hold
-miss is the lookup bus into ``u_tree1``. FLAT_SHIFT_FF
+miss is the lookup bus into ``u_tree1``.
 
 Not run in this pass
 --------------------
