@@ -222,7 +222,11 @@ miss is the lookup bus into ``u_tree1``.
 Not run in this pass
 --------------------
 
-``make signoff`` as one run, ``make views``, the top's B1 (its no-match
+CI (``.ci/run`` with an empty home folder, in a clean checkout of commit
+0906567) passed 14 of 14 checks in 18 min 9 s; the later commits change
+only documents and the picture.
+
+Not run: ``make signoff`` as one run, ``make views``, the top's B1 (its no-match
 ECO on the routed top and the top's B1 sign-off) and a new tree B1
 sign-off (the tree is still ``t2``, and its B1 route with the new library
 is unchanged, 6 gates and no M1 change). The tree's spare check still
