@@ -40,6 +40,7 @@ help:
 	@echo "  droute-BLOCK                              detailed routing and fill from the global routes"
 	@echo "  mend-BLOCK                                route the nets around the last router violations again"
 	@echo "  eco-BLOCK                                 timing ECO on the routed database (stopped after ECO_TIMEOUT)"
+	@echo "  slew-eco-BLOCK                            last slew misses' drivers sized up on the routed database"
 	@echo "  clock-eco-plaster_acl                     the top's clock taps balanced again on the routed database"
 	@echo "  signoff                                   every level from a clean work folder to GDS, then sign-off"
 	@echo "  abstracts                                 abstracts of both partitions for the top"
@@ -132,6 +133,13 @@ clock-eco-plaster_acl:
 ECO_TIMEOUT ?= 30m
 $(addprefix eco-,$(BLOCKS)): eco-%:
 	timeout $(ECO_TIMEOUT) $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco
+	$(call orfs,$*) do-6_report do-gds
+
+# Size up the drivers of the last nets over the slew limit, where the row
+# has room beside them, and route only their moved pins again
+.PHONY: $(addprefix slew-eco-,$(BLOCKS))
+$(addprefix slew-eco-,$(BLOCKS)): slew-eco-%:
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/lib/slew_eco.tcl RUN_LOG_NAME_STEM=6_slew_eco
 	$(call orfs,$*) do-6_report do-gds
 
 # The top reads these abstracts. Each corner is written in a session of its

@@ -56,6 +56,7 @@ partition() {
   local block_threads=$2
   step final-$block make --no-print-directory final-$block WORK="$work" THREADS="$block_threads" || return
   step eco-$block make --no-print-directory eco-$block WORK="$work" THREADS="$block_threads"
+  step slew-eco-$block make --no-print-directory slew-eco-$block WORK="$work" THREADS="$block_threads"
   step views-$block make --no-print-directory abstract-$block VIEW_STAGE=6_final WORK="$work" THREADS=4 || return
   step signoff-$block signoff run signoff/$block.toml -D flow="$work" -j 4 --record
 }
@@ -117,7 +118,7 @@ for status in "$out"/*.status; do
     tail -n 8 "$out/$name.log" | sed 's/^/      /'
   fi
 done
-expected=34
+expected=36
 if [ $((passed + failed)) -ne $expected ]; then
   echo "FAIL  $((passed + failed)) steps reported a status, $expected were expected"
   failed=$((failed + 1))

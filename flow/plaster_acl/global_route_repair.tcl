@@ -17,15 +17,30 @@ report_tns
 # Keep 20% of the slew limit in hand: sign-off's extraction read 201 pins
 # over the limit on the tenth pass's routed top, where this repair had left
 # 14.
-set ::env(SLEW_MARGIN) 20
+# Split nets longer than 120 um as well. The eleventh pass's top routed a
+# 240 um net from a BUFx16f along M2 at the south edge, 0.54 ns at sign-off,
+# where this stage had estimated it under the limit.
 global_route -start_incremental
-repair_design_helper
-unset ::env(SLEW_MARGIN)
+repair_design -verbose -slew_margin 20 -max_wire_length 120
 detailed_placement
 global_route -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_second_repair_design.rpt
 estimate_parasitics -global_routing
 report_electrical "After the second design repair"
+
+# Add hold margin at the partitions and the input registers
+# The routed and extracted top read 28 ps less hold slack than this stage on
+# the lookup bus into the trees (eleventh pass: -17.6 ps at FF at sign-off)
+# and 11 ps less from body_in to its first registers. The clock's own 8 ps
+# are included, since a pin's uncertainty replaces the clock's.
+set partition_clock_pins [get_pins {u_tree*/clk u_merge/clk}]
+set input_ports [get_ports {hdr_* body_in*}]
+set input_register_pins [get_fanout -from $input_ports -endpoints_only -flat]
+set input_registers [get_cells -of_objects $input_register_pins]
+set input_clock_pins [get_pins -of_objects $input_registers -filter "is_clock"]
+puts "Hold margin: [llength $partition_clock_pins] partition clock pins, [llength $input_clock_pins] input register clock pins"
+set_clock_uncertainty -hold 23 $input_clock_pins
+set_clock_uncertainty -hold 38 $partition_clock_pins
 
 # Repair setup and hold again on the new buffers
 global_route -start_incremental
@@ -33,6 +48,8 @@ repair_timing_helper
 detailed_placement
 global_route -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_second_repair_timing.rpt
+unset_clock_uncertainty -hold $partition_clock_pins
+unset_clock_uncertainty -hold $input_clock_pins
 estimate_parasitics -global_routing
 report_electrical "After the second timing repair"
 report_worst_slack -max
