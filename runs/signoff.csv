@@ -36,7 +36,7 @@ acl_tree,bench_cycles,189386
 acl_tree,bench_lookups_per_kcycle,1000
 acl_tree,bench_traffic_end_ns,187465
 acl_tree,bench_traffic_start_ns,175161
-acl_tree,cell_area_um2,2226.89
+acl_tree,cell_area_um2,2226.92
 acl_tree,core_area_um2,26957.8
 acl_tree,die_area_um2,28478.8
 acl_tree,excepted_endpoints,1045
