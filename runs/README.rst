@@ -1189,6 +1189,39 @@ named. The DRC column counts the sign-off deck's judged markers.
      - 0
      - 206,960 um2 die
      - Eleventh pass: slew margins, the top on routed views, clock swaps
+   * - 2026-12-24
+     - acl_tree
+     - t5 (t2 with the slew ECO), 0e42106
+     - slew ECO on t2's routed database: 2 drivers sized up, 5 nets routed again, 0 violations; sign-off SIGNOFF PASS (recorded, 28 checks)
+     - +3.2
+     - 0
+     - +1.4
+     - 0 (t2)
+     - 0
+     - 28,479 um2 die
+     - Twelfth pass: slew ECO on the tree, hold and wire margins at the top
+   * - 2026-12-24
+     - acl_tree
+     - t5 B1
+     - B1 ECO on t5 (6 spares, M1 unchanged, routed clean in one round), sign-off acl_tree_b1 SIGNOFF FAIL (recorded): slack, electrical
+     - -164.2
+     - not read
+     - +1.4
+     - not run
+     - 0
+     - 6 spares wired
+     - Twelfth pass: slew ECO on the tree, hold and wire margins at the top
+   * - 2026-12-24
+     - plaster_acl
+     - base, 0e42106
+     - from the eleventh pass's clock tree stage with the new second repair (120 um wire limit, hold margins at the partitions and input registers), routed clean in 14 iterations, finished on t5's views, clock ECO and swap-only timing ECO; sign-off SIGNOFF FAIL (recorded): stale levels row, open slack (hold), electrical
+     - +30.2
+     - 0
+     - -6.2
+     - 0
+     - 0
+     - 206,959 um2 die, 34,386 cells
+     - Twelfth pass: slew ECO on the tree, hold and wire margins at the top
 
 Tree engine global route
 ------------------------

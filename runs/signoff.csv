@@ -53,7 +53,7 @@ acl_tree_b1,bench_cycles,189386
 acl_tree_b1,bench_lookups_per_kcycle,1000
 acl_tree_b1,bench_traffic_end_ns,187465
 acl_tree_b1,bench_traffic_start_ns,175161
-acl_tree_b1,cell_area_um2,2226.89
+acl_tree_b1,cell_area_um2,2226.92
 acl_tree_b1,core_area_um2,26957.8
 acl_tree_b1,die_area_um2,28478.8
 acl_tree_b1,excepted_endpoints,1024
@@ -61,24 +61,24 @@ acl_tree_b1,exceptions,2
 acl_tree_b1,hold_slack_ns,0.001442
 acl_tree_b1,period_ns,1
 acl_tree_b1,power_mw,34.6172
-acl_tree_b1,setup_slack_ns,-0.163753
+acl_tree_b1,setup_slack_ns,-0.164228
 acl_tree_b1,synth_cells,11632
 acl_tree_b1,timed_endpoints,14214
-acl_tree_b1,wire_length_um,234107
+acl_tree_b1,wire_length_um,234110
 plaster_acl,bench_cycles,189386
 plaster_acl,bench_lookups_per_kcycle,1000
 plaster_acl,bench_traffic_end_ns,187465
 plaster_acl,bench_traffic_start_ns,175161
-plaster_acl,cell_area_um2,4580.86
+plaster_acl,cell_area_um2,4920.43
 plaster_acl,core_area_um2,202749
 plaster_acl,die_area_um2,206959
 plaster_acl,excepted_endpoints,1036
 plaster_acl,exceptions,8
-plaster_acl,hold_slack_ns,-0.017586
+plaster_acl,hold_slack_ns,-0.006226
 plaster_acl,max_delays_ns,1
 plaster_acl,period_ns,1
-plaster_acl,power_mw,214.31
-plaster_acl,setup_slack_ns,0.030221
+plaster_acl,power_mw,215.502
+plaster_acl,setup_slack_ns,0.030153
 plaster_acl,synth_cells,20597
 plaster_acl,timed_endpoints,18080
-plaster_acl,wire_length_um,941353
+plaster_acl,wire_length_um,947976

@@ -15,47 +15,51 @@ counters. It is built in the ASAP7 kit as three hardened levels: the top
 
 The design is **not signed off**. No `make signoff` has run since the
 fourth pass (record "Fourth full pass", commit 39f0723, resumed at
-1460862). The fifth to eleventh passes were run by stages with the same
+1460862). The fifth to twelfth passes were run by stages with the same
 make targets. The latest state (records "Tenth pass: level-2 memory, clock
-splits and scan chain ends" and "Eleventh pass: slew margins, the top on
-routed views, clock swaps"):
+splits and scan chain ends" and "Twelfth pass: slew ECO on the tree, hold
+and wire margins at the top"):
 
 - `acl_merge`: **SIGNOFF PASS** (28 checks, recorded), tenth pass, flow of
   commit 08ea02a: setup +16.0 ps, hold +6.8 ps, port register skew 17.1 ps,
   clock pin slew 46.7 ps at TT, static drop 0.86%. Own checks pass: scan
   shift through both chains, spares (2.98% of cell area), B1 hooks with a
   compare stage reserve of 263.7 ps, SLVT share 10.2%, outline 1.90.
-- `acl_tree`: **SIGNOFF OPEN** (recorded), tenth pass run `t2`, flow of
-  commit cf426e4 with the timing ECO of commit cdcc9f8. 27 checks pass and
-  electrical stays open: 2 pins over the 320 ps slew limit at SS (336.7
-  and 323.8 ps), on two long nets whose drivers are already SLVT. Setup
-  +3.2 ps, hold +1.4 ps, port register skew 26.7 ps, clock pin slew 55.6
-  ps at TT, static drop 0.87%, die 28,479 um2. Own checks: B1 reserve at
-  the leaf select 210.5 ps, scan shift, SLVT share 11.9%, outline 1.95 and
-  starting utilization 51.8% pass; spares fail on one inverter (3 of the
-  4 INVx2 asked for lie within 10 um of the leaf select). A slew margin on
-  the global route repair (eleventh pass trial `t4`) did not route clean
-  and was dropped.
-- `plaster_acl`: eleventh pass, flow of commit 0906567, built from
-  synthesis on `t2`'s routed views, routed clean in 15 iterations, then
-  the clock ECO (commit b677d12) and the swap-only timing ECO. Sign-off
-  (recorded) gives SIGNOFF FAIL with 25 checks passing; the one failed
-  item is the pending clocks row, which now passes and is removed. Setup
-  passes (+30.2 ps) and port register skew passes (40.0 ps at SS, 0 of
-  1,587 over); open are hold -17.6 ps at FF on the lookup bus into
-  `u_tree1` (62 endpoints), 20 pins over the slew limit at SS (worst
-  0.54 ns), and levels, since the tree's run is OPEN. Own checks: scan
-  shift through all 13 chains, spares and B1 hooks pass; SLVT share 17.4%,
-  outline 2.17 and channels 10.8 um pass; clock insertion at the port
-  registers 528.1 ps (clk) and 358.5 ps (hclk) against 300 ps; the IR sum
-  passes (VDD 2.01%, VSS 2.03%); flat timing fails on hold only (func SS
-  setup +7.1 ps, hold -14.2 ps at SS and -23.1 ps at FF, on the lookup
-  bus).
+- `acl_tree`: **SIGNOFF PASS** (28 checks, recorded), twelfth pass run
+  `t5`: the tenth pass's run `t2` (flow of commit cf426e4, timing ECO of
+  commit cdcc9f8) with the slew ECO of commit 0e42106, which sized up the
+  drivers of its last two slew pins and routed their five nets again with
+  0 violations. Worst slew 319.5 ps against 320 ps, setup +3.2 ps, hold
+  +1.4 ps, clock pin slew 55.6 ps at TT, static drop 0.87%, die 28,479
+  um2. Own checks: B1 reserve at the leaf select 210.5 ps, scan shift,
+  SLVT share 11.9%, outline 1.95 and starting utilization 51.8% pass;
+  spares fail on one inverter (3 of the 4 INVx2 asked for lie within 10 um
+  of the leaf select's logic, which moved about 9 um after the cluster was
+  placed).
+- `plaster_acl`: twelfth pass, flow of commit 0e42106 from the eleventh
+  pass's clock tree stage: the second repair after global routing splits
+  nets over 120 um and repairs hold with extra margin at the partitions
+  and the input registers. Routed clean in 14 iterations, finished on
+  `t5`'s views, then the clock ECO and the swap-only timing ECO. Sign-off
+  (recorded) gives SIGNOFF FAIL with 26 checks passing; the one failed
+  item is the pending levels row, which now passes and is removed. Setup
+  passes (+30.2 ps), port register skew passes (41.6 ps at SS, 0 of
+  1,587 over), levels pass; open are hold
+  -6.2 ps at FF on 4 endpoints (two spare flop scan links and
+  `lookup_data[100]` into `u_tree0` and `u_tree1`, 8.7 ps in all; the
+  eleventh pass had -17.6 ps on 62) and 27 pins over the slew limit at SS
+  (worst 0.405 ns), in the key crossbar on nets driven by header
+  registers. Own checks: scan shift through all 13 chains, spares and B1
+  hooks pass; SLVT share 16.9%, outline 2.17 and channels 10.8 um pass;
+  clock insertion at the port registers 528.0 ps (clk) and 351.7 ps (hclk)
+  against 300 ps; the IR sum passes (VDD 2.01%, VSS 2.03%); flat timing
+  passes setup and fails hold by 6.2 ps at FF, the top's own miss.
 - B1: the merge's ECO on the tenth pass's merge wires 5 gates with M1
   unchanged and gives **SIGNOFF PASS** (`acl_merge_b1`, 29 checks,
-  recorded, setup +20.0 ps). The tree's ECO on `t2` wires 6 gates with M1
-  unchanged and proves equivalent, but its sign-off (tenth pass, recorded)
-  fails setup by 163.8 ps at SS on the leaf select and 8 slew pins,
+  recorded, setup +20.0 ps). The tree's ECO on `t5` wires 6 gates with M1
+  unchanged and proves equivalent, but its sign-off (twelfth pass,
+  recorded) fails setup by 164.2 ps at SS on the leaf select and 6 slew
+  pins,
   because the spares beside the leaf select sit up to about 130 um from
   the slots' match and class registers. The top's no-match ECO (4 gates,
   proved equivalent on the placed top only) was not run on the routed top.
@@ -77,7 +81,12 @@ and the top on the flow of commit cbf5f5d, placed on the tree's clock-tree
 views and finished on its routed views. "Pass 11" is the eleventh pass
 (record "Eleventh pass: slew margins, the top on routed views, clock
 swaps"): the top on the flow of commit 0906567, built on `t2`'s routed
-views, with the clock ECO of commit b677d12 and the swap-only timing ECO. Earlier figures name their pass
+views, with the clock ECO of commit b677d12 and the swap-only timing ECO.
+"Pass 12" is the twelfth pass (record "Twelfth pass: slew ECO on the tree,
+hold and wire margins at the top"): the tree engine as run `t5`, which is
+`t2` with the slew ECO of commit 0e42106, and the top on the flow of that
+commit from the eleventh pass's clock tree stage, finished, clock ECO and
+swap-only timing ECO on `t5`'s views. Earlier figures name their pass
 and record. Timing is at the slow corner (SS) with 5% OCV derates and the
 setup uncertainty, from the sign-off command unless the row says
 otherwise. It rests on the typical-only SRAM views, derated by 10%, so
@@ -87,23 +96,23 @@ these figures are estimates.
 |---|---|---|---|
 | Lookup rate | 1.0 G lookups/s | 1000 results per 1000 cycles | bench `+test=workload` |
 | Latency, header to result | at most 20 cycles, fixed | 17, checked on every result | every bench run |
-| Core clock at SS, routed | 1.0 ns | merge +16.0 ps, tree +3.2 ps (pass 10); top +30.2 ps (pass 11) | sign-off |
-| Hold, routed | 8 ps uncertainty | merge +6.8 ps, tree +1.4 ps at FF (pass 10); top -17.6 ps at FF, lookup bus into u_tree1, 62 endpoints (pass 11) | sign-off |
-| Port register skew | 50 ps | merge 17.1 ps, tree 26.7 ps (pass 10); top 40.0 ps (pass 11, after the clock ECO) | sign-off |
-| Clock pin slew at TT | 60 ps | merge 46.7 ps, tree 55.6 ps (pass 10); top 46.2 ps (pass 11) | sign-off |
-| Slew at SS | 320 ps | merge none over, tree 2 pins over (336.7 ps, pass 10); top 20 pins over, worst 0.54 ns (pass 11) | sign-off |
+| Core clock at SS, routed | 1.0 ns | merge +16.0 ps (pass 10), tree +3.2 ps (pass 12, t5); top +30.2 ps (pass 12) | sign-off |
+| Hold, routed | 8 ps uncertainty | merge +6.8 ps (pass 10), tree +1.4 ps at FF (pass 12, t5); top -6.2 ps at FF, 4 endpoints, spare flop scan links and the lookup bus (pass 12) | sign-off |
+| Port register skew | 50 ps | merge 17.1 ps, tree 26.7 ps (pass 10); top 41.6 ps (pass 12, after the clock ECO) | sign-off |
+| Clock pin slew at TT | 60 ps | merge 46.7 ps (pass 10), tree 55.6 ps (pass 12, t5); top 46.1 ps (pass 12) | sign-off |
+| Slew at SS | 320 ps | merge none over (pass 10), tree none over, worst 319.5 ps (pass 12, run t5); top 27 pins over, worst 0.405 ns, in the key crossbar (pass 12) | sign-off |
 | Reserve on leaf select and merge compare | 200 ps | merge 263.7 ps, tree 210.5 ps (pass 10) | own check, routed |
-| SLVT share per level | at most 28% | merge 10.2%, tree 11.9% (pass 10); top 17.4% (pass 11) | own check, routed |
+| SLVT share per level | at most 28% | merge 10.2%, tree 11.9% (pass 12, t5); top 16.9% (pass 12) | own check, routed |
 | Starting utilization | 52% tree, 46% merge | tree 51.8%, merge 45.7% (pass 10) | own check |
 | Outline | die at most 29,000, 7,600 and 207,000 um2; about 2:1 | tree 28,479 um2, 1.95; merge 7,468.7 um2, 1.90 (pass 10); top 206,959 um2, 2.17, channels 10.8 um (pass 11) | sign-off, own check |
-| Clock insertion at the top's port registers | 300 ps | clk 528.1 ps, hclk 358.5 ps (pass 11, after the clock ECO) | own check |
-| Global route | no overflow | tree 0, merge 0 (pass 10), top 0 (pass 11) | flow |
-| Detailed route, DRC and LVS | no violation | tree: 0 router violations in 21 iterations, DRC and LVS clean; merge: 0, DRC and LVS clean; top: 0 router violations in 15 iterations, DRC and LVS clean (pass 11) | sign-off, router |
-| Spares | 2% of cell area, within 30 um | merge 2.98%, tree 3.14% (pass 10); tree check fails in pass 10 on one inverter beside the leaf select; merge (pass 10) and top (pass 11) checks pass | own check, routed |
+| Clock insertion at the top's port registers | 300 ps | clk 528.0 ps, hclk 351.7 ps (pass 12, after the clock ECO) | own check |
+| Global route | no overflow | tree 0, merge 0 (pass 10), top 0 (pass 12) | flow |
+| Detailed route, DRC and LVS | no violation | tree: 0 router violations in 21 iterations, DRC and LVS clean; merge: 0, DRC and LVS clean; tree slew ECO: 0 (pass 12, t5); top: 0 router violations in 14 iterations, DRC and LVS clean (pass 12) | sign-off, router |
+| Spares | 2% of cell area, within 30 um | merge 2.98%, tree 3.14% (pass 10); tree check fails on one inverter beside the leaf select (passes 10 and 12); merge (pass 10) and top (pass 12) checks pass | own check, routed |
 | Mutants caught (all, control) | 85%, 70% | tree 29 of 30, 18 of 20; merge 30 of 30, 19 of 20 (pass 10); top 28 of 30, 18 of 20 (pass 10) | sign-off |
 | Line and branch coverage | 90% | tree 100%, 100%; merge 100%, 100% (pass 10); top 99.8%, 99.5% (pass 10) | sign-off |
-| Static IR drop | 3% in all, 1.5% per level | merge 0.86%, tree 0.87% (pass 10); top 1.16% (pass 11); sum over the levels VDD 2.01%, VSS 2.03% (pass 11, scripts/ir_sum.py) | sign-off, own check |
-| B1, deny override and no-match flag | 30 gates each, metal only | merge 5 gates, tree 6 (29 counting copies), top 4 (scripts); merge B1 SIGNOFF PASS on pass 10's merge (pass 11); the tree's B1 on t2 is routed with M1 unchanged and proved equivalent but misses setup by 163.8 ps (pass 10); no top B1 database | sign-off |
+| Static IR drop | 3% in all, 1.5% per level | merge 0.86%, tree 0.87% (pass 10); top 1.16% (pass 12); sum over the levels VDD 2.01%, VSS 2.03% (pass 12, scripts/ir_sum.py) | sign-off, own check |
+| B1, deny override and no-match flag | 30 gates each, metal only | merge 5 gates, tree 6 (29 counting copies), top 4 (scripts); merge B1 SIGNOFF PASS on pass 10's merge (pass 11); the tree's B1 on t5 is routed with M1 unchanged and proved equivalent but misses setup by 164.2 ps and slew on 6 pins (pass 12); no top B1 database | sign-off |
 
 ## Layout of the repository
 
