@@ -135,3 +135,20 @@ timing (``scripts/flat_timing.tcl`` on the sign-off runs of this pass's top
 and tree and the tenth pass's merge) gives func SS setup +10.2 ps and hold
 +14.8 ps, func FF hold -6.2 ps, shift SS setup +376.9 ps, shift FF hold
 -6.2 ps: the top's own spare flop miss.
+
+B1 on the new tree
+------------------
+
+The tree's B1 ECO (``scripts/b1.sh acl_tree``) ran again on ``t5``. It
+wires the same 6 spares, routes in one round with 0 violations, 0 other
+nets rerouted and 0 M1 changes against A0, and its sign-off
+(``acl_tree_b1``, recorded) fails as on ``t2``::
+
+   FAIL  slack        35 of 36 items passed, 647 s
+         fail setup/func/SS: -0.16423 ns (at least 0), slot[1].u_slot/class_10$_SDFF_PP0_/QN to action_11[0]$_SDFF_PP0_/D; 20 of 5903 endpoints miss, by 2.747 ns in all
+   FAIL  electrical   11 of 13 items passed, 645 s
+         fail slew/func/SS: 6 pins over; worst spare_beside_majx2_2/A 0.4291 ns (at most 0.32), slot[1].u_slot/_0940_/Y 0.3953 ns (at most 0.32)
+
+The slots' class registers stand far from the spares beside the leaf
+select, and their output inverters (INVx1) carry the new branch. This
+pass did not change that.

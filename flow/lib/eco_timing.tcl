@@ -92,6 +92,108 @@ if {[info exists ::env(ECO_SWAP_ONLY)] && $::env(ECO_SWAP_ONLY)} {
     report_worst_slack -max
     report_worst_slack -min
     report_tns
+
+    # Swap cells on the last hold misses at the fast corner to a slower
+    # threshold voltage. The twelfth pass's top signed off with 4 hold
+    # endpoints short by up to 6.2 ps, where no buffer can be added without
+    # routing again. Endpoints within the hold margin are taken, since the
+    # flow's extraction reads hold a few ps better than sign-off's. A swap is
+    # kept only if the endpoint's hold improves, every path through the cell
+    # keeps the setup margin and no new slew miss appears. Registers are left
+    # as they are: after a register's swap in the same session the timing
+    # graph read setup 1.7 ns worse on the twelfth pass's top.
+    proc slower_master {master} {
+        foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+            if {[string match *$from $master]} {
+                set name [string range $master 0 end-[string length $from]]$to
+                if {[[ord::get_db] findMaster $name] ne "NULL"} {
+                    return $name
+                }
+            }
+        }
+        return ""
+    }
+    set setup_floor [expr {$::env(SETUP_SLACK_MARGIN)}]
+    set hold_floor [expr {$::env(HOLD_SLACK_MARGIN)}]
+    set hold_swaps 0
+    set clock_sources {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_sources [get_full_name $source]
+        }
+    }
+    # Take one endpoint a round, since a swap leaves the paths found before
+    # it stale (an assertion in the timing graph on the twelfth pass's top)
+    set tried [dict create]
+    for {set round 1} {$round <= 30} {incr round} {
+        set endpoint_pin ""
+        set candidates {}
+        foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 5000 \
+                -endpoint_path_count 1 -slack_max $hold_floor] {
+            set pin [$path_end pin]
+            if {[get_property $pin is_port] || [dict exists $tried [get_full_name $pin]]} {
+                continue
+            }
+
+            # Take the data path only, from the launching register's output.
+            # The path lists its pins from the endpoint back.
+            set data 0
+            foreach path_pin [lreverse [[$path_end path] pins]] {
+                if {[get_property $path_pin is_port]} {
+                    set data [expr {[get_full_name $path_pin] ni $clock_sources}]
+                    continue
+                }
+                if {[get_property $path_pin direction] ne "output"} {
+                    continue
+                }
+                set inst [sta::sta_to_db_inst [get_cells -of_objects $path_pin]]
+                if {!$data} {
+                    set data [expr {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]}]
+                    continue
+                }
+                lappend candidates $path_pin
+            }
+            set endpoint_pin $pin
+            break
+        }
+        if {$endpoint_pin eq ""} {
+            break
+        }
+        set endpoint [get_full_name $endpoint_pin]
+        dict set tried $endpoint 1
+
+        foreach pin $candidates {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            set master [[$inst getMaster] getName]
+            set slower [slower_master $master]
+            if {$slower eq ""} {
+                continue
+            }
+            set hold_before [get_property $endpoint_pin slack_min]
+            set slew_before [sta::max_slew_violation_count]
+            $inst swapMaster [[ord::get_db] findMaster $slower]
+            set hold_after [get_property $endpoint_pin slack_min]
+            set setup_after [get_property $pin slack_max]
+            if {$hold_after > $hold_before && $setup_after >= $setup_floor
+                && [sta::max_slew_violation_count] <= $slew_before} {
+                incr hold_swaps
+                puts [format "Hold swap: %s %s to %s, hold at %s %.1f to %.1f ps" \
+                    [$inst getName] $master $slower $endpoint $hold_before $hold_after]
+                if {$hold_after >= $hold_floor} {
+                    break
+                }
+            } else {
+                $inst swapMaster [[ord::get_db] findMaster $master]
+            }
+        }
+        puts [format "Hold round %d: %s at %.1f ps" $round $endpoint [get_property $endpoint_pin slack_min]]
+    }
+    puts "After the hold swaps ($hold_swaps):"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    report_check_types -max_slew -violators -corner slow
+
     set routed [odb::dbDatabase_create]
     if {[odb::read_db $routed $::env(RESULTS_DIR)/6_final.odb] eq "NULL"} {
         error "cannot read the routed database again"
