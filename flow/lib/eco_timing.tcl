@@ -100,8 +100,10 @@ if {[info exists ::env(ECO_SWAP_ONLY)] && $::env(ECO_SWAP_ONLY)} {
     # flow's extraction reads hold a few ps better than sign-off's. A swap is
     # kept only if the endpoint's hold improves, every path through the cell
     # keeps the setup margin and no new slew miss appears. Registers are left
-    # as they are: after a register's swap in the same session the timing
-    # graph read setup 1.7 ns worse on the twelfth pass's top.
+    # as they are, since a register's swap once stopped the session on an
+    # assertion in the timing graph. The session's own setup figures after
+    # these swaps are stale: on the twelfth pass's top they read -562.9 ps,
+    # and a fresh session read the written database at -67.9 ps as before.
     proc slower_master {master} {
         foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
             if {[string match *$from $master]} {
