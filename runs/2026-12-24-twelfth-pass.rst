@@ -152,3 +152,52 @@ nets rerouted and 0 M1 changes against A0, and its sign-off
 The slots' class registers stand far from the spares beside the leaf
 select, and their output inverters (INVx1) carry the new branch. This
 pass did not change that.
+
+Top: hold swaps on the routed database
+--------------------------------------
+
+The timing ECO now ends with a hold round (commit 3575ce8, comment in
+commit e475c87): it takes the worst register and partition endpoints
+within the 10 ps hold margin at the fast corner, one a round, and swaps the
+combinational cells of each data path to a slower threshold voltage while
+the endpoint improves, the cell's paths keep 30 ps of setup and no slew
+miss appears. It ran once more on the routed top's ECO output, on a copy,
+and its database was finished and signed off in place of the first::
+
+   Hold swap: wire31336 BUFx4f_ASAP7_75t_L to BUFx4f_ASAP7_75t_R, hold at spare_c37_sdfhx1_11/SI -6.2 to -1.8 ps
+   Hold swap: wire31335 BUFx4f_ASAP7_75t_L to BUFx4f_ASAP7_75t_R, hold at spare_c37_sdfhx1_11/SI -1.8 to 1.3 ps
+   Hold round 2: u_tree1/lookup_data[100] at -1.4 ps
+   Hold round 4: u_tree0/lookup_data[100] at -0.4 ps
+   Threshold voltage swaps made on the routed database: 18
+
+Two trials went before it. The first also swapped clock buffers, because
+the path lists its pins from the endpoint back, and stopped with a
+segmentation fault. The second swapped registers too and stopped on an assertion in the
+timing graph after one; registers are now left out. The session's own
+setup figure after the swaps is stale (-562.9 ps); a fresh session read
+the written database at -67.9 ps at SS, the same as before the swaps (on
+the scan inputs of the partitions, which sign-off times in shift mode).
+The ``lookup_data[100]`` paths found no cell to swap within the guards; a
+swap of their launching register took one of them to +7.5 ps in the
+second trial, but registers are out.
+
+Sign-off of the top after the hold swaps (recorded) gives SIGNOFF OPEN,
+27 checks passing and only pending items open::
+
+   OPEN  slack        34 of 36 items passed, 274 s
+         fail hold/func/FF: -0.001417 ns (at least 0), lookup_data[100]$_DFF_P_/QN to u_tree1/lookup_data[100]; 2 of 6798 endpoints miss, by 0.001825 ns in all
+   OPEN  electrical   9 of 13 items passed, 271 s
+         fail slew/func/SS: 27 pins over; worst place24056/A 0.4048 ns (at most 0.32), _29096_/A 0.4046 ns (at most 0.32)
+
+The own checks of the top (scan shift, spares, B1 hooks, targets, IR sum)
+and flat timing ran on the database before the hold swaps, which changed
+the threshold voltage of 18 cells and nothing else. They were not run
+again.
+
+Not checked
+-----------
+
+No ``make signoff`` ran. The top's swap-only ECO ran twice on this pass's
+routed top (the second time with the hold round only, which found no
+setup or slew swap left), where ``make signoff`` runs it once. The hold
+swaps' effect on flat timing was not measured.

@@ -1222,6 +1222,17 @@ named. The DRC column counts the sign-off deck's judged markers.
      - 0
      - 206,959 um2 die, 34,386 cells
      - Twelfth pass: slew ECO on the tree, hold and wire margins at the top
+   * - 2026-12-24
+     - plaster_acl
+     - base, e475c87
+     - the same routed top with the timing ECO's hold swaps (18 swaps), finished again; sign-off SIGNOFF OPEN (recorded): open slack (hold), electrical
+     - +30.2
+     - 0
+     - -1.4
+     - 0
+     - 0
+     - 206,959 um2 die, 34,386 cells
+     - Twelfth pass: slew ECO on the tree, hold and wire margins at the top
 
 Tree engine global route
 ------------------------

@@ -74,10 +74,10 @@ plaster_acl,core_area_um2,202749
 plaster_acl,die_area_um2,206959
 plaster_acl,excepted_endpoints,1036
 plaster_acl,exceptions,8
-plaster_acl,hold_slack_ns,-0.006226
+plaster_acl,hold_slack_ns,-0.001417
 plaster_acl,max_delays_ns,1
 plaster_acl,period_ns,1
-plaster_acl,power_mw,215.502
+plaster_acl,power_mw,215.501
 plaster_acl,setup_slack_ns,0.030153
 plaster_acl,synth_cells,20597
 plaster_acl,timed_endpoints,18080

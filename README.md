@@ -40,20 +40,22 @@ and wire margins at the top"):
   pass's clock tree stage: the second repair after global routing splits
   nets over 120 um and repairs hold with extra margin at the partitions
   and the input registers. Routed clean in 14 iterations, finished on
-  `t5`'s views, then the clock ECO and the swap-only timing ECO. Sign-off
-  (recorded) gives SIGNOFF FAIL with 26 checks passing; the one failed
-  item is the pending levels row, which now passes and is removed. Setup
+  `t5`'s views, then the clock ECO and the swap-only timing ECO with its
+  hold swaps (commit 3575ce8). Sign-off (recorded) gives **SIGNOFF OPEN**
+  with 27 checks passing and only pending items open. Setup
   passes (+30.2 ps), port register skew passes (41.6 ps at SS, 0 of
   1,587 over), levels pass; open are hold
-  -6.2 ps at FF on 4 endpoints (two spare flop scan links and
-  `lookup_data[100]` into `u_tree0` and `u_tree1`, 8.7 ps in all; the
+  -1.4 ps at FF on 2 endpoints (`lookup_data[100]` into `u_tree0` and
+  `u_tree1`, 1.8 ps in all, after the timing ECO's hold swaps; the
   eleventh pass had -17.6 ps on 62) and 27 pins over the slew limit at SS
   (worst 0.405 ns), in the key crossbar on nets driven by header
-  registers. Own checks: scan shift through all 13 chains, spares and B1
+  registers. Own checks (on the database before the hold swaps, which
+  changed 18 threshold voltages): scan shift through all 13 chains, spares and B1
   hooks pass; SLVT share 16.9%, outline 2.17 and channels 10.8 um pass;
   clock insertion at the port registers 528.0 ps (clk) and 351.7 ps (hclk)
   against 300 ps; the IR sum passes (VDD 2.01%, VSS 2.03%); flat timing
-  passes setup and fails hold by 6.2 ps at FF, the top's own miss.
+  passes setup and fails hold by 6.2 ps at FF on a spare flop scan link,
+  run before the hold swaps, which met that link at sign-off.
 - B1: the merge's ECO on the tenth pass's merge wires 5 gates with M1
   unchanged and gives **SIGNOFF PASS** (`acl_merge_b1`, 29 checks,
   recorded, setup +20.0 ps). The tree's ECO on `t5` wires 6 gates with M1
@@ -86,7 +88,8 @@ views, with the clock ECO of commit b677d12 and the swap-only timing ECO.
 hold and wire margins at the top"): the tree engine as run `t5`, which is
 `t2` with the slew ECO of commit 0e42106, and the top on the flow of that
 commit from the eleventh pass's clock tree stage, finished, clock ECO and
-swap-only timing ECO on `t5`'s views. Earlier figures name their pass
+swap-only timing ECO with its hold swaps on `t5`'s views. Earlier figures
+name their pass
 and record. Timing is at the slow corner (SS) with 5% OCV derates and the
 setup uncertainty, from the sign-off command unless the row says
 otherwise. It rests on the typical-only SRAM views, derated by 10%, so
@@ -97,7 +100,7 @@ these figures are estimates.
 | Lookup rate | 1.0 G lookups/s | 1000 results per 1000 cycles | bench `+test=workload` |
 | Latency, header to result | at most 20 cycles, fixed | 17, checked on every result | every bench run |
 | Core clock at SS, routed | 1.0 ns | merge +16.0 ps (pass 10), tree +3.2 ps (pass 12, t5); top +30.2 ps (pass 12) | sign-off |
-| Hold, routed | 8 ps uncertainty | merge +6.8 ps (pass 10), tree +1.4 ps at FF (pass 12, t5); top -6.2 ps at FF, 4 endpoints, spare flop scan links and the lookup bus (pass 12) | sign-off |
+| Hold, routed | 8 ps uncertainty | merge +6.8 ps (pass 10), tree +1.4 ps at FF (pass 12, t5); top -1.4 ps at FF, 2 endpoints on the lookup bus (pass 12) | sign-off |
 | Port register skew | 50 ps | merge 17.1 ps, tree 26.7 ps (pass 10); top 41.6 ps (pass 12, after the clock ECO) | sign-off |
 | Clock pin slew at TT | 60 ps | merge 46.7 ps (pass 10), tree 55.6 ps (pass 12, t5); top 46.1 ps (pass 12) | sign-off |
 | Slew at SS | 320 ps | merge none over (pass 10), tree none over, worst 319.5 ps (pass 12, run t5); top 27 pins over, worst 0.405 ns, in the key crossbar (pass 12) | sign-off |
