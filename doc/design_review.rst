@@ -7,7 +7,9 @@ concrete cases through it and reported the faults they could show. A second
 reading of the plan found five more cases (S1 to S5), and the first full
 layout pass found two more (F1 and F2). The leaf row address stage, which
 took the latency from 16 to 17, was reviewed in the same way by one reviewer
-given only the requirements and the changed plan (L1 to L9). Each row gives the
+given only the requirements and the changed plan (L1 to L9). A reset-domain
+analysis after the twelfth layout pass found one more case (X1), and the
+reset scheme changed for it was reviewed in the same way (X2 to X7). Each row gives the
 failing case, its severity, the fix now in the design and the test or run
 that covers it. Test names are runs of the system testbench
 (``tb/plaster_acl_tb.sv``, run as ``+test=NAME``) unless a partition bench
@@ -277,3 +279,71 @@ is named.
      - The plan now gives the built structure: every pair in parallel in the
        leaf select, a tournament in the merge.
      - ``priority``
+   * - X1
+     - ``rst_n`` falling inside the setup and hold window of the ``hclk``
+       edge that samples a ``DATA0`` write let the response registers and the
+       write strobe settle apart: a one-cycle ERROR with ``ahb_hreadyout``
+       high, or OKAY writes that were lost. ``hresetn`` did the same to the
+       status copy turn, so part of a clear could be applied.
+     - high
+     - A reset synchroniser's output only resets flops. Every flop that it
+       steers otherwise sees a copy delayed by two more flops of the same
+       clock, in both domains.
+     - ``core_reset``: ``DATA0`` and ``DATA1`` writes with ``rst_n`` falling
+       1 ps before and 1 ps after the sampling edge (fails on the RTL before
+       the fix)
+   * - X2
+     - An AHB reset cleared the command words on its first ``hclk`` edge
+       while the update engine could still take them, so a command could be
+       carried out with cleared or mixed words. A toggle of the status copy
+       reset beside a pending clear word could likewise clear part of the
+       status word.
+     - high
+     - The delayed ``hclk`` copy of ``hresetn`` resets the register file and
+       the ``hclk`` half of every crossing two edges after the ``clk`` half is
+       held, so the words that the ``clk`` domain reads never change under it.
+       The slave stays idle until that copy falls.
+     - ``ahb_reset``: resets right after a command write (full effect or
+       none) and 16 resets across a pending ``STATUS`` clear (applied whole
+       or not at all)
+   * - X3
+     - The plan did not say that the AHB side waits for the core to leave
+       reset, so a transfer could seem to complete with OKAY while the core
+       was still in reset.
+     - high
+     - None needed in the design, which unblocks only once the end of the
+       fanout pipeline has left reset and the ``clk`` half of the crossings
+       is up. The plan now says so.
+     - ``core_reset``: STATUS read at every ``hclk`` edge after the rise and
+       transfers in the first cycle with ``CORE_READY`` 1
+   * - X4
+     - With ``rst_n`` and ``hresetn`` low together, the plan's wording let an
+       AHB reset hold the core reset handshake, so the core reset could be
+       lost or late.
+     - high
+     - None needed in the design, in which neither ``hresetn`` nor its copies
+       touch the core reset handshake. The plan now says so.
+     - Both resets at start-up in every run. No run overlaps them in
+       mid-traffic.
+   * - X5
+     - ``rst_n`` does nothing while ``hclk`` is stopped, because its only
+       synchroniser is clocked by ``hclk``.
+     - medium
+     - None. The interface requires both clocks to run whenever either reset
+       is asserted or released.
+     - The four-state run and every bench run start both clocks before the
+       resets
+   * - X6
+     - A reset pulse narrower than the synchronisers' minimum set pulse may
+       set neither stage.
+     - low
+     - The interface now asks for pulses of at least 100 ps.
+     - Not tested below the 300 ps pulse of ``core_reset``
+   * - X7
+     - The plan did not name the protocol of the status copy crossing, whose
+       toggle, reset on its own, could look like a new copy.
+     - low
+     - The toggle and its clear word are reset on the same edge by the
+       delayed copy, after the ``clk`` half is held. The plan names the
+       crossings' handshakes in section "Clocks, modes and resets".
+     - ``ahb_reset`` and ``status``

@@ -127,7 +127,11 @@ their own ``clk`` pin. Every path between the two clock domains is held to
 rather than cut.
 
 ``rst_n`` and ``hresetn`` are asynchronous and active low at the pins, and
-each is synchronised into both domains inside the top. The reset sequence
+each enters the top only through a two-stage reset synchroniser that is set
+at once and released on the clock. ``rst_n`` is synchronised into the
+``hclk`` domain, and the ``clk`` domain takes the core reset from there as a
+hold through a two-stage synchroniser. ``hresetn`` has a reset synchroniser
+in each domain. The reset sequence
 and its cycle counts are given in "Plaster-ACL interface", section
 "Resets". The ``rst_n`` pin of a partition is synchronous: the top drives it
 from a reset fanout pipeline of equal depth, so that the top and every

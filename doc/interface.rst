@@ -399,7 +399,8 @@ Transfer while ``CORE_READY`` is 0                 ERROR, except ID and STATUS
 Resets
 ------
 
-Each reset input may be asserted at any time, for any width, and the other
+Each reset input may be asserted at any time, for any width of 100 ps or
+more, and the other
 domain keeps running. Both halves of every clock-domain crossing are held in
 reset while either domain is in reset, so no stale handshake survives a
 reset of one side.
@@ -408,13 +409,16 @@ Core reset
 ~~~~~~~~~~
 
 When ``rst_n`` falls, the AHB side first stops accepting transfers to the
-core: from the first rising edge of ``hclk`` after the fall, ``CORE_READY``
-reads 0 and transfers get ERROR as listed above. Only once the ``clk`` side
-has seen that confirmation does the core reset begin, so that no transfer
-completes with OKAY while any core logic is in reset. The core reset reaches
-every register of the lookup path on the same cycle, at most 12 ``clk``
-cycles after ``rst_n`` falls. Until then the core runs normally. A pulse of
-any width, even shorter than a clock period, gives a complete core reset.
+core. Address phases sampled at the first and second rising edges of
+``hclk`` after the fall are taken as before. From the third edge on (the
+fourth, if the fall lies within the setup and hold window of the first
+edge), ``CORE_READY`` reads 0 and transfers get ERROR as listed above. Only
+once the ``clk`` side has seen that confirmation does the core reset begin,
+so that no transfer completes with OKAY while any core logic is in reset.
+The core reset reaches every register of the lookup path on the same cycle,
+at most 17 ``clk`` cycles after ``rst_n`` falls. Until then the core runs
+normally. A pulse of any width from 100 ps up, even shorter than a clock
+period, gives a complete core reset.
 
 The core reset clears:
 
@@ -430,26 +434,33 @@ counter update that was in flight may be lost.
 
 The core leaves reset after ``rst_n`` has risen and the AHB side has
 confirmed that its half of every crossing is in reset. The header port then
-takes headers again, at most 32 ``clk`` cycles after ``rst_n`` rises, and
+takes headers again, at most 37 ``clk`` cycles after ``rst_n`` rises, and
 from that cycle on every header gives a result. ``CORE_READY`` reads 1 at
-most 16 ``hclk`` cycles after ``rst_n`` rises, and only once the core has
+most 18 ``hclk`` cycles after ``rst_n`` rises, and only once the core has
 left reset.
 
 AHB reset
 ~~~~~~~~~
 
-While ``hresetn`` is low the slave ignores transfers, drives
-``ahb_hreadyout`` high, ``ahb_hresp`` OKAY and ``ahb_hrdata`` zero, and
-resets every register of the register file. The ``clk`` half of every
-crossing is reset at the same time, so a command or snapshot that the core
-has not started is discarded, while one already started completes. The
-lookup path, the counters and the core status word are not affected, and
-lookups continue.
+While ``hresetn`` is low the slave ignores transfers and drives
+``ahb_hreadyout`` high, ``ahb_hresp`` OKAY and ``ahb_hrdata`` zero, from the
+moment it falls. The ``clk`` half of every crossing is reset within 4 ``clk``
+cycles of the fall, and only after that, from the third rising edge of
+``hclk``, are the register file and the ``hclk`` half of the crossings
+reset. A command or snapshot that the core has not started is therefore
+discarded, while one already started completes with the words that were
+written for it. A ``STATUS`` clear that has not yet reached the core is
+either applied whole or discarded, never in part. The lookup path, the
+counters and the core status word are not otherwise affected, and lookups
+continue.
 
-The slave leaves reset at the second rising edge of ``hclk`` after
-``hresetn`` rises: the first address phase it takes is the one sampled at
-the third rising edge. ``CORE_READY`` then reads 1 once the ``clk`` half of
-the crossings has left reset, within 8 ``hclk`` cycles.
+The slave leaves reset at the fourth rising edge of ``hclk`` after
+``hresetn`` rises (the fifth, if the rise lies within the recovery window of
+the first edge): the first address phase it takes is the one sampled at the
+next edge. ``CORE_READY`` then reads 1 once the ``clk`` half of the
+crossings has left reset, within 12 ``hclk`` cycles of the rise: a read
+whose address phase is sampled at the 12th rising edge of ``hclk`` after the
+rise, or later, returns 1.
 
 Partition interfaces
 --------------------

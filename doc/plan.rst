@@ -287,15 +287,42 @@ between the domains, and from the reset pins, are held to a maximum delay of
 
 Functional flops have a synchronous reset or none, because no ASAP7 scan flop
 has an asynchronous reset. ``rst_n`` and ``hresetn`` are asynchronous at the
-pins. Each is synchronised into both domains by two-stage synchronisers with
-asynchronous assertion, kept off the scan chains. Both halves of a crossing
-are held in reset while either domain is in reset.
+pins, and each enters the design only through two-stage reset synchronisers
+(``acl_reset_sync``) that are set at once and released on the clock. They
+are kept off the scan chains. The output of a reset synchroniser can change
+at any moment, so it may only reset flops. Where it steers a flop that it
+does not reset, it first passes two more flops of the same clock
+(``acl_sync``), so that every flop that it steers sees one value on one
+edge.
+
+- ``rst_n`` has its reset synchroniser in the ``hclk`` domain. Its delayed
+  copy blocks transfers to the core and sets the hold that starts the core
+  reset. The ``clk`` domain takes that hold through ``acl_sync`` and drives
+  the core reset down the fanout pipeline. The AHB side unblocks only after
+  it has seen the end of that pipeline leave reset and the ``clk`` half of
+  the crossings come up again. Neither ``hresetn`` nor its copies touch this
+  handshake, so a core reset runs whole while the AHB side is in reset.
+- ``hresetn`` has a reset synchroniser in each domain. In the ``hclk``
+  domain its output idles the bus at once. In the ``clk`` domain its delayed
+  copy holds the ``clk`` half of every crossing within 4 ``clk`` cycles.
+  Only then does the delayed ``hclk`` copy, two ``hclk`` edges later, reset
+  the register file and the ``hclk`` half of the crossings, so the words
+  that the ``clk`` domain reads never change under it. The ``clk`` half
+  waits to be released until it has seen that copy fall.
+
+Both halves of a crossing are held in reset while either domain is in reset.
+The command and counter crossings are level handshakes of request and
+acknowledge, and the status copy is a toggle loop whose clear word travels
+with each acknowledge. Both clocks must run while either reset is asserted and released, because
+each reset is a handshake between the domains. A reset pulse must be at
+least 100 ps wide, above the synchronisers' minimum set pulse at the slow
+corner.
 
 The core reset is a closed-loop handshake. When ``rst_n`` falls, the AHB side
 first blocks transfers to the core. The core reset starts once the ``clk``
 side has seen that confirmation, and it ends only after the AHB side has seen
 the core in reset. No transfer can complete with OKAY while the core is in
-reset, and a pulse of any width gives a full reset. A fanout pipeline of equal
+reset, and a pulse of any width from 100 ps up gives a full reset. A fanout pipeline of equal
 depth takes the core reset to the registers of the top and the ``rst_n`` pin
 of each partition, so the lookup path enters and leaves reset on one cycle.
 Cycle counts are given in "Plaster-ACL interface", section "Resets".

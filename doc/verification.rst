@@ -51,14 +51,26 @@ counters       packet and byte counts for every tree, ties and misses, wrap,
 status         ``LOOKUP`` and ``HIT``, clears, STATUS transfers held behind a
                clear, and clears while results arrive
 core_reset     long, short and idle core resets under bus traffic, with a
-               command and a snapshot pending
-ahb_reset      AHB resets during traffic and right after a command write
+               command and a snapshot pending, and ``DATA0`` and ``DATA1``
+               writes with ``rst_n`` falling 1 ps before and 1 ps after the
+               edge that samples them
+ahb_reset      AHB resets during traffic, right after a command write and
+               across a pending ``STATUS`` clear
 priority       the priority set, a changed default action, and a walk of the
                key crossbar through every select value
 errors         decoding, read-back, every ERROR case, ignored transfers and
                bursts
 walk           the walk set, every corner of the node step and rule compare
 =============  =================================================================
+
+RTL simulation has no metastability, so the cases of the interface
+specification in which a reset edge falls inside a setup and hold or
+recovery window (one edge later) are not run. The 4-cycle bound on the
+``clk`` half of the crossings after ``hresetn`` falls and the 100 ps minimum
+reset pulse are not checked either. Because the core reset bound of 17
+cycles equals the latency, the check on results of lookups already in
+flight when ``rst_n`` falls cannot fail; headers taken after the fall and
+``body_out[527]`` carry that bound.
 
 Some checks apply in every run. A ``COMMAND`` write that completes with
 OKAY must have exactly one wait state. No other transfer may wait, except a
@@ -100,13 +112,15 @@ Level   Mutant                                        Change                    
 ======  ============================================  ============================================  ==================
 top     ``acl_byte_select.v:23``, ``group_byte[17]``  bit 1 of key byte 0 is 0 for selects 16 to    caught by priority
         of key byte 0 stuck at 0                      23
-top     ``acl_ahb_slave.v:173``, ``hreset`` inverted  a STATUS write held behind a clear is         caught by status
-        in the logic of ``wait_write``                completed as a read, and its own clear is
+top     ``acl_ahb_slave.v:179``, the slave's reset    a STATUS write held behind a clear is         caught by status
+        inverted in the logic of ``wait_write``       completed as a read, and its own clear is
                                                       lost
 top     ``acl_status.v:47``, ``copy_turn`` stuck at   the status transfer register follows the      not visible
         1 for ``status_transfer``                     live status word on every ``clk`` cycle
-top     ``plaster_acl.v:212``, ``core_reset`` stuck   ``lookup_valid`` is not cleared on the first  not visible
+top     ``plaster_acl.v:208``, ``core_reset`` stuck   ``lookup_valid`` is not cleared on the first  not visible
         at 0 for ``lookup_valid``                     edge of a core reset
+top     ``acl_leaf_slot.v:97``, ``~staging_enable``   the leaf memory's clock gate also opens on    caught by the
+        stuck at 1 in the leaf memory gate enable     cycles that load the staging register         staging proof
 top     ``acl_counter_bank.v:118``, ``access`` stuck  counter bank 3 is read on cycles with no      not visible
         at 1 in the bank 3 read enable                access
 tree    ``acl_tree.v:44``, ``command_here`` stuck at  the stage-3 data register loads on every      gone with the gate

@@ -3,6 +3,7 @@
 module acl_ahb_slave (
   input              hclk,
   input              hreset,
+  input              hreset_s,
   input              link_hold_h,
   input              ahb_hsel,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -168,9 +169,14 @@ module acl_ahb_slave (
 
   wire command_kind_bad = ahb_hwdata[3:0] >= 4'd9;
 
+  // Hold the bus side from the AHB reset's first edge until its delayed copy falls
+  // The register file takes the delayed copy alone, so the words that the clk domain reads stay
+  // in place until that domain is held, and this keeps transfers off them until then.
+  wire slave_reset = hreset || hreset_s;
+
   // Response state machine
   always @(posedge hclk) begin
-    if (hreset) begin
+    if (slave_reset) begin
       state <= STATE_READY;
       hreadyout_q <= 1'b1;
       hresp_q <= 1'b0;
@@ -248,7 +254,7 @@ module acl_ahb_slave (
 
   // Read-write registers
   always @(posedge hclk) begin
-    if (hreset) begin
+    if (hreset_s) begin
       command_word <= 32'd0;
       counter_word <= 32'd0;
       data0 <= 32'd0;

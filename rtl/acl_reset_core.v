@@ -3,7 +3,7 @@
 module acl_reset_core (
   input      clk,
   input      hresetn,
-  input      hreset,
+  input      hreset_h,
   input      core_hold_h,
   output reg tree0_reset_n,
   output reg tree1_reset_n,
@@ -17,6 +17,7 @@ module acl_reset_core (
 
   wire core_hold_c;
   wire hreset_c;
+  wire hreset_s;
   wire host_reset_c;
 
   reg reset_source;
@@ -40,10 +41,21 @@ module acl_reset_core (
     .reset   (hreset_c)
   );
 
+  // Pass the AHB reset through two more flops
+  // hreset_c is preset by hresetn at any moment, so only this synchroniser samples it. The
+  // crossings and the status copy turn then see one value on one edge, well before the slave
+  // clears the words that they read.
+  acl_sync u_sync_hreset (
+    .clk      (clk),
+    .reset    (1'b0),
+    .data_in  (hreset_c),
+    .data_out (hreset_s)
+  );
+
   acl_sync u_sync_host_reset (
     .clk      (clk),
     .reset    (1'b0),
-    .data_in  (hreset),
+    .data_in  (hreset_h),
     .data_out (host_reset_c)
   );
 
@@ -71,13 +83,13 @@ module acl_reset_core (
 
   // Wait for the host half after an AHB reset
   // An AHB reset releases this domain before the host flops have taken their synchronous reset,
-  // so the crossings stay held until hreset has been seen high and then low again.
+  // so the crossings stay held until hreset_h has been seen high and then low again.
   always @(posedge clk) begin
-    host_seen_c <= (hreset_c | host_hold_c) & (host_seen_c | host_reset_c);
-    host_hold_c <= hreset_c | (host_hold_c & ~(host_seen_c & ~host_reset_c));
+    host_seen_c <= (hreset_s | host_hold_c) & (host_seen_c | host_reset_c);
+    host_hold_c <= hreset_s | (host_hold_c & ~(host_seen_c & ~host_reset_c));
   end
 
-  assign link_hold_c = core_reset | hreset_c | host_hold_c;
+  assign link_hold_c = core_reset | hreset_s | host_hold_c;
 
   always @(posedge clk) begin
     core_up <= ~link_hold_c;

@@ -35,6 +35,7 @@ module plaster_acl (
 );
 
   wire hreset;
+  wire hreset_s;
   wire core_hold_h;
   wire link_hold_h;
   wire link_hold_c;
@@ -89,6 +90,7 @@ module plaster_acl (
     .core_reset  (core_reset),
     .core_up     (core_up),
     .hreset      (hreset),
+    .hreset_s    (hreset_s),
     .core_hold_h (core_hold_h),
     .link_hold_h (link_hold_h)
   );
@@ -96,7 +98,7 @@ module plaster_acl (
   acl_reset_core u_reset_core (
     .clk           (clk),
     .hresetn       (hresetn),
-    .hreset        (hreset),
+    .hreset_h      (hreset_s),
     .core_hold_h   (core_hold_h),
     .tree0_reset_n (tree0_reset_n),
     .tree1_reset_n (tree1_reset_n),
@@ -112,6 +114,7 @@ module plaster_acl (
   acl_ahb_slave u_ahb_slave (
     .hclk              (hclk),
     .hreset            (hreset),
+    .hreset_s          (hreset_s),
     .link_hold_h       (link_hold_h),
     .ahb_hsel          (ahb_hsel),
     .ahb_haddr         (ahb_haddr[7:0]),

@@ -84,7 +84,8 @@ scheme = "synchroniser"
 from = ["u_ahb_slave.command_request_h", "u_ahb_slave.counter_request_h", "u_ahb_slave.copy_ack_h",
         "u_update_engine.command_ack_c", "u_update_engine.counter_ack_c", "u_status.copy_request_c"]
 gated_by = ["u_reset_core.core_reset", "u_reset_core.host_hold_c", "u_reset_host.core_hold_h",
-            "u_reset_host.u_sync_core_reset.stage2", "u_reset_host.u_sync_core_up.stage2"]
+            "u_reset_host.u_sync_core_reset.stage2", "u_reset_host.u_sync_core_up.stage2",
+            "u_reset_host.u_sync_core_request.stage2", "u_reset_core.u_sync_hreset.stage2"]
 reason = "handshake toggles of the command, counter and status copy, each through a two-stage acl_sync, cleared while either side is held in reset"
 
 [[crossing]]

@@ -36,6 +36,14 @@ module plaster_acl_tb;
   localparam int DONE_BIT = 9;
   localparam int READY_BIT = 10;
 
+  // Reset bounds, in rising edges after the reset edge
+  localparam int TAKEN_HCLK = 2;
+  localparam int REACH_CLK = 17;
+  localparam int OPEN_CLK = 37;
+  localparam int READY_HCLK = 18;
+  localparam int AHB_LEAVE_HCLK = 4;
+  localparam int AHB_READY_HCLK = 12;
+
   // Command kinds
   localparam int KIND_ROOT = 0;
   localparam int KIND_LEVEL1 = 1;
@@ -188,6 +196,7 @@ module plaster_acl_tb;
   localparam int ENTRY_MUST = 0;
   localparam int ENTRY_STOPPABLE = 1;
   localparam int ENTRY_OPENING = 2;
+  localparam int ENTRY_CLEARED = 3;
 
   typedef struct {
     bit valid;
@@ -221,6 +230,8 @@ module plaster_acl_tb;
 
   int core_phase = PHASE_RESET;
   longint fall_edge = 0;
+  longint reach_edge = REACH_CLK;
+  longint last_result_after_fall = 0;
   longint rise_edge = 0;
   longint opened_edge = 0;
   bit results_stopped = 1'b0;
@@ -389,6 +400,7 @@ module plaster_acl_tb;
     slot_t slot;
     logic [527:0] body;
     pending_t entry;
+    bit in_window;
     for (int word = 0; word < 17; word++) body[32*word +: 32] = $urandom;
     if (plan.size() != 0) slot = plan.pop_front();
     else slot = idle_slot();
@@ -404,13 +416,17 @@ module plaster_acl_tb;
       hdr_vec = slot.header;
       body[527] = 1'b1;
       headers_driven++;
-      if (core_phase != PHASE_RESET) begin
-        entry.taken = clk_edges + 1;
+      entry.taken = clk_edges + 1;
+      in_window = entry.taken > fall_edge && entry.taken <= reach_edge;
+      if (core_phase != PHASE_RESET || in_window) begin
         entry.expected = slot.expected;
         entry.alternate = slot.alternate;
         entry.index = slot.index;
         entry.length = slot.header[15:0];
         entry.kind = core_phase == PHASE_OPENING ? ENTRY_OPENING : ENTRY_MUST;
+
+        // A header taken after rst_n fell may still give its result if that result leaves before the core reset must have reached the lookup path
+        if (in_window) entry.kind = entry.taken + LATENCY - 1 < reach_edge ? ENTRY_STOPPABLE : ENTRY_CLEARED;
         pending.push_back(entry);
         if (first_taken == 0) begin
           first_taken = entry.taken;
@@ -432,9 +448,13 @@ module plaster_acl_tb;
     int counter;
     if (entry.kind == ENTRY_STOPPABLE) begin
       if (results_stopped) fail($sformatf("result for the header taken at edge %0d after results had stopped for the core reset", entry.taken));
-      if (clk_edges - 1 > fall_edge + 13)
-        fail($sformatf("result %0d edges after rst_n fell: the core reset must reach the lookup path within 12 cycles", clk_edges - 1 - fall_edge));
+      if (clk_edges - 1 >= reach_edge)
+        fail($sformatf("result %0d edges after rst_n fell: the core reset must reach the lookup path within %0d cycles", clk_edges - 1 - fall_edge, REACH_CLK));
+      last_result_after_fall = clk_edges - 1 - fall_edge;
     end
+    if (entry.kind == ENTRY_CLEARED)
+      fail($sformatf("result %0d edges after rst_n fell for the header taken at edge %0d: the core reset must reach the lookup path within %0d cycles",
+                     clk_edges - 1 - fall_edge, entry.taken - fall_edge, REACH_CLK));
     if (entry.kind == ENTRY_OPENING) begin
       opened_edge = entry.taken;
       core_phase = PHASE_NORMAL;
@@ -473,8 +493,9 @@ module plaster_acl_tb;
     case (entry.kind)
       ENTRY_MUST: fail($sformatf("no result for the header taken at edge %0d", entry.taken));
       ENTRY_STOPPABLE: results_stopped = 1'b1;
-      default: if (entry.taken > rise_edge + 25)
-        fail($sformatf("header taken %0d cycles after rst_n rose gave no result (limit 24)", entry.taken - rise_edge));
+      ENTRY_CLEARED: ;
+      default: if (entry.taken >= rise_edge + OPEN_CLK)
+        fail($sformatf("header taken %0d cycles after rst_n rose gave no result (limit %0d)", entry.taken - rise_edge, OPEN_CLK));
     endcase
   endtask
 
@@ -505,7 +526,7 @@ module plaster_acl_tb;
       if (body_out[526:0] !== body_expected[526:0]) fail("body_out[526:0] is not body_in of two edges before");
       if (core_phase == PHASE_NORMAL && clk_edges >= body_valid_from && body_out[527] !== body_expected[527])
         fail("body_out[527] is not body_in[527] of two edges before");
-      if (!rst_n && clk_edges > fall_edge + 14 && body_out[527] !== 1'b0) fail("body_out[527] set while the core is in reset");
+      if (!rst_n && clk_edges > reach_edge && body_out[527] !== 1'b0) fail("body_out[527] set while the core is in reset");
     end
   end
 
@@ -547,7 +568,7 @@ module plaster_acl_tb;
   int ahb_completed = 0;
   int ahb_next_drive = 0;
   bit ahb_checks = 1'b0;
-  longint ahb_reset_until = 2;
+  longint ahb_reset_until = AHB_LEAVE_HCLK;
   longint last_clear_edge = -100;
   logic [31:0] ahb_base = 32'h4001_2000;
 
@@ -650,7 +671,7 @@ module plaster_acl_tb;
       data_ignored = !hresetn || hclk_edges <= ahb_reset_until;
       address_active = 1'b0;
     end
-    if (!hresetn) ahb_reset_until = hclk_edges + 2;
+    if (!hresetn) ahb_reset_until = hclk_edges + AHB_LEAVE_HCLK;
   end
 
   // Drive address and data phases on the falling edge
@@ -762,6 +783,38 @@ module plaster_acl_tb;
 
   task automatic wait_hclk(input int cycles);
     repeat (cycles) @(posedge hclk);
+  endtask
+
+  // Read STATUS at every hclk edge until the limit edge after a reset rise, which must read CORE_READY 1
+  task automatic expect_ready_by(input longint rise, input int limit, input string what);
+    int ids[$];
+    int id;
+    longint position;
+    longint first_ready;
+    ahb_result_t result;
+    first_ready = -1;
+    ahb_push(transfer(STATUS, 1'b0, 32'h0), id);
+    ids.push_back(id);
+    do begin
+      ahb_push(transfer(STATUS, 1'b0, 32'h0), id);
+      ids.push_back(id);
+      ahb_wait(ids.pop_front(), result);
+      position = result.accept_edge - rise;
+      if (result.ignored) continue;
+      if (result.error) fail($sformatf("%s: STATUS read got ERROR", what));
+      check_status_word(result.rdata);
+      if (result.rdata[READY_BIT]) begin
+        if (first_ready < 0) first_ready = position;
+      end else if (first_ready >= 0) begin
+        fail($sformatf("%s: CORE_READY read 0 at hclk edge %0d after the rise, after 1 at edge %0d", what, position, first_ready));
+      end else if (position >= limit) begin
+        fail($sformatf("%s: CORE_READY read 0 at hclk edge %0d after the rise (limit %0d)", what, position, limit));
+      end
+    end while (position < limit);
+    ahb_wait(ids.pop_front(), result);
+    if (!result.error && !result.rdata[READY_BIT])
+      fail($sformatf("%s: CORE_READY read 0 at hclk edge %0d after the rise (limit %0d)", what, result.accept_edge - rise, limit));
+    info($sformatf("%s: CORE_READY reads 1 from hclk edge %0d after the rise", what, first_ready));
   endtask
 
   // Write table commands and read counters
@@ -1555,11 +1608,15 @@ module plaster_acl_tb;
 
   realtime fall_time = 0;
   realtime rise_time = 0;
+  longint fall_hclk_edge = 0;
   longint rise_hclk_edge = 0;
   bit probe_on = 1'b0;
   bit probe_running = 1'b0;
   int probe_not_ready = 0;
   int probe_errors = 0;
+  int probe_taken_early = 0;
+  longint probe_first_held = 0;
+  longint probe_ready_edge = 0;
   bit probe_ready_again = 1'b1;
   bit probe_checked_first = 1'b1;
 
@@ -1583,14 +1640,14 @@ module plaster_acl_tb;
     probe_running = 1'b0;
   endtask
 
-  // Responses after rst_n falls: not ready from the first hclk edge, ready again within 16 cycles of the rise
+  // Responses after rst_n falls: taken at the first two hclk edges, not ready from the third, ready again within 18 edges of the rise
   task automatic judge_probe(input int position, input ahb_result_t result);
     string name;
     bit ready;
-    bit after_fall;
+    longint after_fall;
     bit before_rise;
     name = position == 0 ? "STATUS read" : position == 1 ? "STATUS write" : position == 2 ? "ID read" : "DATA3 read";
-    after_fall = result.accept_time > fall_time;
+    after_fall = result.accept_edge - fall_hclk_edge;
     before_rise = result.accept_time < rise_time;
     if (position == 2) begin
       if (result.error || result.rdata !== ID_VALUE) fail($sformatf("ID read around a core reset: error %b value %h", result.error, result.rdata));
@@ -1599,21 +1656,26 @@ module plaster_acl_tb;
     if (position == 0 && result.error) fail("STATUS read got ERROR around a core reset");
     if (position == 0) check_status_word(result.rdata);
     ready = position == 0 ? result.rdata[READY_BIT] : !result.error;
-    if (after_fall && !probe_ready_again) begin
+    if (after_fall >= 1 && after_fall <= TAKEN_HCLK && !probe_ready_again) begin
+      if (!ready) fail($sformatf("%s sampled at hclk edge %0d after rst_n fell was not taken as before", name, after_fall));
+      probe_taken_early++;
+    end else if (after_fall > TAKEN_HCLK && !probe_ready_again) begin
       if (ready) begin
         if (before_rise) fail($sformatf("%s shows the core ready while rst_n is low", name));
-        if (!probe_checked_first) fail($sformatf("%s taken at the first hclk edge after rst_n fell shows the core ready", name));
-        if (result.accept_edge > rise_hclk_edge + 17)
-          fail($sformatf("core ready again %0d hclk cycles after rst_n rose (limit 16)", result.accept_edge - rise_hclk_edge));
+        if (!probe_checked_first)
+          fail($sformatf("%s sampled at hclk edge %0d after rst_n fell shows the core ready with no ERROR or CORE_READY 0 before it", name, after_fall));
         probe_ready_again = 1'b1;
+        probe_ready_edge = result.accept_edge - rise_hclk_edge;
       end else begin
         if (position == 0) probe_not_ready++;
         else probe_errors++;
-        if (result.accept_edge > rise_hclk_edge + 17) fail($sformatf("%s: core not ready more than 16 hclk cycles after rst_n rose", name));
+        if (!probe_checked_first) probe_first_held = after_fall;
+        if (result.accept_edge >= rise_hclk_edge + READY_HCLK)
+          fail($sformatf("%s: core not ready at hclk edge %0d after rst_n rose (limit %0d)", name, result.accept_edge - rise_hclk_edge, READY_HCLK));
       end
       probe_checked_first = 1'b1;
     end else if (!ready) begin
-      fail($sformatf("%s shows the core not ready %s", name, after_fall ? "after it was ready again" : "before rst_n fell"));
+      fail($sformatf("%s shows the core not ready %s", name, after_fall >= 1 ? "after it was ready again" : "before rst_n fell"));
     end
     if (position == 3 && ready && result.rdata !== data_written[3])
       fail($sformatf("DATA3 reads %h, last written %h", result.rdata, data_written[3]));
@@ -1625,28 +1687,42 @@ module plaster_acl_tb;
     #(clk_period * 0.15);
   endtask
 
-  task automatic core_reset_pulse(input real width);
-    away_from_edges();
+  task automatic drop_rst_n();
     fall_time = $realtime;
     rise_time = 1.0e12;
     rise_hclk_edge = 64'h7FFF_FFFF;
     rst_n = 1'b0;
     fall_edge = clk_edges;
+    reach_edge = fall_edge + REACH_CLK;
+    fall_hclk_edge = hclk_edges;
     core_phase = PHASE_RESET;
     results_stopped = 1'b0;
+    last_result_after_fall = 0;
     probe_ready_again = 1'b0;
     probe_checked_first = 1'b0;
+    probe_taken_early = 0;
+    probe_first_held = 0;
+    probe_ready_edge = 0;
     foreach (pending[position]) pending[position].kind = ENTRY_STOPPABLE;
     body_valid_from = 64'h7FFF_FFFF_FFFF_FFFF;
     bench_live = 1'b0;
     bench_select = 0;
     default_action = 0;
-    #(width);
+  endtask
+
+  task automatic raise_rst_n();
     rst_n = 1'b1;
     rise_time = $realtime;
     rise_edge = clk_edges;
     rise_hclk_edge = hclk_edges;
     core_phase = PHASE_OPENING;
+  endtask
+
+  task automatic core_reset_pulse(input real width);
+    away_from_edges();
+    drop_rst_n();
+    #(width);
+    raise_rst_n();
   endtask
 
   task automatic recover_from_core_reset(input string what, input bit traffic);
@@ -1658,11 +1734,79 @@ module plaster_acl_tb;
     probe_on = 1'b0;
     while (probe_running) @(posedge hclk);
     info($sformatf("%s: %0d STATUS reads with CORE_READY 0, %0d transfers answered with ERROR", what, probe_not_ready, probe_errors));
+    info($sformatf("%s: %0d transfers sampled at hclk edges 1 and 2 after the fall, first held at edge %0d, ready again at edge %0d after the rise",
+                   what, probe_taken_early, probe_first_held, probe_ready_edge));
     if (probe_not_ready == 0 && probe_errors == 0) fail($sformatf("%s: CORE_READY never read 0", what));
     if (traffic && core_phase != PHASE_NORMAL) fail($sformatf("%s: no result after the core reset", what));
-    else if (traffic) info($sformatf("%s: headers taken again %0d cycles after rst_n rose", what, opened_edge - rise_edge));
+    else if (traffic) info($sformatf("%s: last result %0d edges after rst_n fell, headers taken again %0d cycles after rst_n rose", what,
+                                     last_result_after_fall, opened_edge - rise_edge));
     read_status(status);
     if (status[BUSY_BIT] || status[DONE_BIT] || !status[READY_BIT]) fail($sformatf("%s: STATUS %h after the core reset", what, status));
+  endtask
+
+  // Drop rst_n 1 ps before or after the hclk edge that samples a DATA0 write, with the core idle
+  task automatic reset_beside_write(input bit fall_after);
+    string names [4] = '{"DATA0 write", "DATA1 write", "first STATUS read", "second STATUS read"};
+    logic [31:0] data1_value;
+    logic [31:0] status;
+    int ids[4];
+    ahb_result_t result;
+    realtime fall_at;
+    realtime phase;
+    longint after_fall;
+    bit taken;
+    string sampled;
+    string answer;
+
+    data1_value = 32'h5A5A_C3C3;
+    reg_write(DATA0, 32'h0);
+    reg_write(8'h14, 32'h0);
+    read_status(status);
+    if (!status[READY_BIT] || status[BUSY_BIT]) fail($sformatf("STATUS %h before the core reset beside a DATA0 write", status));
+
+    // Pick an edge whose fall time is clear of both clk edges, to avoid a race in the bench
+    do begin
+      @(posedge hclk);
+      fall_at = $realtime + 2.0 * hclk_half + (fall_after ? 0.001 : -0.001);
+      phase = fall_at - clk_period / 2.0 * $floor(fall_at / (clk_period / 2.0));
+    end while (phase < 0.05 || phase > clk_period / 2.0 - 0.05);
+
+    // Queue the writes and two STATUS reads back to back, then drop rst_n beside the first address phase
+    ahb_push(transfer(DATA0, 1'b1, 32'hA5A5_A5A5), ids[0]);
+    ahb_push(transfer(8'h14, 1'b1, data1_value), ids[1]);
+    ahb_push(transfer(STATUS, 1'b0, 32'h0), ids[2]);
+    ahb_push(transfer(STATUS, 1'b0, 32'h0), ids[3]);
+    #(fall_at - $realtime);
+    drop_rst_n();
+    #(20 * clk_period);
+    raise_rst_n();
+
+    // Expect the first two hclk edges after the fall to take their transfers, and the third to see the core held
+    for (int position = 0; position < 4; position++) begin
+      ahb_wait(ids[position], result);
+      after_fall = result.accept_edge - fall_hclk_edge;
+      if (position == 0 && (after_fall != (fall_after ? 0 : 1) || result.accept_time - fall_time > 0.0015 || fall_time - result.accept_time > 0.0015))
+        fail($sformatf("bench: DATA0 write sampled at %0.3f ns, rst_n fell at %0.3f ns", result.accept_time, fall_time));
+      if (position >= 2 && result.error) fail($sformatf("%s got ERROR", names[position]));
+      taken = position < 2 ? !result.error : result.rdata[READY_BIT];
+      if (after_fall < 1) sampled = "1 ps before rst_n fell";
+      else sampled = $sformatf("at hclk edge %0d after rst_n fell", after_fall);
+      answer = "OKAY";
+      if (result.error) answer = "ERROR";
+      if (position >= 2) answer = $sformatf("CORE_READY %0d", result.rdata[READY_BIT]);
+      if (after_fall <= TAKEN_HCLK && !taken) fail($sformatf("%s sampled %s got %s", names[position], sampled, answer));
+      if (after_fall > TAKEN_HCLK && taken) fail($sformatf("%s sampled %s got %s with the core held", names[position], sampled, answer));
+      info($sformatf("%s sampled %s: %s", names[position], sampled, answer));
+    end
+
+    // Check both writes once the core is ready again, and leave the probe state as after a finished reset
+    expect_ready_by(rise_hclk_edge, READY_HCLK, "core reset beside a DATA0 write");
+    probe_ready_again = 1'b1;
+    reg_expect(DATA0, 32'hA5A5_A5A5);
+    reg_expect(8'h14, data1_value);
+    read_status(status);
+    if (status[BUSY_BIT] || status[DONE_BIT] || !status[READY_BIT]) fail($sformatf("STATUS %h after the core reset beside a DATA0 write", status));
+    data_written_known = 1'b0;
   endtask
 
   task automatic test_core_reset();
@@ -1673,6 +1817,11 @@ module plaster_acl_tb;
     logic [127:0] discarded;
     int ids[2];
     ahb_result_t result;
+
+    info("rst_n falls 1 ps before the hclk edge that samples a DATA0 write");
+    reset_beside_write(1'b0);
+    info("rst_n falls 1 ps after that edge");
+    reset_beside_write(1'b1);
 
     program_bench_table();
     table_command(command_word(KIND_DEFAULT_ACTION, 0, 0, 0), 128'h3);
@@ -1785,9 +1934,11 @@ module plaster_acl_tb;
     bench_batch(30, 10);
   endtask
 
-  task automatic assert_hresetn();
+  longint ahb_rise_edge = 0;
+
+  task automatic assert_hresetn(input real delay = 0.4);
     @(negedge hclk);
-    #0.4;
+    #(delay);
     hresetn = 1'b0;
     data_written_known = 1'b0;
   endtask
@@ -1796,6 +1947,7 @@ module plaster_acl_tb;
     @(negedge hclk);
     #0.3;
     hresetn = 1'b1;
+    ahb_rise_edge = hclk_edges;
   endtask
 
   task automatic ahb_reset_pulse(input int cycles);
@@ -1861,31 +2013,22 @@ module plaster_acl_tb;
     release_hresetn();
     edge_released = hclk_edges;
 
-    // Address phase at the second edge is ignored, at the third it is taken
-    @(posedge hclk);
+    // Address phase at the fourth edge is ignored, at the fifth it is taken
+    wait_hclk(AHB_LEAVE_HCLK - 1);
     ahb_push(transfer(8'h14, 1'b1, 32'h5555_5555), id);
     ids.push_back(id);
     @(posedge hclk);
     ahb_push(transfer(ID, 1'b0, 32'h0), id);
     ids.push_back(id);
     ahb_wait(ids.pop_front(), result);
-    if (result.error || result.accept_edge != edge_released + 2) fail("write at the second edge after the AHB reset: wrong response or edge");
+    if (result.error || result.accept_edge != edge_released + AHB_LEAVE_HCLK)
+      fail("write at the fourth edge after the AHB reset: wrong response or edge");
     ahb_wait(ids.pop_front(), result);
-    if (result.accept_edge != edge_released + 3) fail("bench: ID read not at the third edge");
+    if (result.accept_edge != edge_released + AHB_LEAVE_HCLK + 1) fail("bench: ID read not at the fifth edge");
     if (result.error || result.rdata !== ID_VALUE)
       fail($sformatf("ID read in the first address phase after the AHB reset: error %b value %h", result.error, result.rdata));
 
-    // Expect CORE_READY within 8 hclk cycles
-    begin
-      bit ready;
-      ready = 1'b0;
-      for (int poll = 0; poll < 12 && !ready; poll++) begin
-        ahb_do(transfer(STATUS, 1'b0, 32'h0), result);
-        if (result.error) fail("STATUS read after the AHB reset got ERROR");
-        ready = result.rdata[READY_BIT];
-        if (!ready && result.accept_edge > edge_released + 10) fail("CORE_READY not back 8 hclk cycles after the AHB reset");
-      end
-    end
+    expect_ready_by(edge_released, AHB_READY_HCLK, "AHB reset at full rate");
     feed_idle_gap = 5;
     wait_clk(200);
     read_status(status);
@@ -1909,7 +2052,7 @@ module plaster_acl_tb;
       wait_hclk(round);
       ahb_reset_pulse(3);
       wait_hclk(3);
-      poll_status(READY_BIT, 1'b1, 10, "after the AHB reset");
+      expect_ready_by(ahb_rise_edge, AHB_READY_HCLK, $sformatf("AHB reset %0d hclk cycles after a command", round));
       wait_clk(100);
       read_status(status);
       if (status[BUSY_BIT]) fail("BUSY after the AHB reset");
@@ -1924,13 +2067,46 @@ module plaster_acl_tb;
     expect_status_bits(status, 1, 1, "before the AHB reset");
     ahb_reset_pulse(5);
     wait_hclk(3);
-    poll_status(READY_BIT, 1'b1, 10, "after the AHB reset");
+    expect_ready_by(ahb_rise_edge, AHB_READY_HCLK, "AHB reset with no traffic");
     wait_hclk(20);
     read_status(status);
     expect_status_bits(status, 1, 1, "after the AHB reset");
     expect_register_file_reset();
     table_command(command_word(KIND_ACTION, 0, 0, 13), action_word[13]);
     bench_batch(20, 10);
+
+    info("STATUS clear cut short by an AHB reset");
+    begin
+      int applied;
+      int discarded;
+      applied = 0;
+      discarded = 0;
+      for (int round = 0; round < 16; round++) begin
+        single_lookup_status(TAG_TREE + 1, status);
+        expect_status_bits(status, 1, 1, "before the clear");
+        ahb_push(transfer(STATUS, 1'b1, 32'h3), id);
+
+        // Drop hresetn in the data phase of the clear, or up to six hclk cycles after it, at a random point of the cycle
+        if (round % 8 == 0) begin
+          wait (data_active && data_id == id);
+        end else begin
+          ahb_wait(id, result);
+          wait_hclk(round % 8 - 1);
+        end
+        assert_hresetn($urandom_range(50, 1150) / 1000.0);
+        ahb_wait(id, result);
+        wait_hclk(3);
+        release_hresetn();
+        wait_hclk(3);
+        expect_ready_by(ahb_rise_edge, AHB_READY_HCLK, $sformatf("AHB reset beside a STATUS clear, round %0d", round));
+        wait_hclk(20);
+        read_status(status);
+        if (status[1:0] == 2'b00) applied++;
+        else if (status[1:0] == 2'b11) discarded++;
+        else fail($sformatf("round %0d: STATUS LOOKUP %b HIT %b after a clear of both cut by an AHB reset", round, status[LOOKUP_BIT], status[HIT_BIT]));
+      end
+      info($sformatf("16 clears cut by an AHB reset: %0d applied, %0d discarded", applied, discarded));
+    end
   endtask
 
   // Check priorities, ties and the default action
