@@ -90,7 +90,7 @@ reason = "handshake toggles of the command, counter and status copy, each throug
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reset_core.core_reset", "u_reset_core.core_up", "u_reset_host.core_hold_h",
-        "u_reset_host.u_reset_sync_host.stage2"]
+        "u_reset_host.u_sync_hreset.stage2"]
 reason = "reset handshake between the core and host reset controllers, each flag through a two-stage acl_sync"
 
 [[crossing]]
