@@ -28,7 +28,8 @@ Clock      Period       Logic
 
 The two clocks are asynchronous to each other. Both must run whenever either
 reset is asserted or released, because each reset sequence is a handshake
-between the two domains. In scan shift mode both clocks run at 100 MHz.
+between the two domains. ``clk`` must also run whenever the AHB slave is
+accessed. In scan shift mode both clocks run at 100 MHz.
 
 Top-level ports
 ---------------
@@ -234,9 +235,11 @@ Packet body bus
 ---------------
 
 ``body_out`` is ``body_in`` delayed by exactly two rising edges of ``clk``.
-Only the valid bit, 527, is reset: while the core is in reset, and for the
-first two edges after, ``body_out[527]`` is 0. The other bits are passed
-unchanged at all times. The body bus is independent of the lookup path.
+Only the valid bit, 527, is reset. The core reset clears the valid bit of
+both stages: ``body_in[527]`` is dropped while the core is in reset and
+passed again from the first edge at which the header port takes headers.
+The other bits are passed unchanged at all times. The body bus is
+independent of the lookup path.
 
 Register interface
 ------------------
@@ -257,7 +260,8 @@ Offset    Name                 Type  Function
 0x1C      ``DATA3``            RW    command data [127:96]
 0x20      ``COUNTER_LOW``      RO    snapshot [31:0]
 0x24      ``COUNTER_HIGH``     RO    snapshot [63:32]
-others                         --    read 0, writes ignored, OKAY
+others                         --    read 0, writes ignored, OKAY while
+                                     ``CORE_READY`` is 1
 ========  ===================  ====  ==========================================
 
 ``COMMAND``, ``COUNTER_REQUEST`` and ``DATA0`` to ``DATA3`` read back the
@@ -300,7 +304,7 @@ Bits       Field       Meaning
 =========  ==========  ======================================================
 [3:0]      kind        what is written, below
 [5:4]      tree        tree number, kinds 0 to 4
-[10:8]     slot        leaf slot, kinds 3 and 4
+[10:8]     slot        leaf slot, kind 4
 [24:16]    address     entry address, upper bits ignored where narrower
 =========  ==========  ======================================================
 
@@ -342,6 +346,12 @@ A counter write takes effect at its slot in the same way: the counts of
 lookups taken before the slot are replaced by the written value, and
 lookups taken after it count on top of it.
 
+The slot of an ``ACTION``, ``COUNTER_WRITE`` or ``DEFAULT_ACTION`` command is
+the first idle slot to reach the stage of its memory once the command has
+crossed into the ``clk`` domain. It can therefore lie up to 5 ``clk`` cycles
+before the first rising edge of ``clk`` after the address phase of the
+``COMMAND`` write that posts it.
+
 Counter snapshot
 ~~~~~~~~~~~~~~~~
 
@@ -351,21 +361,29 @@ includes every lookup taken before that slot. When ``COUNTER_DONE`` reads
 1, ``COUNTER_LOW`` and ``COUNTER_HIGH`` hold the 64-bit value. They keep it
 until the next request.
 
+The snapshot's slot is found as a merge command's is, so it can lie up to 5
+``clk`` cycles before the first rising edge of ``clk`` after the address
+phase of the ``COUNTER_REQUEST`` write. Lookups taken in those cycles are
+then left out of the snapshot.
+
 Responses
 ~~~~~~~~~
 
 A transfer normally completes with no wait state and the OKAY response. A
-write to ``COMMAND`` takes one wait state, because its kind is checked when
-the write data arrive.
+write to ``COMMAND`` that is accepted takes one wait state, because its kind
+is checked when the write data arrive. A ``COMMAND`` write refused because
+``BUSY`` is 1 or ``CORE_READY`` is 0 gets the ERROR with no wait state, and
+one with a kind of 9 or more gets it after the wait state.
 These transfers get the two-cycle ERROR response and change nothing:
 
-- a transfer with ``ahb_hsize`` other than 2 to a register at 0x00 to 0x24;
+- a transfer with ``ahb_hsize`` other than 2 to any byte of the registers
+  at 0x00 to 0x24 (offsets 0x00 to 0x27);
 - a write to ``COMMAND`` or ``DATA0`` to ``DATA3`` while ``BUSY`` is 1;
 - a write to ``COUNTER_REQUEST`` while a snapshot is in progress
   (requested and ``COUNTER_DONE`` still 0);
 - a write to ``COMMAND`` with a kind of 9 or more;
-- while ``CORE_READY`` is 0, every transfer except reads of ``ID`` and
-  ``STATUS``.
+- while ``CORE_READY`` is 0, every transfer, to an unmapped offset too,
+  except reads of ``ID`` and ``STATUS``.
 
 Reads and writes of ``STATUS`` that follow a clear wait as described above.
 
