@@ -93,7 +93,7 @@ if {[info exists ::env(ECO_SWAP_ONLY)] && $::env(ECO_SWAP_ONLY)} {
     report_worst_slack -min
     report_tns
 
-    # Swap cells on the last hold misses at the fast corner to a slower
+    # Swap cells on the last hold misses at either corner to a slower
     # threshold voltage. The twelfth pass's top signed off with 4 hold
     # endpoints short by up to 6.2 ps, where no buffer can be added without
     # routing again. Endpoints within the hold margin are taken, since the
@@ -104,6 +104,9 @@ if {[info exists ::env(ECO_SWAP_ONLY)] && $::env(ECO_SWAP_ONLY)} {
     # assertion in the timing graph. The session's own setup figures after
     # these swaps are stale: on the twelfth pass's top they read -562.9 ps,
     # and a fresh session read the written database at -67.9 ps as before.
+    # Both corners are searched, worst first: with the fast corner alone the
+    # thirteenth pass's tree spent all 30 rounds on fast-corner endpoints
+    # inside the margin and signed off 0.8 ps short of hold at the slow one.
     proc slower_master {master} {
         foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
             if {[string match *$from $master]} {
@@ -130,7 +133,7 @@ if {[info exists ::env(ECO_SWAP_ONLY)] && $::env(ECO_SWAP_ONLY)} {
     for {set round 1} {$round <= 30} {incr round} {
         set endpoint_pin ""
         set candidates {}
-        foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 5000 \
+        foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 \
                 -endpoint_path_count 1 -slack_max $hold_floor] {
             set pin [$path_end pin]
             if {[get_property $pin is_port] || [dict exists $tried [get_full_name $pin]]} {
