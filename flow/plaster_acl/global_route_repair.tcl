@@ -12,6 +12,14 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Let this repair size the scan flops as well. The flow keeps SDF* out of
+# every other step, so the twelfth pass's top kept 27 slew misses in the key
+# crossbar on nets driven by SDFHx1 header registers, and its routed
+# database had no room beside them for a larger flop.
+set scan_flop_sizes [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
+puts "Scan flop sizes open to the repair: [llength $scan_flop_sizes]"
+unset_dont_use $scan_flop_sizes
+
 # Repair slew and capacitance again. The stage repairs them before its hold
 # repair, whose buffers split long nets and are left on them unchecked.
 # Keep 20% of the slew limit in hand: sign-off's extraction read 201 pins
@@ -25,14 +33,17 @@ repair_design -verbose -slew_margin 20 -max_wire_length 120
 detailed_placement
 global_route -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_second_repair_design.rpt
+set_dont_use $scan_flop_sizes
 estimate_parasitics -global_routing
 report_electrical "After the second design repair"
 
 # Add hold margin at the partitions and the input registers
 # The routed and extracted top read 28 ps less hold slack than this stage on
 # the lookup bus into the trees (eleventh pass: -17.6 ps at FF at sign-off)
-# and 11 ps less from body_in to its first registers. The clock's own 8 ps
-# are included, since a pin's uncertainty replaces the clock's.
+# and 11 ps less from body_in to its first registers. With 38 ps at the
+# partitions the twelfth pass still missed by 1.4 ps there, on two bits that
+# had no cell left to slow, so they get 45 ps. The clock's own 8 ps are
+# included, since a pin's uncertainty replaces the clock's.
 set partition_clock_pins [get_pins {u_tree*/clk u_merge/clk}]
 set input_ports [get_ports {hdr_* body_in*}]
 set input_register_pins [get_fanout -from $input_ports -endpoints_only -flat]
@@ -40,7 +51,7 @@ set input_registers [get_cells -of_objects $input_register_pins]
 set input_clock_pins [get_pins -of_objects $input_registers -filter "is_clock"]
 puts "Hold margin: [llength $partition_clock_pins] partition clock pins, [llength $input_clock_pins] input register clock pins"
 set_clock_uncertainty -hold 23 $input_clock_pins
-set_clock_uncertainty -hold 38 $partition_clock_pins
+set_clock_uncertainty -hold 45 $partition_clock_pins
 
 # Repair setup and hold again on the new buffers
 global_route -start_incremental
