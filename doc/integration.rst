@@ -12,9 +12,10 @@ constraints".
 
 The views are built for two revisions. A0 is the base design (flow variant
 ``base``). B1 is the metal-only revision of "Plaster-ACL B1 revision",
-written by its ECO script into the flow variant ``b1``. At present only the
-A0 views of ``acl_tree`` and ``acl_merge`` can be built. The top has no
-routed database yet, and the B1 ECO has not been run.
+written by its ECO script into the flow variant ``b1``. The partitions'
+A0 and B1 views can be built from their routed databases. The top has not
+yet been laid out on its current RTL, so its views and its B1 wait for that
+run. The status of each level's sign-off is given in the README.
 
 Levels
 ------
@@ -138,18 +139,22 @@ from a reset fanout pipeline of equal depth, so that the top and every
 partition leave reset on the same cycle.
 
 The clock insertion to the top's port registers is budgeted at 300 ps at the
-slow corner. On the current floorplan it has not yet been measured on a
-routed top. Inside the partitions, the A0 timing models give these
-insertions from the ``clk`` pin to the registers, for a rising clock:
+slow corner. The routed top of the twelfth pass, on the RTL before the
+reset repair, measures 528.0 ps on ``clk`` and 351.7 ps on ``hclk``. If you balance the chip clock to the 300 ps
+budget, the header and result registers are clocked 228 ps later than it
+assumes, so balance to the measured figure. Inside the partitions, the A0 timing models
+give these insertions from the ``clk`` pin to the registers, for a rising
+clock:
 
 =============  ==================  ==================  ==================
 Level          slow (ps)           typical (ps)        fast (ps)
 =============  ==================  ==================  ==================
-``acl_tree``   306.7 to 503.6      227.2 to 417.5      183.3 to 370.5
-``acl_merge``  206.9 to 266.3      156.0 to 202.1      127.8 to 166.5
+``acl_tree``   284.5 to 505.8      214.4 to 391.5      175.2 to 328.5
+``acl_merge``  205.3 to 267.1      154.4 to 202.9      126.2 to 167.2
 =============  ==================  ==================  ==================
 
-The tree engine's timing is not closed yet, so its figures are not final.
+The figures are those of the timing models that the thirteenth pass wrote
+for the top from the partitions' routed databases.
 
 Supplies and IR drop
 --------------------
@@ -165,15 +170,14 @@ A partition sits inside the top's grid, so its drop adds to the top's, and
 =================  ========  =======================================================
 Level              Share     Measured
 =================  ========  =======================================================
-``plaster_acl``    1.5%      not yet measured by sign-off on the current grid
-``acl_tree``       1.5%      passes at sign-off (estimate)
-``acl_merge``      1.5%      passes at sign-off (estimate)
+``plaster_acl``    1.5%      1.16% at sign-off (twelfth pass)
+``acl_tree``       1.5%      0.87% at sign-off (thirteenth pass)
+``acl_merge``      1.5%      0.86% at sign-off (thirteenth pass)
 =================  ========  =======================================================
 
-The partition figures are estimates from the sign-off runs of the run record
-"Closure by class: fifth pass, run by stages". On the current grid the
-flow's own analysis of the placed top reads 1.11% on VDD and 0.62% on VSS. The sum of the levels has not yet been run on
-sign-off runs of one pass.
+Every figure is an estimate, because the memories have typical views
+only. The sum of the top's drop and the worse partition's, from the
+sign-off runs of the twelfth pass, is 2.01% on VDD and 2.03% on VSS.
 
 Scan
 ----
@@ -186,17 +190,20 @@ with only a QN output, so each stage inverts.
 =======  ======================  ========  ================================
 Chains   Level                   Clock     Flops per chain
 =======  ======================  ========  ================================
-0 to 7   ``u_tree0`` to          ``clk``   1169 and 1167 (chains 0 and 1 of
-         ``u_tree3``                       the A0 tree engine, routed)
-8, 9     ``u_merge``             ``clk``   509 and 517 (A0, routed)
-10, 11   top                     ``clk``   not yet measured on a routed top
-12       top                     ``hclk``  not yet measured on a routed top
+0 to 7   ``u_tree0`` to          ``clk``   1173 and 1163 (chains 0 and 1 of
+         ``u_tree3``                       the tree engine)
+8, 9     ``u_merge``             ``clk``   509 and 517
+10, 11   top                     ``clk``   1314 and 1357
+12       top                     ``hclk``  346
 =======  ======================  ========  ================================
 
 Tree *t* owns chains 2\ *t* and 2\ *t*\ +1, which run from ``scan_in`` of
 the top straight to the tree and back to ``scan_out``. The partition counts
 include the spare flops, which are spliced into the chains. The reset
-synchronisers stay off the chains.
+synchronisers and the other synchronisers stay off the chains. The counts
+are those that the scan shift check traced on the thirteenth pass's placed
+top, built on the routed partitions. Chains 10 and 12 do not invert from
+``scan_in`` to ``scan_out``, the others do.
 
 Latency
 -------

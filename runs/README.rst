@@ -1233,6 +1233,61 @@ named. The DRC column counts the sign-off deck's judged markers.
      - 0
      - 206,959 um2 die, 34,386 cells
      - Twelfth pass: slew ECO on the tree, hold and wire margins at the top
+   * - 2026-12-25
+     - acl_merge
+     - base, 2f24f57
+     - rebuilt from an empty work folder, routed clean, timing ECO and slew ECO; sign-off SIGNOFF PASS (recorded, 28 checks)
+     - +16.0
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 7,468.7 um2 die
+     - Thirteenth pass: reset crossing repair, partitions rebuilt, top stopped at global route
+   * - 2026-12-25
+     - acl_merge
+     - base B1
+     - B1 ECO (5 spares, M1 unchanged); sign-off acl_merge_b1 SIGNOFF PASS (recorded, 29 checks)
+     - +20.0
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 5 spares wired
+     - Thirteenth pass: reset crossing repair, partitions rebuilt, top stopped at global route
+   * - 2026-12-25
+     - acl_tree
+     - base, 2f24f57
+     - rebuilt from an empty work folder, routed clean in 21 iterations, timing ECO with fast-corner hold swaps (30), slew ECO; sign-off SIGNOFF FAIL: slack (hold -0.8 ps at SS, 1 endpoint)
+     - +1.6
+     - 0
+     - -0.8
+     - 0
+     - 0
+     - 28,479 um2 die
+     - Thirteenth pass: reset crossing repair, partitions rebuilt, top stopped at global route
+   * - 2026-12-25
+     - acl_tree
+     - base, 72b981d
+     - the same routed database before its ECO, timing ECO with hold swaps at both corners (29), slew ECO (0 router violations); sign-off SIGNOFF PASS (recorded, 28 checks)
+     - +3.2
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 28,479 um2 die
+     - Thirteenth pass: reset crossing repair, partitions rebuilt, top stopped at global route
+   * - 2026-12-25
+     - plaster_acl
+     - base, 2f24f57, run 1
+     - placed on the partitions' clock tree views, clock tree and global route on the tree's routed views; the stage's route ended with overflow at the west input pins and the second repair stopped at GRT-0232
+     - -486.3 (global route, before the second repair)
+     - -27,176 ps
+     - -15.8
+     - 117
+     - not run
+     - not routed
+     - Thirteenth pass: reset crossing repair, partitions rebuilt, top stopped at global route
 
 Tree engine global route
 ------------------------

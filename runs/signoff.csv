@@ -44,7 +44,7 @@ acl_tree,exceptions,3
 acl_tree,hold_slack_ns,0.001442
 acl_tree,max_delays_ns,0.8
 acl_tree,period_ns,1
-acl_tree,power_mw,34.6158
+acl_tree,power_mw,34.6154
 acl_tree,setup_slack_ns,0.003162
 acl_tree,synth_cells,11438
 acl_tree,timed_endpoints,14214

@@ -15,62 +15,54 @@ counters. It is built in the ASAP7 kit as three hardened levels: the top
 
 The design is **not signed off**. No `make signoff` has run since the
 fourth pass (record "Fourth full pass", commit 39f0723, resumed at
-1460862). The fifth to twelfth passes were run by stages with the same
-make targets. The latest state (records "Tenth pass: level-2 memory, clock
-splits and scan chain ends" and "Twelfth pass: slew ECO on the tree, hold
-and wire margins at the top"):
+1460862). The fifth to thirteenth passes were run by stages with the same
+make targets. The reset crossing repair of the thirteenth pass (commits
+26f30ce and 2f24f57) changed the top's RTL, so the top must be laid out
+again, and that layout has not been completed. The latest state (records
+"Thirteenth pass: reset crossing repair, partitions rebuilt, top stopped at
+global route" and "Twelfth pass: slew ECO on the tree, hold and wire
+margins at the top"):
 
-- `acl_merge`: **SIGNOFF PASS** (28 checks, recorded), tenth pass, flow of
-  commit 08ea02a: setup +16.0 ps, hold +6.8 ps, port register skew 17.1 ps,
-  clock pin slew 46.7 ps at TT, static drop 0.86%. Own checks pass: scan
-  shift through both chains, spares (2.98% of cell area), B1 hooks with a
-  compare stage reserve of 263.7 ps, SLVT share 10.2%, outline 1.90.
-- `acl_tree`: **SIGNOFF PASS** (28 checks, recorded), twelfth pass run
-  `t5`: the tenth pass's run `t2` (flow of commit cf426e4, timing ECO of
-  commit cdcc9f8) with the slew ECO of commit 0e42106, which sized up the
-  drivers of its last two slew pins and routed their five nets again with
-  0 violations. Worst slew 319.5 ps against 320 ps, setup +3.2 ps, hold
-  +1.4 ps, clock pin slew 55.6 ps at TT, static drop 0.87%, die 28,479
-  um2. Own checks: B1 reserve at the leaf select 210.5 ps, scan shift,
-  SLVT share 11.9%, outline 1.95 and starting utilization 51.8% pass;
-  spares fail on one inverter (3 of the 4 INVx2 asked for lie within 10 um
-  of the leaf select's logic, which moved about 9 um after the cluster was
-  placed).
-- `plaster_acl`: twelfth pass, flow of commit 0e42106 from the eleventh
-  pass's clock tree stage: the second repair after global routing splits
-  nets over 120 um and repairs hold with extra margin at the partitions
-  and the input registers. Routed clean in 14 iterations, finished on
-  `t5`'s views, then the clock ECO and the swap-only timing ECO with its
-  hold swaps (commit 3575ce8). Sign-off (recorded) gives **SIGNOFF OPEN**
-  with 27 checks passing and only pending items open. Setup
-  passes (+30.2 ps), port register skew passes (41.6 ps at SS, 0 of
-  1,587 over), levels pass; open are hold
-  -1.4 ps at FF on 2 endpoints (`lookup_data[100]` into `u_tree0` and
-  `u_tree1`, 1.8 ps in all, after the timing ECO's hold swaps; the
-  eleventh pass had -17.6 ps on 62) and 27 pins over the slew limit at SS
-  (worst 0.405 ns), in the key crossbar on nets driven by header
-  registers. Own checks (on the database before the hold swaps, which
-  changed 18 threshold voltages): scan shift through all 13 chains, spares and B1
-  hooks pass; SLVT share 16.9%, outline 2.17 and channels 10.8 um pass;
-  clock insertion at the port registers 528.0 ps (clk) and 351.7 ps (hclk)
-  against 300 ps; the IR sum passes (VDD 2.01%, VSS 2.03%); flat timing
-  passes setup and fails hold by 6.2 ps at FF on a spare flop scan link,
-  run before the hold swaps, which met that link at sign-off.
-- B1: the merge's ECO on the tenth pass's merge wires 5 gates with M1
-  unchanged and gives **SIGNOFF PASS** (`acl_merge_b1`, 29 checks,
-  recorded, setup +20.0 ps). The tree's ECO on `t5` wires 6 gates with M1
-  unchanged and proves equivalent, but its sign-off (twelfth pass,
-  recorded) fails setup by 164.2 ps at SS on the leaf select and 6 slew
-  pins,
-  because the spares beside the leaf select sit up to about 130 um from
-  the slots' match and class registers. The top's no-match ECO (4 gates,
-  proved equivalent on the placed top only) was not run on the routed top.
+- `acl_merge`: **SIGNOFF PASS** (28 checks, recorded), thirteenth pass,
+  rebuilt from an empty work folder: setup +16.0 ps, hold +6.8 ps, as in
+  the tenth pass. Own checks pass: scan shift through both chains, spares,
+  B1 hooks, SLVT share, outline.
+- `acl_tree`: **SIGNOFF PASS** (28 checks, recorded), thirteenth pass,
+  rebuilt from an empty work folder with the timing ECO of commit 72b981d,
+  whose hold swaps search both corners, and the slew ECO. Setup +3.2 ps,
+  hold +1.4 ps at FF and +16.8 ps at SS, worst slew under 320 ps, clock
+  pin slew 55.6 ps at TT, static drop 0.87%. Own checks: B1 reserve at the
+  leaf select 210.5 ps, scan shift, SLVT share 11.9%, outline 1.95 and
+  starting utilization 51.8% pass; spares fail on one inverter (3 of the 4
+  INVx2 asked for lie within 10 um of the leaf select's logic, which moved
+  about 9 um after the cluster was placed).
+- `plaster_acl`: not laid out on the current RTL. The thirteenth pass's
+  first run stopped at global route with overflow beside the west input
+  pins (117 at the stage's last route, GRT-0232 in the second repair); a
+  second run from synthesis on the partitions' final views was started.
+  The last routed top is the twelfth pass's, on the RTL before the reset
+  repair: **SIGNOFF OPEN** (27 checks passing, only pending items open),
+  setup +30.2 ps, port register skew 41.6 ps, hold -1.4 ps at FF on 2
+  endpoints of the lookup bus, 27 pins over the slew limit at SS (worst
+  0.405 ns) in the key crossbar; clock insertion at the port registers
+  528.0 ps (clk) and 351.7 ps (hclk) against 300 ps; IR sum VDD 2.01%,
+  VSS 2.03%.
+- B1: the merge's ECO wires 5 gates with M1 unchanged and gives **SIGNOFF
+  PASS** (`acl_merge_b1`, 29 checks, recorded, thirteenth pass, setup
+  +20.0 ps). The tree's ECO wires 6 gates with M1 unchanged but misses
+  setup at the leaf select (twelfth pass: -164.2 ps), because the spares
+  beside the leaf select sit up to about 130 um from the slots' match and
+  class registers. The top's no-match ECO (4 gates) has no routed top to
+  run on.
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
 **RTL freeze:** the RTL was frozen at commit a5401e1. The leaf row address
 stage (commit e16c3d5) was added after it, with its reason in the fourth
 pass's routed timing and the review rows L1 to L9 in `doc/design_review.rst`.
+The reset crossing repair (commit 26f30ce) was added after it too, with the
+review rows X1 to X7. The twelfth pass's top, the top's pending rows and
+its picture are of the RTL before that repair.
 
 ## Targets and results
 
@@ -84,7 +76,10 @@ views and finished on its routed views. "Pass 11" is the eleventh pass
 (record "Eleventh pass: slew margins, the top on routed views, clock
 swaps"): the top on the flow of commit 0906567, built on `t2`'s routed
 views, with the clock ECO of commit b677d12 and the swap-only timing ECO.
-"Pass 12" is the twelfth pass (record "Twelfth pass: slew ECO on the tree,
+"Pass 13" is the thirteenth pass (record "Thirteenth pass: reset crossing
+repair, partitions rebuilt, top stopped at global route"): both partitions
+rebuilt from an empty work folder, the tree with the timing ECO of commit
+72b981d, and the function runs on the RTL with the reset repair. "Pass 12" is the twelfth pass (record "Twelfth pass: slew ECO on the tree,
 hold and wire margins at the top"): the tree engine as run `t5`, which is
 `t2` with the slew ECO of commit 0e42106, and the top on the flow of that
 commit from the eleventh pass's clock tree stage, finished, clock ECO and
@@ -99,8 +94,8 @@ these figures are estimates.
 |---|---|---|---|
 | Lookup rate | 1.0 G lookups/s | 1000 results per 1000 cycles | bench `+test=workload` |
 | Latency, header to result | at most 20 cycles, fixed | 17, checked on every result | every bench run |
-| Core clock at SS, routed | 1.0 ns | merge +16.0 ps (pass 10), tree +3.2 ps (pass 12, t5); top +30.2 ps (pass 12) | sign-off |
-| Hold, routed | 8 ps uncertainty | merge +6.8 ps (pass 10), tree +1.4 ps at FF (pass 12, t5); top -1.4 ps at FF, 2 endpoints on the lookup bus (pass 12) | sign-off |
+| Core clock at SS, routed | 1.0 ns | merge +16.0 ps, tree +3.2 ps (pass 13); top +30.2 ps (pass 12, RTL before the reset repair) | sign-off |
+| Hold, routed | 8 ps uncertainty | merge +6.8 ps, tree +1.4 ps at FF (pass 13); top -1.4 ps at FF, 2 endpoints on the lookup bus (pass 12) | sign-off |
 | Port register skew | 50 ps | merge 17.1 ps, tree 26.7 ps (pass 10); top 41.6 ps (pass 12, after the clock ECO) | sign-off |
 | Clock pin slew at TT | 60 ps | merge 46.7 ps (pass 10), tree 55.6 ps (pass 12, t5); top 46.1 ps (pass 12) | sign-off |
 | Slew at SS | 320 ps | merge none over (pass 10), tree none over, worst 319.5 ps (pass 12, run t5); top 27 pins over, worst 0.405 ns, in the key crossbar (pass 12) | sign-off |
@@ -109,11 +104,11 @@ these figures are estimates.
 | Starting utilization | 52% tree, 46% merge | tree 51.8%, merge 45.7% (pass 10) | own check |
 | Outline | die at most 29,000, 7,600 and 207,000 um2; about 2:1 | tree 28,479 um2, 1.95; merge 7,468.7 um2, 1.90 (pass 10); top 206,959 um2, 2.17, channels 10.8 um (pass 11) | sign-off, own check |
 | Clock insertion at the top's port registers | 300 ps | clk 528.0 ps, hclk 351.7 ps (pass 12, after the clock ECO) | own check |
-| Global route | no overflow | tree 0, merge 0 (pass 10), top 0 (pass 12) | flow |
+| Global route | no overflow | tree 0, merge 0 (pass 13); top 0 (pass 12), 117 in the first run of pass 13, beside the west input pins | flow |
 | Detailed route, DRC and LVS | no violation | tree: 0 router violations in 21 iterations, DRC and LVS clean; merge: 0, DRC and LVS clean; tree slew ECO: 0 (pass 12, t5); top: 0 router violations in 14 iterations, DRC and LVS clean (pass 12) | sign-off, router |
 | Spares | 2% of cell area, within 30 um | merge 2.98%, tree 3.14% (pass 10); tree check fails on one inverter beside the leaf select (passes 10 and 12); merge (pass 10) and top (pass 12) checks pass | own check, routed |
-| Mutants caught (all, control) | 85%, 70% | tree 29 of 30, 18 of 20; merge 30 of 30, 19 of 20 (pass 10); top 28 of 30, 18 of 20 (pass 10) | sign-off |
-| Line and branch coverage | 90% | tree 100%, 100%; merge 100%, 100% (pass 10); top 99.8%, 99.5% (pass 10) | sign-off |
+| Mutants caught (all, control) | 85%, 70% | tree 29 of 30, 18 of 20; merge 30 of 30, 19 of 20; top 28 of 30, 18 of 20 (pass 13) | sign-off |
+| Line and branch coverage | 90% | tree 100%, 100%; merge 100%, 100%; top 99.8%, 99.5% (pass 13) | sign-off |
 | Static IR drop | 3% in all, 1.5% per level | merge 0.86%, tree 0.87% (pass 10); top 1.16% (pass 12); sum over the levels VDD 2.01%, VSS 2.03% (pass 12, scripts/ir_sum.py) | sign-off, own check |
 | B1, deny override and no-match flag | 30 gates each, metal only | merge 5 gates, tree 6 (29 counting copies), top 4 (scripts); merge B1 SIGNOFF PASS on pass 10's merge (pass 11); the tree's B1 on t5 is routed with M1 unchanged and proved equivalent but misses setup by 164.2 ps and slew on 6 pins (pass 12); no top B1 database | sign-off |
 
