@@ -110,6 +110,13 @@ checks on it: scan shift, B1 hooks (reserve 210.5 ps), SLVT share 11.9%,
 outline 1.95 and starting utilization 51.8% pass. The spare check fails on
 the inverter beside the leaf select, as before.
 
+The tree's B1 ECO on it wired the same 6 spares, routed clean (371
+violations after the first pass, 0 after seven more iterations) with M1
+unchanged, and its sign-off (recorded) fails as in the twelfth pass::
+
+   fail setup/func/SS: -0.16423 ns (at least 0), slot[1].u_slot/class_10$_SDFF_PP0_/QN to action_11[0]$_SDFF_PP0_/D; 20 of 5903 endpoints miss, by 2.747 ns in all
+   fail slew/func/SS: 6 pins over; worst spare_beside_majx2_2/A 0.4291 ns (at most 0.32), slot[1].u_slot/_0940_/Y 0.3953 ns (at most 0.32)
+
 Top: first run stopped at global route
 --------------------------------------
 

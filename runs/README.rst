@@ -1278,6 +1278,17 @@ named. The DRC column counts the sign-off deck's judged markers.
      - 28,479 um2 die
      - Thirteenth pass: reset crossing repair, partitions rebuilt, top stopped at global route
    * - 2026-12-25
+     - acl_tree
+     - base B1
+     - B1 ECO on the signed-off tree (6 spares, M1 unchanged, routed clean), sign-off acl_tree_b1 SIGNOFF FAIL (recorded): slack, electrical
+     - -164.2
+     - not read
+     - +1.4
+     - 0
+     - 0
+     - 6 spares wired
+     - Thirteenth pass: reset crossing repair, partitions rebuilt, top stopped at global route
+   * - 2026-12-25
      - plaster_acl
      - base, 2f24f57, run 1
      - placed on the partitions' clock tree views, clock tree and global route on the tree's routed views; the stage's route ended with overflow at the west input pins and the second repair stopped at GRT-0232

@@ -49,8 +49,9 @@ margins at the top"):
   VSS 2.03%.
 - B1: the merge's ECO wires 5 gates with M1 unchanged and gives **SIGNOFF
   PASS** (`acl_merge_b1`, 29 checks, recorded, thirteenth pass, setup
-  +20.0 ps). The tree's ECO wires 6 gates with M1 unchanged but misses
-  setup at the leaf select (twelfth pass: -164.2 ps), because the spares
+  +20.0 ps). The tree's ECO on the signed-off tree wires 6 gates with M1
+  unchanged and routes clean, but its sign-off (thirteenth pass, recorded)
+  misses setup by 164.2 ps at the leaf select and slew on 6 pins, because the spares
   beside the leaf select sit up to about 130 um from the slots' match and
   class registers. The top's no-match ECO (4 gates) has no routed top to
   run on.
