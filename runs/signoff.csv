@@ -60,7 +60,7 @@ acl_tree_b1,excepted_endpoints,1024
 acl_tree_b1,exceptions,2
 acl_tree_b1,hold_slack_ns,0.001442
 acl_tree_b1,period_ns,1
-acl_tree_b1,power_mw,34.6172
+acl_tree_b1,power_mw,34.6168
 acl_tree_b1,setup_slack_ns,-0.164228
 acl_tree_b1,synth_cells,11632
 acl_tree_b1,timed_endpoints,14214
