@@ -148,7 +148,22 @@ pins. The twelfth pass routed a placement of the
 eleventh pass, made on the tree's routed views, with no overflow. The scan
 flop sizing did not cause the overflow, which was there before it ran.
 The top was therefore started again from synthesis on the partitions'
-final views, as ``make signoff`` builds it (run 2, below).
+final views, as ``make signoff`` builds it (run 2). Its placement passed
+the scan shift check through all 13 chains, but the stage's first global
+route again ended with overflow on the same strip::
+
+   Total         15264476       1527594           10.01%             9 /  1 / 92
+   [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+A global route alone on run 2's clock tree database, with the stage's
+layer adjustments, gave 93 (59 boxes, 56 of them at x = 0 to 10 um, all
+horizontal). The overflow is therefore there before any repair, with
+either set of partition views, which points to the west pins and the cells
+placed against them rather than to the second repair. The cause has not
+been found yet. A trial that set a region
+adjustment on that strip was stopped: a region adjustment takes resources
+away on top of the layer adjustment, so it tightened the strip instead of
+giving it the tracks that the detailed router has there.
 
 Not run in this pass
 --------------------
