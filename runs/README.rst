@@ -1299,6 +1299,17 @@ named. The DRC column counts the sign-off deck's judged markers.
      - not run
      - not routed
      - Thirteenth pass: reset crossing repair, partitions rebuilt, top stopped at global route
+   * - 2026-12-25
+     - plaster_acl
+     - base, bb3ff04, run 2
+     - from synthesis on the partitions' final views; scan shift through 13 chains passes on the placement; the stage's first global route ends with overflow at the west input pins
+     - not read
+     - not read
+     - not read
+     - 92
+     - not run
+     - not routed
+     - Thirteenth pass: reset crossing repair, partitions rebuilt, top stopped at global route
 
 Tree engine global route
 ------------------------

@@ -39,7 +39,8 @@ margins at the top"):
 - `plaster_acl`: not laid out on the current RTL. The thirteenth pass's
   first run stopped at global route with overflow beside the west input
   pins (117 at the stage's last route, GRT-0232 in the second repair); a
-  second run from synthesis on the partitions' final views was started.
+  second run from synthesis on the partitions' final views showed the
+  same overflow (92) at its first global route, before any repair.
   The last routed top is the twelfth pass's, on the RTL before the reset
   repair: **SIGNOFF OPEN** (27 checks passing, only pending items open),
   setup +30.2 ps, port register skew 41.6 ps, hold -1.4 ps at FF on 2
