@@ -155,6 +155,15 @@ route again ended with overflow on the same strip::
    Total         15264476       1527594           10.01%             9 /  1 / 92
    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
 
+At the end of the stage, before the second repair, run 2 stood at::
+
+   Total         15264476       1531570           10.03%             7 /  3 / 114
+   After the stage's repair: slew violations 44, capacitance violations 0
+   worst slack max -376.77
+   worst slack min -18.19
+
+and its second repair was still running when this record was written.
+
 A global route alone on run 2's clock tree database, with the stage's
 layer adjustments, gave 93 (59 boxes, 56 of them at x = 0 to 10 um, all
 horizontal). The overflow is therefore there before any repair, with
