@@ -257,12 +257,13 @@ east column.
 ================  ====================  ====================  ==============================================
 Region            x (um)                y (um)                Contents
 ================  ====================  ====================  ==============================================
-west column       2.160 to 45.360       2.160 to 306.720      key crossbar band (y 88.56 to 166.32), body
-                                                              input registers in the north
+west column       2.160 to 45.360       2.160 to 306.720      key crossbar band (y 88.56 to 166.32), update
+                                                              engine registers north of it, body input
+                                                              registers in the north
 clock channel     280.800 to 291.600    2.160 to 254.880      ``clk`` trunk
 middle channel    45.360 to 537.840     123.120 to 133.920    lookup bus, side bus, tree results
 merge channel     527.040 to 537.840    2.160 to 254.880      tree results
-north region      45.360 to 657.072     254.880 to 306.720    AHB slave, update engine, reset control,
+north region      45.360 to 657.072     254.880 to 306.720    AHB slave, reset control,
                                                               body bus
 beside the merge  537.840 to 657.072    2.160 to 97.200,      spare cells, repair buffers, the top's other
                                         159.840 to 254.880    logic
@@ -277,6 +278,28 @@ pins, with every other slot of a row left free. The first stage is in the
 west column and the second in the east column, so the whole west-to-east
 crossing is the register-to-register path, in the north region, and the
 port paths stay short.
+
+The update engine's registers, apart from the counter snapshot, are set the
+same way, in the east half of the west column just north of the crossbar
+band. The header valid register there decides in the same cycle whether a
+command may go to a slot or a profile, and the engine decodes the enables
+of its command and merge registers from its handshake, so all of them must
+stay beside it and beside the profile gates. Left to the placer in the
+thirteenth pass, the engine went beside the merge, its decode crossed the
+die twice, and the clock tree stage read -416 ps of setup on the command
+acknowledge and -421 ps on the profile gates' enable. In a fourteenth pass
+trial with only the handshake registers set, the placer drew the command
+registers' muxes beside the AHB slave and the merge instead, and paths
+crossed the die up to four times (-341 ps at placement). The AHB command
+words (a crossing bounded at 1 ns), the merge's done flag and the merge
+command bus now take one long crossing each.
+
+The AHB slave's registers are set in the north region, in the top 10.8 um
+of rows from 21.6 to 86.4 um east of the clock channel's centre line, at
+the west end of the AHB pins. Left free once the update engine was set (a
+fourteenth pass trial), the slave's read mux and address decode were split
+between the west column and the merge, and the read data missed setup by
+225 ps at placement.
 
 The merge owns M1 to M6, so no top route crosses it from west to east. The
 abstracts of the partitions block their own layers over the whole outline
@@ -565,6 +588,16 @@ slack and the worst slack from the profile registers, which move with the
 gate. In the seventh pass this was 16 pads a gate, and the global route
 then gave the gates +3.5 to +12.6 ps and the profile registers +3.6 ps,
 against -150.9 and +253.4 ps without them.
+
+The clock tree stage reads the SDC again only after the gate pads, so that
+the port delays count from the mean arrival with the profile registers
+where they end up. Read before them, the thirteenth pass's reference
+register stood 95 ps before the mean at FF with 22 pads a gate, hold repair
+put two delay cells on each of about 800 header and body inputs, and the
+west edge overflowed at global route (93 boxes, one track each). A register
+tap that no register is nearest to takes the one nearest to it, since the
+north taps lost their last registers once the update engine and the AHB
+slave were set.
 
 Timing ECO of the tree engine and the top
 -----------------------------------------

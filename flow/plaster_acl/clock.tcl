@@ -69,12 +69,6 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# Read the SDC again on the built tree, so that every port delay counts from
-# the mean clock arrival at the registers rather than from the ideal edge.
-set ::clock_tree_built 1
-source $::env(CLOCK_SDC_FILE)
-estimate_parasitics -placement
-
 # Clock the key profile gates later. Their enable comes from the update
 # engine's command registers in the north region, 380 um away, and a clock
 # gate's own clock runs ahead of its registers, so the seventh pass missed
@@ -115,6 +109,19 @@ foreach enable $gate_enables {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# Read the SDC again on the built tree, so that every port delay counts from
+# the mean clock arrival at the registers rather than from the ideal edge.
+# This comes after the gate pads, which move the 432 profile registers and
+# with them the mean. Read before them, the thirteenth pass's reference
+# register stood 95 ps before the mean at FF (the gate pads were 22 a gate),
+# and hold repair put two delay cells on each of about 800 header and body
+# inputs, which overflowed the west edge at global route.
+set ::clock_tree_built 1
+source $::env(CLOCK_SDC_FILE)
+estimate_parasitics -placement
+puts [format "Mean clk arrival after the gate pads: %.1f ps at SS, %.1f ps at FF" \
+    [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]
 
 # Move each input buffer that the placer drew more than 50 um from its pin
 # back to it. In the tenth pass the buffers of two scan inputs stood 227 um

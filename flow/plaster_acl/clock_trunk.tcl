@@ -152,6 +152,39 @@ foreach pin $sinks {
     $pin connect [dict get $nets $best]
 }
 
+# Give a register tap that no register is nearest to the one nearest to it,
+# so that every tap net has a sink for the tree builder and the balance
+set lent {}
+foreach tap $register_taps {
+    set loads 0
+    foreach pin [[dict get $nets $tap] getITerms] {
+        if {[$pin isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads} {
+        continue
+    }
+    lassign [dict get $spots $tap] tap_x tap_y
+    set best ""
+    set best_distance 0
+    foreach pin $sinks {
+        if {[string match clock_spares_* [[$pin getInst] getName]] || $pin in $lent} {
+            continue
+        }
+        lassign [$pin getAvgXY] found x y
+        set distance [expr {abs($x / double($dbu) - $tap_x) + abs($y / double($dbu) - $tap_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $pin
+            set best_distance $distance
+        }
+    }
+    $best disconnect
+    $best connect [dict get $nets $tap]
+    lappend lent $best
+    puts [format "Tap %s had no sink and takes %s, %.1f um away" $tap [[$best getInst] getName] $best_distance]
+}
+
 # Move each register tap to the middle of its sinks
 foreach tap $register_taps {
     set sum_x 0.0

@@ -32,3 +32,29 @@ set mouth_x1 [expr {[$tree1 xMin] - round(2.16 * $dbu)}]
 set mouth_y0 [expr {round(($centre - 21.6) * $dbu)}]
 set mouth_y1 [expr {round(($centre + 21.6) * $dbu)}]
 place_column lookup [expr {$mouth_x1 - $width}] $mouth_y0 $mouth_x1 $mouth_y1 {lookup_* side_*}
+
+# Set the update engine's handshake registers just north of the crossbar
+# region. The header valid register there decides in the same cycle whether
+# a command may go to a slot or a profile, and the thirteenth pass's placer
+# drew the engine beside the merge, so that path crossed the die twice and
+# missed setup by 416 ps at the clock tree stage, and the profile gates'
+# enable by 421 ps. Every command and merge register comes too, since
+# their enables are decoded here: with only the handshake registers set, the
+# placer put the command registers' muxes beside the AHB slave and the
+# merge, and paths crossed the die up to four times (-341 ps at placement).
+# The AHB command words, the merge's done flag and the merge command bus
+# then take one long crossing each.
+set engine_x0 [expr {[$core xMin] + 2 * $width}]
+set engine_x1 [expr {[$core xMin] + 4 * $width}]
+place_column engine $engine_x0 $y1 $engine_x1 [expr {$y1 + $width}] {
+    u_update_engine.command_* u_update_engine.merge_* u_update_engine.counter_*
+}
+
+# Set the AHB slave's registers in the north region at the west end of the
+# AHB pins. Left free, its read mux and address decode were split between
+# the west column and the merge, and the read data missed setup by 225 ps
+# at placement.
+set tree2 [[$block findInst u_tree2] getBBox]
+set clock_x [expr {([$tree0 xMax] + [$tree2 xMin]) / 2}]
+set ahb_x0 [expr {$clock_x + 2 * $width}]
+place_column ahb $ahb_x0 [expr {[$core yMax] - $width}] [expr {$ahb_x0 + 6 * $width}] [$core yMax] {u_ahb_slave.*}
