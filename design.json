@@ -68,6 +68,7 @@
       "+test=status",
       "+test=core_reset",
       "+test=ahb_reset",
+      "+test=overlap_reset",
       "+test=priority",
       "+test=errors",
       "+test=walk"

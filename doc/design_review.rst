@@ -323,8 +323,10 @@ is named.
      - high
      - None needed in the design, in which neither ``hresetn`` nor its copies
        touch the core reset handshake. The plan now says so.
-     - Both resets at start-up in every run. No run overlaps them in
-       mid-traffic.
+     - Both resets at start-up in every run, and ``overlap_reset``: eight
+       overlaps in mid-traffic, in each order of fall and rise (fails on an
+       RTL copy in which the delayed AHB reset holds the core reset
+       handshake)
    * - X5
      - ``rst_n`` does nothing while ``hclk`` is stopped, because its only
        synchroniser is clocked by ``hclk``.

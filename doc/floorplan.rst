@@ -290,9 +290,13 @@ die twice, and the clock tree stage read -416 ps of setup on the command
 acknowledge and -421 ps on the profile gates' enable. In a fourteenth pass
 trial with only the handshake registers set, the placer drew the command
 registers' muxes beside the AHB slave and the merge instead, and paths
-crossed the die up to four times (-341 ps at placement). The AHB command
-words (a crossing bounded at 1 ns), the merge's done flag and the merge
-command bus now take one long crossing each.
+crossed the die up to four times (-341 ps at placement). With every engine
+register set, the clock tree stage read -340 ps on the merge's done flag,
+which leaves the merge 440 ps after its clock pin and crossed the die in
+one cycle, so the done flag now passes a register of the top on its way, as
+the merge command does. The AHB command words (a crossing bounded at 1 ns),
+the done flag and the merge command bus then take one long crossing a cycle
+each.
 
 The AHB slave's registers are set in the north region, in the top 10.8 um
 of rows from 21.6 to 86.4 um east of the clock channel's centre line, at

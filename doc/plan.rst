@@ -110,7 +110,10 @@ tree copies, and the high half then writes both macros of the slot in one
 bubble, so no lookup sees half a rule. Profiles are written in the top.
 
 The merge has a separate command port, holds one command and fires it when an
-idle slot reaches the stage of its memory. At 400 Gb/s, minimum frames (84
+idle slot reaches the stage of its memory. The command and the merge's done
+flag each pass a register of the top on their way between the update engine,
+which sits beside the key crossbar, and the merge, so the engine finishes a
+merge command one cycle after the merge has carried it out. At 400 Gb/s, minimum frames (84
 bytes on the wire) arrive at 595 M/s, so at least 40% of the slots are idle.
 
 Pipeline
@@ -340,7 +343,7 @@ Floorplan
 
                     north edge: clk and rst_n at x = 261, AHB-Lite, hclk, hresetn
    +-----+-------------------------------------------------------------+-----+
-   |     |  north region: AHB slave, update engine, reset control,     |     |
+   |     |  north region: AHB slave, reset control,                    |     |
    |     |  body bus on M6                                             |     |
    |     +--------------------+---+--------------------+---+-----------+     |
    |     |     leaf band      |   |     leaf band      |   |  spare    |     |
@@ -364,7 +367,7 @@ outlines.
 Region            x (um)              y (um)                Contents
 ================  ==================  ====================  ===============================================
 west column       2.160 to 23.760     2.160 to 302.400      header and body input registers, key crossbar,
-                                                            profiles, lookup bus register
+                                                            profiles, lookup bus register, update engine
 ``u_tree1``       23.760 to 255.744   2.160 to 120.960      R0
 ``u_tree3``       266.544 to 498.528  2.160 to 120.960      R0
 middle channel    23.760 to 509.328   120.960 to 131.760    lookup bus, side bus, tree results
@@ -375,7 +378,7 @@ merge channel     498.528 to 509.328  2.160 to 250.560      tree results
 ``u_merge``       509.328 to 628.128  95.040 to 157.680     R0
 spare areas       509.328 to 628.128  2.160 to 95.040,      spare cells and decap
                                       157.680 to 250.560
-north region      23.760 to 628.128   250.560 to 302.400    AHB slave, update engine, reset control,
+north region      23.760 to 628.128   250.560 to 302.400    AHB slave, reset control,
                                                             body bus
 east column       628.128 to 649.728  2.160 to 302.400      result port register, core status word,
                                                             body output registers

@@ -56,6 +56,11 @@ core_reset     long, short and idle core resets under bus traffic, with a
                edge that samples them
 ahb_reset      AHB resets during traffic, right after a command write and
                across a pending ``STATUS`` clear
+overlap_reset  ``rst_n`` and ``hresetn`` overlapping under full-rate traffic,
+               with a command and a snapshot pending and two transfers in
+               flight, in each order of fall and rise, with edges away from
+               and 2 ps from the clock edges, a 0.3 ns ``rst_n`` pulse inside
+               an AHB reset and resets 0.2 ns apart
 priority       the priority set, a changed default action, and a walk of the
                key crossbar through every select value
 errors         decoding, read-back, every ERROR case, ignored transfers and
@@ -70,7 +75,20 @@ recovery window (one edge later) are not run. The 4-cycle bound on the
 reset pulse are not checked either. Because the core reset bound of 17
 cycles equals the latency, the check on results of lookups already in
 flight when ``rst_n`` falls cannot fail; headers taken after the fall and
-``body_out[527]`` carry that bound.
+``body_out[527]`` carry that bound. In ``overlap_reset`` the window
+in which a reset edge counts as inside the setup or recovery window is the
+testbench's own 20 ps, since the specification gives no figure, and the
+check that ``CORE_READY`` rises only once the core has left reset allows it
+any edge after headers are taken again. The check that no transfer but an
+``ID`` or ``STATUS`` read completes with OKAY covers the cycles from 17
+after the fall of ``rst_n`` to the reopening of the header port only.
+
+The ``overlap_reset`` run fails on an RTL copy in which the delayed AHB
+reset also clears the core reset synchroniser of the host half ("header
+taken 37 cycles after rst_n rose gave no result (limit 37)"), which
+``core_reset`` and ``ahb_reset`` pass. A copy in which the delayed AHB reset
+blocks the start of the core hold fails every run at start-up, where both
+resets are low together.
 
 Some checks apply in every run. A ``COMMAND`` write that completes with
 OKAY must have exactly one wait state. No other transfer may wait, except a
@@ -117,7 +135,7 @@ top     ``acl_ahb_slave.v:179``, the slave's reset    a STATUS write held behind
                                                       lost
 top     ``acl_status.v:47``, ``copy_turn`` stuck at   the status transfer register follows the      not visible
         1 for ``status_transfer``                     live status word on every ``clk`` cycle
-top     ``plaster_acl.v:208``, ``core_reset`` stuck   ``lookup_valid`` is not cleared on the first  not visible
+top     ``plaster_acl.v:209``, ``core_reset`` stuck   ``lookup_valid`` is not cleared on the first  not visible
         at 0 for ``lookup_valid``                     edge of a core reset
 top     ``acl_leaf_slot.v:97``, ``~staging_enable``   the leaf memory's clock gate also opens on    caught by the
         stuck at 1 in the leaf memory gate enable     cycles that load the staging register         staging proof

@@ -72,6 +72,7 @@ module plaster_acl (
   wire [8:0]   merge_command_address;
   wire [127:0] merge_command_data;
   wire         merge_command_done;
+  wire         merge_done;
   wire         merge_read_valid;
   wire [63:0]  merge_read_data;
   wire         result_valid;
@@ -275,7 +276,7 @@ module plaster_acl (
   );
 
   // Merge command port register. The command crosses from the update engine
-  // in the north region to the merge east of the tree array, too far for one
+  // beside the key crossbar to the merge east of the tree array, too far for one
   // cycle, so it takes a register stage on the way. The update engine waits
   // for command_done, so the extra cycle changes nothing else.
   reg         merge_port_valid;
@@ -296,6 +297,21 @@ module plaster_acl (
     merge_port_data    <= merge_command_data;
   end
 
+  // Merge done register. The done flag crosses back from the merge to the
+  // update engine beside the key crossbar, where it meets the header valid
+  // flag in the engine's decode, so it takes a register stage as well. The
+  // engine then finishes a merge command one cycle later.
+  reg merge_done_port;
+
+  always @(posedge clk) begin
+    if (core_reset)
+      merge_done_port <= 1'b0;
+    else
+      merge_done_port <= merge_done;
+  end
+
+  assign merge_command_done = merge_done_port;
+
   // Merge partition
   acl_merge u_merge (
     .clk             (clk),
@@ -310,7 +326,7 @@ module plaster_acl (
     .command_kind    (merge_port_kind),
     .command_address (merge_port_address),
     .command_data    (merge_port_data),
-    .command_done    (merge_command_done),
+    .command_done    (merge_done),
     .read_valid      (merge_read_valid),
     .read_data       (merge_read_data),
     .result_valid    (result_valid),

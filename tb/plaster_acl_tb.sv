@@ -68,6 +68,7 @@ module plaster_acl_tb;
   // Generate both clocks
   real clk_period = 1.0;
   real hclk_half = 1.251;
+  localparam real HCLK_START = 0.3;
   logic clk = 1'b0;
   logic hclk = 1'b0;
   logic rst_n = 1'b0;
@@ -80,7 +81,7 @@ module plaster_acl_tb;
 
   // Offset hclk and stretch it by 0.08% so that its phase against clk slides through every value
   initial begin
-    #0.3;
+    #(HCLK_START);
     forever #(hclk_half) hclk = ~hclk;
   end
 
@@ -648,7 +649,8 @@ module plaster_acl_tb;
           if (!data_error_first) fail("ERROR response without its first cycle (hreadyout 0, hresp 1)");
           if (data_ignored) fail("ERROR response to a transfer taken while the slave is in reset");
         end else if (ready === 1'b1 && response === 1'b0) begin
-          if (data_error_first) fail("ERROR response missing its second cycle");
+          // An AHB reset ends an ERROR after its first cycle, because the slave drives OKAY from the fall of hresetn
+          if (data_error_first && hresetn) fail("ERROR response missing its second cycle");
         end else begin
           fail($sformatf("hreadyout %b hresp %b in a data phase", ready, response));
         end
@@ -2109,6 +2111,393 @@ module plaster_acl_tb;
     end
   endtask
 
+  // Overlap both resets in mid-traffic
+
+  localparam logic [7:0] DATA2 = 8'h18;
+  localparam logic [7:0] DATA3 = 8'h1C;
+  localparam logic [7:0] UNMAPPED = 8'h40;
+  localparam int KEPT_COUNTER = 500;
+  localparam longint NEVER = 64'h7FFF_FFFF;
+
+  localparam int PLACE_EXACT = 0;
+  localparam int PLACE_AWAY = 1;
+  localparam int PLACE_BEFORE_HCLK = 2;
+  localparam int PLACE_AFTER_HCLK = 3;
+  localparam int PLACE_BEFORE_CLK = 4;
+  localparam int PLACE_AFTER_CLK = 5;
+  localparam real AWAY_NS = 0.1;
+  localparam real NEAR_NS = 0.002;
+
+  // A reset edge this close before an hclk edge is taken as inside its setup or recovery window
+  localparam real WINDOW_NS = 0.02;
+
+  localparam int PROBE_STATUS = 0;
+  localparam int PROBE_DATA2_WRITE = 1;
+  localparam int PROBE_ID = 2;
+  localparam int PROBE_DATA2_READ = 3;
+  localparam int PROBE_UNMAPPED_WRITE = 4;
+
+  longint ahb_fall_edge = NEVER;
+  longint ahb_rise_clk_edge = NEVER;
+  bit core_fall_near = 1'b0;
+  bit ahb_rise_near = 1'b0;
+  bit busy_pending = 1'b0;
+  bit data2_clear_pending = 1'b0;
+  logic [31:0] data2_model = '0;
+  int data2_kept = 0;
+  int probe_ignored = 0;
+  int probe_unsure = 0;
+  int probe_sequence = 0;
+  longint ready_after_ahb_rise = 0;
+  longint first_ready_clk_edge = 0;
+  longint okay_clk_edges[$];
+
+  function automatic real edge_distance(input realtime moment, input real first, input real spacing);
+    real phase;
+    phase = moment - first - spacing * $floor((moment - first) / spacing);
+    return phase < spacing - phase ? phase : spacing - phase;
+  endfunction
+
+  function automatic real to_hclk_rise(input realtime moment);
+    real first;
+    real period;
+    real phase;
+    first = HCLK_START + hclk_half;
+    period = 2.0 * hclk_half;
+    phase = moment - first - period * $floor((moment - first) / period);
+    return phase == 0.0 ? 0.0 : period - phase;
+  endfunction
+
+  // Move to the next moment that suits the placement of a reset edge
+  task automatic place_edge(input int placement);
+    case (placement)
+      PLACE_AWAY:
+        while (edge_distance($realtime, 0.0, clk_period / 2.0) < AWAY_NS || edge_distance($realtime, HCLK_START, hclk_half) < AWAY_NS) #0.01;
+      PLACE_BEFORE_HCLK, PLACE_AFTER_HCLK:
+        do begin
+          @(posedge hclk);
+          #(placement == PLACE_BEFORE_HCLK ? 2.0 * hclk_half - NEAR_NS : NEAR_NS);
+        end while (edge_distance($realtime, 0.0, clk_period / 2.0) < 0.05);
+      PLACE_BEFORE_CLK, PLACE_AFTER_CLK:
+        do begin
+          @(posedge clk);
+          #(placement == PLACE_BEFORE_CLK ? clk_period - NEAR_NS : NEAR_NS);
+        end while (edge_distance($realtime, HCLK_START, hclk_half) < 0.05);
+      default: ;
+    endcase
+  endtask
+
+  function automatic string probe_name(input int kind);
+    case (kind)
+      PROBE_STATUS: return "STATUS read";
+      PROBE_DATA2_WRITE: return "DATA2 write";
+      PROBE_ID: return "ID read";
+      PROBE_DATA2_READ: return "DATA2 read";
+      default: return "write to an unmapped offset";
+    endcase
+  endfunction
+
+  // Judge one probe transfer by the state of both resets at its address phase
+  task automatic judge_overlap(input int kind, input logic [31:0] value, input ahb_result_t result);
+    longint sampled;
+    longint after_fall;
+    longint limit;
+    bit ready;
+    sampled = result.accept_edge;
+
+    // Skip transfers cut by the fall of hresetn or sampled before the slave takes address phases again
+    if (sampled > ahb_fall_edge && data2_clear_pending) begin
+      data2_model = 32'h0;
+      data2_clear_pending = 1'b0;
+    end
+    if (sampled + 2 > ahb_fall_edge && sampled <= ahb_rise_edge + AHB_LEAVE_HCLK + ahb_rise_near) begin
+      if (sampled > ahb_fall_edge && (result.error || result.waits != 0))
+        fail($sformatf("%s sampled at hclk edge %0d after hresetn fell got %s", probe_name(kind), sampled - ahb_fall_edge,
+                       result.error ? "ERROR" : "a wait state"));
+      probe_ignored++;
+      return;
+    end
+
+    if (kind == PROBE_ID) begin
+      if (result.error || result.rdata !== ID_VALUE) fail($sformatf("ID read around both resets: error %b value %h", result.error, result.rdata));
+      return;
+    end
+    if (kind == PROBE_STATUS) begin
+      if (result.error) fail("STATUS read got ERROR around both resets");
+      check_status_word(result.rdata);
+    end
+    ready = kind == PROBE_STATUS ? result.rdata[READY_BIT] : !result.error;
+    after_fall = sampled - fall_hclk_edge;
+
+    if (after_fall <= TAKEN_HCLK) begin
+      // The posted command still refuses DATA writes at the first two edges after the fall
+      if (kind == PROBE_DATA2_WRITE && busy_pending) begin
+        if (!result.error) fail("DATA2 write completed with OKAY while a command was posted");
+      end else if (!ready) begin
+        fail($sformatf("%s sampled at hclk edge %0d after rst_n fell was not taken as before", probe_name(kind), after_fall));
+      end
+      if (after_fall >= 1) probe_taken_early++;
+    end else if (after_fall == TAKEN_HCLK + 1 && core_fall_near && !probe_ready_again) begin
+      probe_unsure++;
+    end else if (ready) begin
+      if (result.accept_time < rise_time) fail($sformatf("%s shows the core ready while rst_n is low", probe_name(kind)));
+      if (!probe_ready_again) begin
+        probe_ready_again = 1'b1;
+        probe_ready_edge = sampled - rise_hclk_edge;
+        ready_after_ahb_rise = sampled - ahb_rise_edge;
+        first_ready_clk_edge = result.done_clk_edge;
+        busy_pending = 1'b0;
+      end
+      if (kind == PROBE_STATUS && (result.rdata[BUSY_BIT] || result.rdata[DONE_BIT]))
+        fail($sformatf("STATUS %h once the core is ready again: BUSY and COUNTER_DONE must read 0", result.rdata));
+    end else begin
+      if (probe_ready_again) fail($sformatf("%s shows the core not ready after it was ready again", probe_name(kind)));
+      if (kind == PROBE_STATUS) probe_not_ready++;
+      else probe_errors++;
+      limit = NEVER;
+      if (rise_hclk_edge != NEVER && ahb_rise_edge != NEVER)
+        limit = rise_hclk_edge + READY_HCLK > ahb_rise_edge + AHB_READY_HCLK ? rise_hclk_edge + READY_HCLK : ahb_rise_edge + AHB_READY_HCLK;
+      if (sampled >= limit)
+        fail($sformatf("%s: core not ready at hclk edge %0d after rst_n rose and %0d after hresetn rose (limits %0d and %0d)",
+                       probe_name(kind), sampled - rise_hclk_edge, sampled - ahb_rise_edge, READY_HCLK, AHB_READY_HCLK));
+    end
+
+    // Track DATA2 and every OKAY that needs the core
+    if (!result.error && kind != PROBE_STATUS) okay_clk_edges.push_back(result.done_clk_edge);
+    if (kind == PROBE_DATA2_WRITE && !result.error) begin
+      data2_model = value;
+      data2_kept++;
+    end
+    if (kind == PROBE_DATA2_READ && !result.error && result.rdata !== data2_model)
+      fail($sformatf("DATA2 reads %h, last written with OKAY %h", result.rdata, data2_model));
+  endtask
+
+  // Keep two probe transfers in flight until stopped
+  task automatic overlap_probe();
+    int ids[$];
+    int kinds[$];
+    logic [31:0] values[$];
+    int id;
+    int kind;
+    logic [31:0] value;
+    ahb_result_t result;
+    probe_running = 1'b1;
+    while (probe_on || ids.size() != 0) begin
+      while (probe_on && ids.size() < 2) begin
+        kind = probe_sequence % 5;
+        probe_sequence++;
+        value = {8'hD2, 24'(probe_sequence)};
+        case (kind)
+          PROBE_STATUS: ahb_push(transfer(STATUS, 1'b0, 32'h0), id);
+          PROBE_DATA2_WRITE: ahb_push(transfer(DATA2, 1'b1, value), id);
+          PROBE_ID: ahb_push(transfer(ID, 1'b0, 32'h0), id);
+          PROBE_DATA2_READ: ahb_push(transfer(DATA2, 1'b0, 32'h0), id);
+          default: ahb_push(transfer(UNMAPPED, 1'b1, value), id);
+        endcase
+        ids.push_back(id);
+        kinds.push_back(kind);
+        values.push_back(value);
+      end
+      ahb_wait(ids.pop_front(), result);
+      judge_overlap(kinds.pop_front(), values.pop_front(), result);
+    end
+    probe_running = 1'b0;
+  endtask
+
+  // Send a write at the fourth hclk edge after hresetn rises and ID reads at the fifth and sixth, then restart the probe
+  task automatic check_first_address_phase();
+    int ids[3];
+    ahb_result_t result;
+    repeat (AHB_LEAVE_HCLK - 1) @(posedge hclk);
+    ahb_push(transfer(DATA3, 1'b1, 32'hD3D3_D3D3), ids[0]);
+    @(posedge hclk);
+    ahb_push(transfer(ID, 1'b0, 32'h0), ids[1]);
+    @(posedge hclk);
+    ahb_push(transfer(ID, 1'b0, 32'h0), ids[2]);
+    probe_on = 1'b1;
+    fork overlap_probe(); join_none
+    for (int position = 0; position < 3; position++) begin
+      ahb_wait(ids[position], result);
+      if (result.accept_edge != ahb_rise_edge + AHB_LEAVE_HCLK + position)
+        fail($sformatf("bench: transfer %0d after the hresetn rise sampled at hclk edge %0d", position, result.accept_edge - ahb_rise_edge));
+      if (position == 0 && (result.error || result.waits != 0))
+        fail($sformatf("DATA3 write sampled at hclk edge %0d after hresetn rose got %s, but the slave must still ignore it",
+                       AHB_LEAVE_HCLK, result.error ? "ERROR" : "a wait state"));
+      if (position == 1 && (result.error || (result.rdata !== ID_VALUE && !(ahb_rise_near && result.rdata === 32'h0))))
+        fail($sformatf("ID read in the first address phase after hresetn rose: error %b value %h", result.error, result.rdata));
+      if (position == 2 && (result.error || result.rdata !== ID_VALUE))
+        fail($sformatf("ID read at hclk edge %0d after hresetn rose: error %b value %h", AHB_LEAVE_HCLK + 2, result.error, result.rdata));
+    end
+  endtask
+
+  // Drive one reset edge at its placement
+  task automatic overlap_edge(input bit core, input bit rise, input int placement);
+    if (core && !rise) begin
+      place_edge(placement);
+      core_fall_near = to_hclk_rise($realtime) < WINDOW_NS;
+      drop_rst_n();
+      info($sformatf("rst_n falls %0.3f ns before an hclk edge", to_hclk_rise($realtime)));
+    end else if (core) begin
+      place_edge(placement);
+      raise_rst_n();
+      info($sformatf("rst_n rises %0.3f ns before an hclk edge", to_hclk_rise($realtime)));
+    end else if (!rise) begin
+      place_edge(placement);
+      hresetn = 1'b0;
+      ahb_fall_edge = hclk_edges;
+      ahb_rise_edge = NEVER;
+      data_written_known = 1'b0;
+      data2_clear_pending = 1'b1;
+      info($sformatf("hresetn falls %0.3f ns before an hclk edge", to_hclk_rise($realtime)));
+    end else begin
+      // Stop the probe while the slave still ignores it, so that the bus is idle for the first address phases
+      probe_on = 1'b0;
+      while (probe_running) @(posedge hclk);
+      place_edge(placement);
+      ahb_rise_near = to_hclk_rise($realtime) < WINDOW_NS;
+      hresetn = 1'b1;
+      ahb_rise_edge = hclk_edges;
+      ahb_rise_clk_edge = clk_edges;
+      info($sformatf("hresetn rises %0.3f ns before an hclk edge", to_hclk_rise($realtime)));
+      fork check_first_address_phase(); join_none
+    end
+  endtask
+
+  task automatic overlap_round(input string what, input bit core_first, input bit core_rises_first, input real fall_gap,
+                               input real low_time, input real rise_gap, input int place_first, input int place_second,
+                               input int place_third, input int place_fourth, input bit expect_held);
+    logic [255:0] staged_rule;
+    logic [31:0] status;
+    longint timeout;
+    info(what);
+
+    // Stage a rule low half for the core reset to clear
+    staged_rule = rule_bits(make_rule(1, 1, 5, 3, TAG_MISS + 1));
+    table_command(command_word(KIND_RULE_LOW, 3, 3, 0), staged_rule[127:0]);
+
+    // Post a command and a snapshot at full rate, where they stay pending
+    feed_all_tags();
+    feed_idle_gap = 0;
+    feed_mode = FEED_BENCH;
+    wait_clk(40);
+    post_table_command(command_word(KIND_ACTION, 0, 0, 40), random128());
+    reg_write(COUNTER_REQUEST, action_counter(10));
+    read_status(status);
+    if (!status[BUSY_BIT] || status[DONE_BIT]) fail($sformatf("STATUS %h with a command and a snapshot pending at full rate", status));
+
+    // Start the probe
+    busy_pending = 1'b1;
+    data2_model = data_written[2];
+    data2_clear_pending = 1'b0;
+    data2_kept = 0;
+    ahb_fall_edge = NEVER;
+    ahb_rise_edge = NEVER;
+    ahb_rise_clk_edge = NEVER;
+    fall_hclk_edge = NEVER;
+    core_fall_near = 1'b0;
+    ahb_rise_near = 1'b0;
+    probe_ready_again = 1'b1;
+    probe_not_ready = 0;
+    probe_errors = 0;
+    probe_ignored = 0;
+    probe_unsure = 0;
+    okay_clk_edges.delete();
+    probe_on = 1'b1;
+    fork overlap_probe(); join_none
+    wait_clk($urandom_range(10, 30));
+
+    // Drive both falls, then both rises
+    overlap_edge(core_first, 1'b0, place_first);
+    #(fall_gap);
+    overlap_edge(!core_first, 1'b0, place_second);
+    #(low_time);
+    overlap_edge(core_rises_first, 1'b1, place_third);
+    #(rise_gap);
+    overlap_edge(!core_rises_first, 1'b1, place_fourth);
+
+    // Wait for the probe to see the core ready, then stop it
+    timeout = hclk_edges + 200;
+    while (!probe_ready_again && hclk_edges < timeout) @(posedge hclk);
+    if (!probe_ready_again) fail("CORE_READY did not read 1 within 200 hclk cycles of the last reset edge");
+    wait_hclk(24);
+    probe_on = 1'b0;
+    while (probe_running) @(posedge hclk);
+    info($sformatf("%0d transfers taken at hclk edges 1 and 2 after rst_n fell, %0d ignored in the AHB reset, %0d in the window of the third edge",
+                   probe_taken_early, probe_ignored, probe_unsure));
+    info($sformatf("%0d STATUS reads with CORE_READY 0, %0d transfers answered with ERROR, CORE_READY 1 from hclk edge %0d after rst_n rose and %0d after hresetn rose",
+                   probe_not_ready, probe_errors, probe_ready_edge, ready_after_ahb_rise));
+    if (expect_held && probe_not_ready + probe_errors == 0)
+      fail("no ERROR or CORE_READY 0 seen while the slave was out of its own reset and the core was in reset");
+
+    // Check the lookup path against the transfers that completed with OKAY
+    if (core_phase != PHASE_NORMAL) begin
+      fail("no result after the core reset");
+    end else begin
+      info($sformatf("last result %0d edges after rst_n fell, headers taken again %0d cycles after rst_n rose, %s", last_result_after_fall,
+                     opened_edge - rise_edge, opened_edge < ahb_rise_clk_edge ? string'("hresetn still low") : string'("after hresetn rose")));
+      if (first_ready_clk_edge + 1 < opened_edge)
+        fail($sformatf("CORE_READY read 1 at clk edge %0d, before the core took headers again at edge %0d", first_ready_clk_edge, opened_edge));
+      foreach (okay_clk_edges[position])
+        if (okay_clk_edges[position] > reach_edge && okay_clk_edges[position] + 1 < opened_edge)
+          fail($sformatf("transfer completed with OKAY at clk edge %0d, while the core was in reset (edges %0d to %0d)",
+                         okay_clk_edges[position], reach_edge, opened_edge));
+    end
+
+    // Check STATUS once the copy is fresh, and the register file
+    wait_hclk(20);
+    read_status(status);
+    if (!status[READY_BIT] || status[BUSY_BIT] || status[DONE_BIT]) fail($sformatf("STATUS %h after both resets", status));
+    expect_status_bits(status, 1, 0, "after both resets, with every lookup missing");
+    reg_expect(COMMAND, 32'h0);
+    reg_expect(COUNTER_REQUEST, 32'h0);
+    reg_expect(DATA0, 32'h0);
+    reg_expect(8'h14, 32'h0);
+    reg_expect(DATA2, data2_model);
+    reg_expect(DATA3, 32'h0);
+    info($sformatf("register file cleared, %0d DATA2 writes completed with OKAY and the last one kept", data2_kept));
+
+    // Check that nothing pending came back and that memories and counters were kept
+    drain_lookups();
+    wait_clk(100);
+    read_status(status);
+    if (status[BUSY_BIT] || status[DONE_BIT]) fail($sformatf("STATUS %h: a discarded command or snapshot came back", status));
+    check_counter(KEPT_COUNTER);
+    table_command(command_word(KIND_DEFAULT_ACTION, 0, 0, 0), 128'h3);
+    write_bench_roots();
+    write_bench_profiles();
+    bench_batch(30, 20);
+
+    // Write the high half alone, which matches every key once the staged low half is gone
+    table_command(command_word(KIND_RULE_HIGH, 3, 3, 203), staged_rule[255:128]);
+    bench_rules[3][3] = make_rule(1, 1, 5, 3, -1);
+    bench_batch(30, 20);
+    write_bench_rule(3, 3, make_rule(0, 0, 900, 28, TAG_INVALID));
+  endtask
+
+  task automatic test_overlap_reset();
+    program_bench_table();
+    table_command(command_word(KIND_DEFAULT_ACTION, 0, 0, 0), 128'h3);
+    clear_counter(KEPT_COUNTER, counter_value(77, 123_456));
+    bench_batch(30, 20);
+
+    overlap_round("rst_n falls first and rises first", 1, 1, 3.2, 40.0, 75.0,
+                  PLACE_AWAY, PLACE_AWAY, PLACE_AWAY, PLACE_AWAY, 1'b0);
+    overlap_round("rst_n falls first, hresetn rises first", 1, 0, 15.0, 30.0, 30.0,
+                  PLACE_AWAY, PLACE_AWAY, PLACE_AWAY, PLACE_AWAY, 1'b1);
+    overlap_round("hresetn falls first, rst_n rises first", 0, 1, 2.5, 40.0, 50.0,
+                  PLACE_AWAY, PLACE_AWAY, PLACE_AWAY, PLACE_AWAY, 1'b0);
+    overlap_round("hresetn falls first and rises first", 0, 0, 8.0, 30.0, 30.0,
+                  PLACE_AWAY, PLACE_AWAY, PLACE_AWAY, PLACE_AWAY, 1'b1);
+    overlap_round("rst_n first both ways, edges beside clock edges", 1, 1, 10.0, 40.0, 75.0,
+                  PLACE_BEFORE_HCLK, PLACE_AFTER_CLK, PLACE_BEFORE_CLK, PLACE_BEFORE_HCLK, 1'b0);
+    overlap_round("hresetn first both ways, edges beside clock edges", 0, 0, 2.0, 30.0, 2.5,
+                  PLACE_BEFORE_HCLK, PLACE_AFTER_CLK, PLACE_AFTER_HCLK, PLACE_BEFORE_HCLK, 1'b0);
+    overlap_round("rst_n pulse of 0.3 ns inside the AHB reset", 0, 1, 7.5, 0.3, 60.0,
+                  PLACE_AWAY, PLACE_AWAY, PLACE_EXACT, PLACE_AWAY, 1'b0);
+    overlap_round("both resets 0.2 ns apart, rst_n falls first and rises last", 1, 0, 0.2, 35.0, 0.2,
+                  PLACE_AWAY, PLACE_EXACT, PLACE_AWAY, PLACE_EXACT, 1'b0);
+  endtask
+
   // Check priorities, ties and the default action
 
   task automatic priority_pass(input string what, input int gap_chance, input bit remap_misses, input int new_default);
@@ -2546,6 +2935,7 @@ module plaster_acl_tb;
       "status": test_status();
       "core_reset": test_core_reset();
       "ahb_reset": test_ahb_reset();
+      "overlap_reset": test_overlap_reset();
       "priority": test_priority();
       "errors": test_errors();
       "walk": test_walk();
