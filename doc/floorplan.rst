@@ -305,6 +305,12 @@ fourteenth pass trial), the slave's read mux and address decode were split
 between the west column and the merge, and the read data missed setup by
 225 ps at placement.
 
+The merge command port registers and the merge done register are set along
+the merge's north edge, beside the pins they serve (the command port inputs
+over 2 to 48% of the edge, the done flag over 60 to 95%). Left free in a
+fourteenth pass trial, they followed the update engine into the west
+column, and the done flag missed setup by 206 ps at global route.
+
 The merge owns M1 to M6, so no top route crosses it from west to east. The
 abstracts of the partitions block their own layers over the whole outline
 (M1 to M5 for a tree, M1 to M6 for the merge), so top routes cross a tree

@@ -58,3 +58,17 @@ set tree2 [[$block findInst u_tree2] getBBox]
 set clock_x [expr {([$tree0 xMax] + [$tree2 xMin]) / 2}]
 set ahb_x0 [expr {$clock_x + 2 * $width}]
 place_column ahb $ahb_x0 [expr {[$core yMax] - $width}] [expr {$ahb_x0 + 6 * $width}] [$core yMax] {u_ahb_slave.*}
+
+# Set the merge command port registers and the merge done register along the
+# merge's north edge, beside the pins they serve. Left free, they followed
+# the update engine into the west column, and the done flag, which leaves
+# the merge 440 ps after its clock pin, missed setup by 206 ps at global
+# route on its way to them.
+set merge [[$block findInst u_merge] getBBox]
+set merge_width [expr {[$merge xMax] - [$merge xMin]}]
+set edge_y0 [expr {[$merge yMax] + round(1.08 * $dbu)}]
+set edge_y1 [expr {$edge_y0 + $width}]
+place_column merge_port [expr {[$merge xMin] + round(0.02 * $merge_width)}] $edge_y0 \
+    [expr {[$merge xMin] + round(0.48 * $merge_width)}] $edge_y1 {merge_port_*}
+place_column merge_done [expr {[$merge xMin] + round(0.60 * $merge_width)}] $edge_y0 \
+    [expr {[$merge xMin] + round(0.95 * $merge_width)}] $edge_y1 {merge_done_port*}
