@@ -1,0 +1,163 @@
+Fourteenth pass: the top's placement on the RTL with the reset repair
+=====================================================================
+
+This pass found the cause of the west edge overflow that stopped the
+thirteenth pass's top at global route, set the update engine, the AHB slave
+and the merge port registers by hand, added a register to the merge's done
+flag, and laid the top out again. The partitions are the thirteenth pass's
+(both signed off, recorded) and were not run again. Every stage ran by make
+target or the same ORFS steps, not as one ``make signoff``.
+
+West edge overflow
+------------------
+
+The congestion report of the thirteenth pass's run 2 lists its boxes at x
+= 2 to 10 um, beside the header and body pins. On its clock tree database
+974 delay cells (``HB4xp67``) stood in x < 6 um, two on nearly every header
+and body input (490 before ``body_data1``, about 400 before ``header``).
+The inputs' hold was repaired against a reference register 95 ps before
+the mean clock arrival at FF::
+
+   Startpoint: hdr_vec[33] (input port clocked by clk)
+   Endpoint: header[33]$_DFF_P_
+     433.9  433.9   clock network delay (propagated)      reference register
+     518.0  518.0   clock network delay (propagated)      header[33]
+   mean_clock_arrival clk: 529.2 ps (FF), 702.4 ps (SS)
+
+The clock tree stage read the SDC, and so chose the reference register,
+before it put pad buffers ahead of the key profile gates, which move the
+432 profile registers and with them the mean. That run needed 22 pads a
+gate (enable slack -420.9 ps). ``flow/plaster_acl/clock.tcl`` now reads the
+SDC after the gate pads. On the same placement the hold buffers went from
+3,013 to 2,030.
+
+The 22 pads came from the update engine, which the placer had drawn beside
+the merge, 540 um from the header valid register whose value its decode
+needs in the same cycle. The decode crossed the die twice::
+
+   u_update_engine.command_kind[3]   (553, 168)
+   _15875_ NAND2                     (16, 227)    beside header_valid
+   _26372_ OR5                       (269, 306)
+   u_update_engine.command_ack_c     (565, 172)
+   slack -418.6 ps at SS (clock tree stage)
+
+Placement trials
+----------------
+
+Each fix moved the worst path to the next block that the placer had split
+between the west column and the merge. Figures are the placement stage's
+worst setup slack with ideal clocks, after its repair, and the clock tree
+stage's:
+
+==========================================  ===============  ===============
+Registers set by hand (``place.tcl``)       placement        clock tree
+==========================================  ===============  ===============
+none (thirteenth pass, run 2)               not kept         -416.6 ps
+engine handshake (12 registers)             -222.2 ps        stopped
+engine handshake and merge command (32)     -340.9 ps        -353.3 ps
+every engine register but the snapshot      -224.9 ps        -273.9 ps
+(174)
+and the AHB slave (337)                     -68.6 ps         -702.6 ps
+same placement, trunk clone folded          -68.6 ps         -339.8 ps
+and the merge done register (RTL)           -198.9 ps        -128.5 ps
+and the merge port registers by the merge   +2.8 ps          -58.5 ps
+==========================================  ===============  ===============
+
+The two clock tree figures of -702.6 and -339.8 ps came from the clock
+stage, not the placement. Setup repair had cloned the north east tap's
+trunk buffer (``clone_1_clk_trunk_north_east``), the clone's registers hung
+from the trunk ahead of that tap, and the balance padded that trunk buffer
+by 343 ps, which made the east column, the merge and the north east tap
+late by as much. The clock stage now folds such clones back into their
+trunk buffer and keeps repair away from the trunk and pad buffers. Once the
+update engine was set, the north west tap had no register left nearest to
+it, and the trunk script stopped on a division by zero (the row marked
+stopped). Such a tap now takes the register nearest to it.
+
+The merge's done flag leaves the merge 440 ps after its clock pin, and with
+the engine beside the key crossbar it crossed the die in one cycle (-340 ps
+at the clock tree stage). It now passes a register of the top
+(``merge_done_port``), as the merge command does, and the engine finishes a
+merge command one cycle later. That register and the merge command port
+registers are set along the merge's north edge, beside the pins they serve.
+
+Global route
+------------
+
+The last placement (every engine, AHB slave and merge port register set,
+commit e5e0be9 with the merge done register of commit 2676450) went through
+the global route stage, 108 minutes at 8 threads::
+
+   first route          overflow 14 (13 boxes, x 2 to 10 um, y 211 to 247 um)
+   stage repair         setup -32.5 ps (2 endpoints), hold +3.7 ps
+   stage full route     overflow 0 after 21 extra iterations; its last
+                        congestion report lists 59 boxes, all at x 7 to 11
+                        um, y 215 to 247 um
+   second repair        slew pins 276 -> 22, then setup -48.7 ps
+   end of the stage     setup -117.31 ps (TNS -4,693.1 ps), hold +9.4 ps,
+                        87 slew pins; both incremental routes of the second
+                        repair end with GRT-0115 (congestion), whose size
+                        the stage does not report
+
+Against the thirteenth pass's run 2 (overflow 114 and setup -376.8 ps at
+the end of the stage) both are much better, but neither meets the rule for
+starting detailed routing, and the top was not routed in detail.
+
+The worst path at the end of the stage is the key crossbar's profile
+select. ``header[17]`` drives about 430 mux inputs through placement
+buffers, and on the global routes one of them reads 387 ps of input slew
+and the NAND2 after the first mux level 369 ps::
+
+   header[17]$_DFF_P_/QN        616.0 ->  677.7
+   place24127/A  (BUFx5)        slew 387.4, wire 128.4 ps
+   _18251_/Y     (NAND2x2)      18 loads, 65.0 fF, slew 369.4 ps
+   lookup_data[105]$_DFF_P_/D   1658.6, slack -117.31 ps
+
+The congestion lies where the body input registers and their delay cells
+stand (picture ``runs/plaster_acl-grt-congestion.png``, drawn from the
+stage's route guides by ``scripts/congestion_map.py``: red at the west edge
+north of the crossbar band, in the crossbar band itself, at the AHB
+registers on the north edge and along the merge's north edge). The clock
+tree stage still put two delay cells on nearly every header and body input
+(1,051 before ``body_data1`` and 768 before ``header`` within 14 um of the
+west edge): the reference register is a header register near the mean, and
+the other port registers of the west column are clocked up to about 30 ps
+after it at FF, which with the 10 ps hold margin asks for a second cell.
+
+Next steps, from these figures:
+
+- Buffer the crossbar's two select bits by hand (a register copy of
+  ``header[16]`` and ``header[17]`` for each quarter of the profile bits, or
+  a fixed buffer tree), so that the second repair's hold buffers no longer
+  leave its nets over the slew limit.
+- Clock the west column's port registers no later than the mean, so that
+  the header and body inputs need one delay cell at most.
+- Spread the AHB slave's registers over the whole span of the AHB pins.
+
+Function
+--------
+
+The RTL change of this pass (the merge done register) and the new system
+test ``overlap_reset`` passed sign-off's function checks on the top::
+
+   signoff run signoff/plaster_acl.toml --only lock,design,bench,mutants,coverage
+   PASS  bench        14 of 14 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PARTIAL plaster_acl (not signed off): 5 passed
+
+The four-state check passes, and the B1 testbenches pass on the B1 RTL
+(``make b1-bench``). ``overlap_reset`` fails on an RTL copy in which the
+delayed AHB reset also clears the host half's core reset synchroniser::
+
+   BENCH FAIL: header taken 37 cycles after rst_n rose gave no result (limit 37) [test overlap_reset, 3017.500 ns, clk edge 3018]
+
+``core_reset`` and ``ahb_reset`` pass that copy.
+
+Not run in this pass
+--------------------
+
+The top was not routed in detail, so no top sign-off in either mode, no
+top own checks, no flat timing, no IR sum and no top B1 ECO ran on the
+current RTL. The partitions were not run again. No views (``make views``)
+and no v1.0 tag.
