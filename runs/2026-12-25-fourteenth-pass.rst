@@ -124,14 +124,36 @@ west edge): the reference register is a header register near the mean, and
 the other port registers of the west column are clocked up to about 30 ps
 after it at FF, which with the 10 ps hold margin asks for a second cell.
 
+A trial from the same placement with the west column's tap 20 ps earlier
+(``WEST_TAP_OFFSET=-20``, clock tree stage only) moved the mean with it
+(542.9 to 532.6 ps at SS) and left the delay cells almost as they were
+(2,748 against 2,824), though setup at the stage improved (-58.5 to -43.8
+ps, TNS -2,807.0 to -923.6 ps). Its hold paths show why::
+
+   hdr_vec[33] to header[33], FF
+     334.8   reference register (header[226]), input delay 0
+     347.9   after the input buffer
+     388.6   clock at header[33]
+     391.5   required (8 ps uncertainty, -5.2 ps library hold)
+   mean clk arrival at FF 362.9 ps
+
+The flow loads both corners, and the reference register that the SDC
+takes is the one nearest the mean at every corner together. At FF it stands
+28 ps before the FF mean, so the flow asks about 28 ps more hold of each
+header and body input than sign-off does, where one corner is loaded and
+the reference is at that corner's mean. That is the second delay cell.
+
 Next steps, from these figures:
+
+- Give the flow's hold repair the difference between the reference
+  register and the mean at FF, for example as a negative hold uncertainty
+  on the input registers' clock pins, so that it repairs the input ports
+  as sign-off times them.
 
 - Buffer the crossbar's two select bits by hand (a register copy of
   ``header[16]`` and ``header[17]`` for each quarter of the profile bits, or
   a fixed buffer tree), so that the second repair's hold buffers no longer
   leave its nets over the slew limit.
-- Clock the west column's port registers no later than the mean, so that
-  the header and body inputs need one delay cell at most.
 - Spread the AHB slave's registers over the whole span of the AHB pins.
 
 Function

@@ -1310,6 +1310,83 @@ named. The DRC column counts the sign-off deck's judged markers.
      - not run
      - not routed
      - Thirteenth pass: reset crossing repair, partitions rebuilt, top stopped at global route
+   * - 2026-12-25
+     - plaster_acl
+     - base, run 2 placement, SDC after the gate pads
+     - clock tree stage again on run 2's placement with the SDC read after the gate pads: 2,030 hold buffers (3,013 before)
+     - -416.6 (clock tree)
+     - -13,712.1 ps
+     - +9.6
+     - not run
+     - not run
+     - not routed
+     - Fourteenth pass: the top's placement on the RTL with the reset repair
+   * - 2026-12-25
+     - plaster_acl
+     - base, trial p1
+     - placement with the update engine's 12 handshake registers set; the clock tree stage stopped (a register tap without registers)
+     - -222.2 (placement)
+     - -2,231.9 ps
+     - not run
+     - not run
+     - not run
+     - not routed
+     - Fourteenth pass: the top's placement on the RTL with the reset repair
+   * - 2026-12-25
+     - plaster_acl
+     - base, trial p2
+     - placement with 32 engine registers set; clock tree stage
+     - -353.3 (clock tree)
+     - -29,567.7 ps
+     - +10.0
+     - not run
+     - not run
+     - not routed
+     - Fourteenth pass: the top's placement on the RTL with the reset repair
+   * - 2026-12-25
+     - plaster_acl
+     - base, trial p3
+     - placement with 174 engine registers set; clock tree stage
+     - -273.9 (clock tree)
+     - -5,090.6 ps
+     - +9.8
+     - not run
+     - not run
+     - not routed
+     - Fourteenth pass: the top's placement on the RTL with the reset repair
+   * - 2026-12-25
+     - plaster_acl
+     - base, trial p4
+     - placement with the engine and the AHB slave set; the clock tree stage padded a cloned trunk buffer (-702.6 ps), then with the clone folded
+     - -339.8 (clock tree)
+     - -2,420.5 ps
+     - +9.3
+     - not run
+     - not run
+     - not routed
+     - Fourteenth pass: the top's placement on the RTL with the reset repair
+   * - 2026-12-25
+     - plaster_acl
+     - base, 2676450, trial p5
+     - merge done register in the RTL, synthesis to clock tree stage
+     - -128.5 (clock tree)
+     - -309.2 ps
+     - +9.5
+     - not run
+     - not run
+     - not routed
+     - Fourteenth pass: the top's placement on the RTL with the reset repair
+   * - 2026-12-25
+     - plaster_acl
+     - base, e5e0be9, p6
+     - merge port and done registers by the merge; placement +2.8 ps, clock tree -58.5 ps; global route stage ended with congestion warnings in the second repair's routes, not routed in detail
+     - -117.3 (end of global route)
+     - -4,693.1 ps
+     - +9.4
+     - 14 (first route), 0 (stage full route)
+     - not run
+     - not routed
+     - Fourteenth pass: the top's placement on the RTL with the reset repair
 
 Tree engine global route
 ------------------------

@@ -6,6 +6,45 @@ set dbu [$block getDbUnitsPerMicron]
 # Move the spare flops to the nearest functional leaves
 source [file join [file dirname [info script]] .. lib hang_spare_clock.tcl]
 
+# Fold clones of trunk buffers back into their originals. A clone hangs
+# its registers from the trunk ahead of its tap, so the balance below pads
+# that trunk buffer and delays every tap behind it: in a fourteenth pass
+# trial a clone of the north east tap put the east column and the merge
+# 350 ps late.
+foreach clone [$block getInsts] {
+    if {![regexp {^clone_\d+_(clk_trunk_\S+)$} [$clone getName] -> original_name]} {
+        continue
+    }
+    set original [$block findInst $original_name]
+    set clone_net [[$clone findITerm Y] getNet]
+    set original_net [[$original findITerm Y] getNet]
+    foreach load [$clone_net getITerms] {
+        if {[$load isInputSignal]} {
+            $load disconnect
+            $load connect $original_net
+        }
+    }
+    set feed [[$clone findITerm A] getNet]
+    puts "Trunk clone [$clone getName] folded into $original_name"
+    odb::dbInst_destroy $clone
+    odb::dbNet_destroy $clone_net
+    while {[llength [$feed getITerms]] == 1} {
+        set driver [[lindex [$feed getITerms] 0] getInst]
+        if {[string match clk_trunk_* [$driver getName]]} {
+            break
+        }
+        set next [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $feed
+        set feed $next
+    }
+}
+
+# Keep repair away from the trunk, so that it clones none of its buffers
+proc trunk_cells {} {
+    return [get_cells -quiet {clk_trunk_* clk_pad_*}]
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -174,6 +213,7 @@ foreach port [$block getBTerms] {
 puts "Input pin nets kept from repair: [llength $pin_nets]"
 
 # Repair setup at both corners
+set_dont_touch [trunk_cells]
 repair_timing_helper -setup -max_buffer_percent 30
 
 # Repair hold with the delay cells freed. The header and body input
@@ -183,6 +223,7 @@ set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
 repair_timing_helper -hold -max_buffer_percent 30
 set_dont_use $delay_cells
+unset_dont_touch [trunk_cells]
 detailed_placement
 check_placement -verbose
 

@@ -111,9 +111,11 @@ proc partition_insertion {master} {
 }
 
 # Set each tap's offset from the register target, in ps. The merge is
-# clocked 60 ps early, because its command_done output reaches the update
-# engine through 460 ps of its own arc. The north-west tap is clocked 20 ps
-# late for the key crossbar into the lookup bus register. The trees are
+# clocked 60 ps early, because its command_done output leaves it through
+# about 450 ps of its own arc. The north-west tap is clocked 20 ps late, an
+# offset from the passes in which it clocked part of the key crossbar; it
+# now holds one register. WEST_TAP_OFFSET moves the west column for a
+# trial. The trees are
 # clocked early by their own insertion, so that their input registers are
 # clocked with the top's registers. Balanced at their pins, the trees'
 # lookup registers were clocked 357 ps after the top's lookup bus
@@ -121,5 +123,6 @@ proc partition_insertion {master} {
 # at SS) on each lookup bus bit, which the bus's setup could not afford.
 proc tap_offsets {} {
     set tree [expr {-[partition_insertion acl_tree]}]
-    return [dict create merge -60.0 north_west 20.0 trees_west $tree trees_east $tree]
+    set west [expr {[info exists ::env(WEST_TAP_OFFSET)] ? $::env(WEST_TAP_OFFSET) : 0.0}]
+    return [dict create merge -60.0 north_west 20.0 trees_west $tree trees_east $tree west $west]
 }

@@ -15,10 +15,12 @@ counters. It is built in the ASAP7 kit as three hardened levels: the top
 
 The design is **not signed off**. No `make signoff` has run since the
 fourth pass (record "Fourth full pass", commit 39f0723, resumed at
-1460862). The fifth to thirteenth passes were run by stages with the same
+1460862). The fifth to fourteenth passes were run by stages with the same
 make targets. The reset crossing repair of the thirteenth pass (commits
-26f30ce and 2f24f57) changed the top's RTL, so the top must be laid out
-again, and that layout has not been completed. The latest state (records
+26f30ce and 2f24f57) and the merge done register of the fourteenth pass
+(commit 2676450) changed the top's RTL, so the top must be laid out again,
+and that layout has not been completed. The latest state (records
+"Fourteenth pass: the top's placement on the RTL with the reset repair",
 "Thirteenth pass: reset crossing repair, partitions rebuilt, top stopped at
 global route" and "Twelfth pass: slew ECO on the tree, hold and wire
 margins at the top"):
@@ -37,10 +39,17 @@ margins at the top"):
   INVx2 asked for lie within 10 um of the leaf select's logic, which moved
   about 9 um after the cluster was placed).
 - `plaster_acl`: not laid out on the current RTL. The thirteenth pass's
-  first run stopped at global route with overflow beside the west input
-  pins (117 at the stage's last route, GRT-0232 in the second repair); a
-  second run from synthesis on the partitions' final views showed the
-  same overflow (92) at its first global route, before any repair.
+  runs overflowed at the west edge at global route (92 to 117), because
+  the clock tree stage chose its port delay reference before the profile
+  gate pads moved the mean clock arrival, so hold repair put two delay
+  cells on each header and body input, and because the placer had drawn
+  the update engine beside the merge (setup -416 ps). The fourteenth pass
+  reads the SDC after the pads, sets the update engine, AHB slave and merge
+  port registers by hand and registers the merge's done flag. Its top
+  reached the end of the global route stage with 0 overflow at the stage's
+  full route but setup -117.31 ps on the key crossbar's profile select
+  (TNS -4,693.1 ps, 87 slew pins) and congestion warnings in the second
+  repair's routes, so it was not routed in detail.
   The last routed top is the twelfth pass's, on the RTL before the reset
   repair: **SIGNOFF OPEN** (27 checks passing, only pending items open),
   setup +30.2 ps, port register skew 41.6 ps, hold -1.4 ps at FF on 2
@@ -63,8 +72,9 @@ Every miss stands in `signoff/pending` with its figure and cause.
 stage (commit e16c3d5) was added after it, with its reason in the fourth
 pass's routed timing and the review rows L1 to L9 in `doc/design_review.rst`.
 The reset crossing repair (commit 26f30ce) was added after it too, with the
-review rows X1 to X7. The twelfth pass's top, the top's pending rows and
-its picture are of the RTL before that repair.
+review rows X1 to X7, and the merge done register (commit 2676450), whose
+reason is in the fourteenth pass's placement. The twelfth pass's top, the
+top's pending rows and its picture are of the RTL before these changes.
 
 ## Targets and results
 
@@ -81,7 +91,11 @@ views, with the clock ECO of commit b677d12 and the swap-only timing ECO.
 "Pass 13" is the thirteenth pass (record "Thirteenth pass: reset crossing
 repair, partitions rebuilt, top stopped at global route"): both partitions
 rebuilt from an empty work folder, the tree with the timing ECO of commit
-72b981d, and the function runs on the RTL with the reset repair. "Pass 12" is the twelfth pass (record "Twelfth pass: slew ECO on the tree,
+72b981d, and the function runs on the RTL with the reset repair. "Pass 14"
+is the fourteenth pass (record "Fourteenth pass: the top's placement on the
+RTL with the reset repair"): the top from placement on the flow of commit
+e5e0be9 to the end of its global route stage, and the function runs on the
+RTL of commit 2676450. "Pass 12" is the twelfth pass (record "Twelfth pass: slew ECO on the tree,
 hold and wire margins at the top"): the tree engine as run `t5`, which is
 `t2` with the slew ECO of commit 0e42106, and the top on the flow of that
 commit from the eleventh pass's clock tree stage, finished, clock ECO and
@@ -106,11 +120,11 @@ these figures are estimates.
 | Starting utilization | 52% tree, 46% merge | tree 51.8%, merge 45.7% (pass 10) | own check |
 | Outline | die at most 29,000, 7,600 and 207,000 um2; about 2:1 | tree 28,479 um2, 1.95; merge 7,468.7 um2, 1.90 (pass 10); top 206,959 um2, 2.17, channels 10.8 um (pass 11) | sign-off, own check |
 | Clock insertion at the top's port registers | 300 ps | clk 528.0 ps, hclk 351.7 ps (pass 12, after the clock ECO) | own check |
-| Global route | no overflow | tree 0, merge 0 (pass 13); top 0 (pass 12), 117 in the first run of pass 13, beside the west input pins | flow |
+| Global route | no overflow | tree 0, merge 0 (pass 13); top 0 (pass 12), 117 in the first run of pass 13, beside the west input pins; pass 14: 14 at the first route, 0 at the stage's full route, congestion warnings in the second repair's routes | flow |
 | Detailed route, DRC and LVS | no violation | tree: 0 router violations in 21 iterations, DRC and LVS clean; merge: 0, DRC and LVS clean; tree slew ECO: 0 (pass 12, t5); top: 0 router violations in 14 iterations, DRC and LVS clean (pass 12) | sign-off, router |
 | Spares | 2% of cell area, within 30 um | merge 2.98%, tree 3.14% (pass 10); tree check fails on one inverter beside the leaf select (passes 10 and 12); merge (pass 10) and top (pass 12) checks pass | own check, routed |
-| Mutants caught (all, control) | 85%, 70% | tree 29 of 30, 18 of 20; merge 30 of 30, 19 of 20; top 28 of 30, 18 of 20 (pass 13) | sign-off |
-| Line and branch coverage | 90% | tree 100%, 100%; merge 100%, 100%; top 99.8%, 99.5% (pass 13) | sign-off |
+| Mutants caught (all, control) | 85%, 70% | tree 29 of 30, 18 of 20; merge 30 of 30, 19 of 20; top 28 of 30, 18 of 20 (pass 13, again in pass 14) | sign-off |
+| Line and branch coverage | 90% | tree 100%, 100%; merge 100%, 100%; top 99.8%, 99.5% (pass 13, again in pass 14) | sign-off |
 | Static IR drop | 3% in all, 1.5% per level | merge 0.86%, tree 0.87% (pass 10); top 1.16% (pass 12); sum over the levels VDD 2.01%, VSS 2.03% (pass 12, scripts/ir_sum.py) | sign-off, own check |
 | B1, deny override and no-match flag | 30 gates each, metal only | merge 5 gates, tree 6 (29 counting copies), top 4 (scripts); merge B1 SIGNOFF PASS on pass 10's merge (pass 11); the tree's B1 on t5 is routed with M1 unchanged and proved equivalent but misses setup by 164.2 ps and slew on 6 pins (pass 12); no top B1 database | sign-off |
 
