@@ -45,7 +45,8 @@ Placement trials
 ----------------
 
 Each fix moved the worst path to the next block that the placer had split
-between the west column and the merge. Figures are the placement stage's
+between the west column and the merge. The run table names the trials p1
+to p6, from the second row of the table below on. Figures are the placement stage's
 worst setup slack with ideal clocks, after its repair, and the clock tree
 stage's:
 
@@ -85,8 +86,10 @@ Global route
 ------------
 
 The last placement (every engine, AHB slave and merge port register set,
-commit e5e0be9 with the merge done register of commit 2676450) went through
-the global route stage, 108 minutes at 8 threads::
+with the merge done register) went through the global route stage, 108
+minutes at 8 threads. It ran on the flow and RTL of commit 4355dc6, whose
+clock stage change (the trunk clone fold) was on disk for trials p5 and p6
+before it was committed::
 
    first route          overflow 14 (13 boxes, x 2 to 10 um, y 211 to 247 um)
    stage repair         setup -32.5 ps (2 endpoints), hold +3.7 ps

@@ -1378,12 +1378,23 @@ named. The DRC column counts the sign-off deck's judged markers.
      - Fourteenth pass: the top's placement on the RTL with the reset repair
    * - 2026-12-25
      - plaster_acl
-     - base, e5e0be9, p6
+     - base, 4355dc6, p6
      - merge port and done registers by the merge; placement +2.8 ps, clock tree -58.5 ps; global route stage ended with congestion warnings in the second repair's routes, not routed in detail
      - -117.3 (end of global route)
      - -4,693.1 ps
      - +9.4
      - 14 (first route), 0 (stage full route)
+     - not run
+     - not routed
+     - Fourteenth pass: the top's placement on the RTL with the reset repair
+   * - 2026-12-25
+     - plaster_acl
+     - west20, 4355dc6
+     - clock tree stage only on p6's placement with the west column's tap 20 ps earlier (WEST_TAP_OFFSET=-20): 2,748 hold buffers (p6 2,824)
+     - -43.8 (clock tree)
+     - -923.6 ps
+     - +9.5
+     - not run
      - not run
      - not routed
      - Fourteenth pass: the top's placement on the RTL with the reset repair

@@ -94,7 +94,7 @@ rebuilt from an empty work folder, the tree with the timing ECO of commit
 72b981d, and the function runs on the RTL with the reset repair. "Pass 14"
 is the fourteenth pass (record "Fourteenth pass: the top's placement on the
 RTL with the reset repair"): the top from placement on the flow of commit
-e5e0be9 to the end of its global route stage, and the function runs on the
+4355dc6 to the end of its global route stage, and the function runs on the
 RTL of commit 2676450. "Pass 12" is the twelfth pass (record "Twelfth pass: slew ECO on the tree,
 hold and wire margins at the top"): the tree engine as run `t5`, which is
 `t2` with the slew ECO of commit 0e42106, and the top on the flow of that
