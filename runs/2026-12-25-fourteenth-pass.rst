@@ -140,18 +140,26 @@ ps, TNS -2,807.0 to -923.6 ps). Its hold paths show why::
      391.5   required (8 ps uncertainty, -5.2 ps library hold)
    mean clk arrival at FF 362.9 ps
 
-The flow loads both corners, and the reference register that the SDC
-takes is the one nearest the mean at every corner together. At FF it stands
-28 ps before the FF mean, so the flow asks about 28 ps more hold of each
-header and body input than sign-off does, where one corner is loaded and
-the reference is at that corner's mean. That is the second delay cell.
+The reference register's clock arrival is the mean at FF when it is taken
+midway between early and late, as the SDC's reference choice takes it (a
+check in the clock stage read 0.2 ps). The 54 ps between the reference and
+``header[33]`` above comes from the 5% OCV derates on about 370 ps of clock
+insertion: the input delay counts from the reference register's early
+arrival and the hold check from the input register's late arrival, and a
+reference pin gets no clock reconvergence credit for the trunk that both
+share (0.0 ps in the report). Sign-off applies the same derates, so the
+second delay cell is what sign-off asks for too. A first reading of these
+figures took the 28 ps for a difference between the flow's two-corner
+reference and sign-off's one-corner reference, and the commit message of
+4355dc6 says so; the check above showed it is not.
 
 Next steps, from these figures:
 
-- Give the flow's hold repair the difference between the reference
-  register and the mean at FF, for example as a negative hold uncertainty
-  on the input registers' clock pins, so that it repairs the input ports
-  as sign-off times them.
+- Make room for one or two delay cells on each of the 913 header and body
+  inputs at the west edge: spread the body input registers over more of
+  the west column's width, or place the delay cells by hand between the
+  pins and the registers, since the derates on the long clock insertion
+  ask for them at sign-off too.
 
 - Buffer the crossbar's two select bits by hand (a register copy of
   ``header[16]`` and ``header[17]`` for each quarter of the profile bits, or
