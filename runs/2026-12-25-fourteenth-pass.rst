@@ -143,15 +143,16 @@ ps, TNS -2,807.0 to -923.6 ps). Its hold paths show why::
 The reference register's clock arrival is the mean at FF when it is taken
 midway between early and late, as the SDC's reference choice takes it (a
 check in the clock stage read 0.2 ps). The 54 ps between the reference and
-``header[33]`` above comes from the 5% OCV derates on about 370 ps of clock
-insertion: the input delay counts from the reference register's early
-arrival and the hold check from the input register's late arrival, and a
-reference pin gets no clock reconvergence credit for the trunk that both
-share (0.0 ps in the report). Sign-off applies the same derates, so the
-second delay cell is what sign-off asks for too. A first reading of these
-figures took the 28 ps for a difference between the flow's two-corner
-reference and sign-off's one-corner reference, and the commit message of
-4355dc6 says so; the check above showed it is not.
+``header[33]`` above is about 36 ps of 5% OCV derates on some 360 ps of
+clock insertion and about 18 ps of skew: the input delay counts from the
+reference register's early arrival and the hold check from the input
+register's late arrival, and a reference pin gets no clock reconvergence
+credit for the trunk that both share (0.0 ps in the report). Sign-off
+applies the same derates, so the second delay cell is what sign-off asks
+for too. A first reading of these figures took the 28 ps for a difference
+between the flow's two-corner reference and sign-off's one-corner
+reference, and the commit message of 4355dc6 says so; the check above
+showed it is not.
 
 Next steps, from these figures:
 
