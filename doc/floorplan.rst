@@ -601,13 +601,18 @@ against -150.9 and +253.4 ps without them.
 
 The clock tree stage reads the SDC again only after the gate pads, so that
 the port delays count from the mean arrival with the profile registers
-where they end up. Read before them, the thirteenth pass's reference
-register stood 95 ps before the mean at FF with 22 pads a gate, hold repair
-put two delay cells on each of about 800 header and body inputs, and the
-west edge overflowed at global route (93 boxes, one track each). A register
-tap that no register is nearest to takes the one nearest to it, since the
-north taps lost their last registers once the update engine and the AHB
-slave were set.
+where they end up. Read before them in the thirteenth pass (22 pads a
+gate), the reference register's early arrival stood 95 ps before the mean
+at FF, and hold repair put in 3,013 delay cells against 2,030 on the same
+placement with the SDC read after the pads. About two delay cells still
+stand on each header and body input, because the input delay counts from
+the reference register's early arrival and the hold check from the input
+register's late arrival, with the 5% derates on some 360 ps of clock
+insertion and no reconvergence credit for a reference pin. They crowd the
+west edge, where the thirteenth pass's top overflowed at global route. A
+register tap that no register is nearest to takes the one nearest to it,
+since the north taps lost their last registers once the update engine and
+the AHB slave were set.
 
 Timing ECO of the tree engine and the top
 -----------------------------------------

@@ -15,8 +15,8 @@ The congestion report of the thirteenth pass's run 2 lists its boxes at x
 = 2 to 10 um, beside the header and body pins. On its clock tree database
 974 delay cells (``HB4xp67``) stood in x < 6 um, two on nearly every header
 and body input (490 before ``body_data1``, about 400 before ``header``).
-The inputs' hold was repaired against a reference register 95 ps before
-the mean clock arrival at FF::
+The inputs' hold was repaired against a reference register whose early
+arrival stood 95 ps before the mean clock arrival at FF::
 
    Startpoint: hdr_vec[33] (input port clocked by clk)
    Endpoint: header[33]$_DFF_P_
@@ -29,7 +29,8 @@ before it put pad buffers ahead of the key profile gates, which move the
 432 profile registers and with them the mean. That run needed 22 pads a
 gate (enable slack -420.9 ps). ``flow/plaster_acl/clock.tcl`` now reads the
 SDC after the gate pads. On the same placement the hold buffers went from
-3,013 to 2,030.
+3,013 to 2,030. The rest of the two delay cells an input is explained under
+"Global route" below.
 
 The 22 pads came from the update engine, which the placer had drawn beside
 the merge, 540 um from the header valid register whose value its decode

@@ -152,10 +152,9 @@ estimate_parasitics -placement
 # Read the SDC again on the built tree, so that every port delay counts from
 # the mean clock arrival at the registers rather than from the ideal edge.
 # This comes after the gate pads, which move the 432 profile registers and
-# with them the mean. Read before them, the thirteenth pass's reference
-# register stood 95 ps before the mean at FF (the gate pads were 22 a gate),
-# and hold repair put two delay cells on each of about 800 header and body
-# inputs, which overflowed the west edge at global route.
+# with them the mean. Read before them in the thirteenth pass (22 pads a
+# gate), the reference register's early arrival stood 95 ps before the mean
+# at FF and hold repair put in 3,013 delay cells, against 2,030 read after.
 set ::clock_tree_built 1
 source $::env(CLOCK_SDC_FILE)
 estimate_parasitics -placement
