@@ -39,12 +39,12 @@ margins at the top"):
   INVx2 asked for lie within 10 um of the leaf select's logic, which moved
   about 9 um after the cluster was placed).
 - `plaster_acl`: not laid out on the current RTL. The thirteenth pass's
-  runs overflowed at the west edge at global route (92 to 117), because
-  the clock tree stage chose its port delay reference before the profile
-  gate pads moved the mean clock arrival, so hold repair put two delay
-  cells on each header and body input, and because the placer had drawn
-  the update engine beside the merge (setup -416 ps). The fourteenth pass
-  reads the SDC after the pads, sets the update engine, AHB slave and merge
+  runs overflowed at the west edge at global route (92 to 117), where
+  about two delay cells stand on each header and body input (the clock
+  tree stage also chose its port delay reference before the profile gate
+  pads moved the mean clock arrival, which cost 983 more), and the placer
+  had drawn the update engine beside the merge (setup -416 ps). The
+  fourteenth pass reads the SDC after the pads, sets the update engine, AHB slave and merge
   port registers by hand and registers the merge's done flag. Its top
   reached the end of the global route stage with 0 overflow at the stage's
   full route but setup -117.31 ps on the key crossbar's profile select
