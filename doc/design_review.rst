@@ -94,7 +94,9 @@ is named.
        crossing are held in reset while either domain is, and transfers to
        core registers get ERROR while the core is not ready.
      - ``core_reset`` and ``ahb_reset``: each reset alone in mid-traffic and
-       mid-command, and an access in the first cycle after each reset ends
+       mid-command, and an access in the first cycle after each reset ends;
+       ``overlap_reset``: both resets overlapping in mid-traffic and
+       mid-command
    * - R9
      - The B1 deny override took three gates a comparator (45 placed) against
        30, and a spare gate 30 um away costs 60 to 210 ps against the 50 ps
