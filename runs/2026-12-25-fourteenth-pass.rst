@@ -46,27 +46,26 @@ Placement trials
 ----------------
 
 Each fix moved the worst path to the next block that the placer had split
-between the west column and the merge. The run table names the trials p1
-to p6, from the second row of the table below on. Figures are the placement stage's
-worst setup slack with ideal clocks, after its repair, and the clock tree
-stage's:
+between the west column and the merge. The run table names the trials p1 to
+p6 from the second row of the table below on (p4 on both rows of the same
+placement). Figures are the placement stage's worst setup slack with ideal
+clocks, after its repair, and the clock tree stage's:
 
-==========================================  ===============  ===============
-Registers set by hand (``place.tcl``)       placement        clock tree
-==========================================  ===============  ===============
-none (thirteenth pass, run 2)               not kept         -416.6 ps
-engine handshake (12 registers)             -222.2 ps        stopped
-engine handshake and merge command (32)     -340.9 ps        -353.3 ps
-every engine register but the snapshot      -224.9 ps        -273.9 ps
-(174)
-and the AHB slave (337)                     -68.6 ps         -702.6 ps
-same placement, trunk clone folded          -68.6 ps         -339.8 ps
-and the merge done register (RTL)           -198.9 ps        -128.5 ps
-and the merge port registers by the merge   +2.8 ps          -58.5 ps
-==========================================  ===============  ===============
+=================================================  ===========  ==========
+Registers set by hand (``place.tcl``)              placement    clock tree
+=================================================  ===========  ==========
+none (thirteenth pass, run 2)                      not kept     -416.6 ps
+engine handshake (12 registers)                    -222.2 ps    stopped
+engine handshake and merge command (32)            -340.9 ps    -353.3 ps
+every engine register but the snapshot (174)       -224.9 ps    -273.9 ps
+and the AHB slave (337)                            -68.6 ps     -702.6 ps
+same placement, trunk clone folded                 -68.6 ps     -339.8 ps
+and the merge done register (RTL)                  -198.9 ps    -128.5 ps
+and the merge port registers by the merge          +2.8 ps      -58.5 ps
+=================================================  ===========  ==========
 
-The two clock tree figures of -702.6 and -339.8 ps came from the clock
-stage, not the placement. Setup repair had cloned the north east tap's
+The clock tree figure of -702.6 ps came from the clock stage, not the
+placement. Setup repair had cloned the north east tap's
 trunk buffer (``clone_1_clk_trunk_north_east``), the clone's registers hung
 from the trunk ahead of that tap, and the balance padded that trunk buffer
 by 343 ps, which made the east column, the merge and the north east tap
