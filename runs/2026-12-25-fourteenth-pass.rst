@@ -165,7 +165,10 @@ Next steps, from these figures:
 - Buffer the crossbar's two select bits by hand (a register copy of
   ``header[16]`` and ``header[17]`` for each quarter of the profile bits, or
   a fixed buffer tree), so that the second repair's hold buffers no longer
-  leave its nets over the slew limit.
+  leave its nets over the slew limit. On the stage's database
+  ``header[17]`` drives 291 gate inputs through 9 buffers and
+  ``header[16]`` 187 through 7, spread over 35 by 74 um of the crossbar
+  band.
 - Spread the AHB slave's registers over the whole span of the AHB pins.
 
 Function
