@@ -274,8 +274,13 @@ east column       657.072 to 667.872    2.160 to 306.720      result port regist
 The body bus registers are placed by the flow before global placement and
 fixed there, in the north part of each column (10.8 um wide, from 43.2 um
 below the top edge of the north tree row to the core edge) beside the body
-pins, with every other slot of a row left free. The first stage is in the
-west column and the second in the east column, so the whole west-to-east
+pins, on every other row with every other slot of a row left free, and the
+header registers likewise in their band. Packed into every row, the body
+registers took only the first 36 um of the column's 95, and a global route
+of the fourteenth pass's clock tree database overflowed beside them (25
+boxes); with every other row it had none, and the clock tree stage's total
+setup slack went from -2,807.0 to -124.1 ps. The first stage is in the west
+column and the second in the east column, so the whole west-to-east
 crossing is the register-to-register path, in the north region, and the
 port paths stay short.
 

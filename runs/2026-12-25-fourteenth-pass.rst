@@ -156,11 +156,8 @@ showed it is not.
 
 Next steps, from these figures:
 
-- Make room for one or two delay cells on each of the 913 header and body
-  inputs at the west edge: spread the body input registers over more of
-  the west column's width, or place the delay cells by hand between the
-  pins and the registers, since the derates on the long clock insertion
-  ask for them at sign-off too.
+- Run the global route stage on the placement with the port registers on
+  every other row, which had no overflow in a global route alone.
 
 - Buffer the crossbar's two select bits by hand (a register copy of
   ``header[16]`` and ``header[17]`` for each quarter of the profile bits, or
@@ -170,6 +167,33 @@ Next steps, from these figures:
   ``header[16]`` 187 through 7, spread over 35 by 74 um of the crossbar
   band.
 - Spread the AHB slave's registers over the whole span of the AHB pins.
+
+Port registers on every other row
+---------------------------------
+
+The body registers were set four a row, every other site, from the south
+end of their strip, so the 528 of each column took only the first 36 um of
+its 95, where the congestion lay. A trial (``rows2``) set the body and
+header registers on every other row as well, placed again from the same
+floorplan and built its clock tree. A global route alone (the stage's
+layer adjustments, 30 congestion iterations) then compares it with p6's
+clock tree database:
+
+=========================  ================  ================
+Figure                     p6                rows2
+=========================  ================  ================
+placement, setup           +2.8 ps           -0.3 ps
+clock tree stage, setup    -58.5 ps          -89.8 ps
+clock tree stage, TNS      -2,807.0 ps       -124.1 ps
+hold buffers               2,824             2,636
+global route overflow      25 (4 threads)    0 (8 threads)
+global route usage         1,708,063         1,546,392
+=========================  ================  ================
+
+The worst path of ``rows2`` at the clock tree stage is a scan link into a
+spare flop (``spare_c32_sdfhx1_11/SI``, 3 endpoints in all). Every other
+row is now the flow's setting (``flow/plaster_acl/place.tcl``). It has not
+been through the global route stage or detailed routing.
 
 Function
 --------

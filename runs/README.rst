@@ -1398,6 +1398,17 @@ named. The DRC column counts the sign-off deck's judged markers.
      - not run
      - not routed
      - Fourteenth pass: the top's placement on the RTL with the reset repair
+   * - 2026-12-25
+     - plaster_acl
+     - rows2
+     - placement from p6's floorplan with the body and header registers on every other row, clock tree stage, then a global route alone (8 threads; the same route on p6's clock tree database at 4 threads: overflow 25)
+     - -89.8 (clock tree)
+     - -124.1 ps
+     - +9.7
+     - 0 (global route alone)
+     - not run
+     - not routed
+     - Fourteenth pass: the top's placement on the RTL with the reset repair
 
 Tree engine global route
 ------------------------

@@ -1,8 +1,9 @@
 # Register placement by hand
 
 # Set registers on free sites of the rows inside a strip, in bit order from
-# the south, every other site left empty, and mark them FIRM.
-proc place_column {name x0 y0 x1 y1 patterns} {
+# the south, every other site left empty, and mark them FIRM. With a row
+# step above 1, only every so many rows are used.
+proc place_column {name x0 y0 x1 y1 patterns {row_step 1}} {
     set block [ord::get_db_block]
     set site [expr {round(0.054 * [$block getDbUnitsPerMicron])}]
 
@@ -30,6 +31,11 @@ proc place_column {name x0 y0 x1 y1 patterns} {
         }
     }
     set rows [lsort -integer -index 0 $rows]
+    set kept {}
+    for {set index 0} {$index < [llength $rows]} {incr index $row_step} {
+        lappend kept [lindex $rows $index]
+    }
+    set rows $kept
     set taken {}
     foreach inst [$block getInsts] {
         if {[$inst isPlaced]} {

@@ -15,8 +15,13 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set width [expr {round(10.8 * $dbu)}]
 set bottom [expr {[[[$block findInst u_tree0] getBBox] yMax] - round(43.2 * $dbu)}]
-place_column west [$core xMin] $bottom [expr {[$core xMin] + $width}] [$core yMax] {body_data1* body_valid1*}
-place_column east [expr {[$core xMax] - $width}] $bottom [$core xMax] [$core yMax] {body_data2* body_valid2*}
+# Use every other row as well, so that the registers spread along their
+# pins. Packed four a row, the 528 body registers took only the first 36 um
+# of the column's 95, and the global route overflowed beside them (25 boxes
+# on the fourteenth pass's clock tree database, 0 with every other row).
+set row_step 2
+place_column west [$core xMin] $bottom [expr {[$core xMin] + $width}] [$core yMax] {body_data1* body_valid1*} $row_step
+place_column east [expr {[$core xMax] - $width}] $bottom [$core xMax] [$core yMax] {body_data2* body_valid2*} $row_step
 
 # Set the header registers beside their pins and the lookup bus registers
 # at the mouth of the middle channel, both inside the crossbar region, so
@@ -27,7 +32,7 @@ set tree0 [[$block findInst u_tree0] getBBox]
 set centre [expr {double([$tree1 yMax] + [$tree0 yMin]) / 2 / $dbu}]
 set y0 [[odb::dbIntProperty_find $block crossbar_y0] getValue]
 set y1 [[odb::dbIntProperty_find $block crossbar_y1] getValue]
-place_column header [$core xMin] $y0 [expr {[$core xMin] + $width}] $y1 {header*}
+place_column header [$core xMin] $y0 [expr {[$core xMin] + $width}] $y1 {header*} $row_step
 set mouth_x1 [expr {[$tree1 xMin] - round(2.16 * $dbu)}]
 set mouth_y0 [expr {round(($centre - 21.6) * $dbu)}]
 set mouth_y1 [expr {round(($centre + 21.6) * $dbu)}]
