@@ -49,7 +49,10 @@ margins at the top"):
   reached the end of the global route stage with 0 overflow at the stage's
   full route but setup -117.31 ps on the key crossbar's profile select
   (TNS -4,693.1 ps, 87 slew pins) and congestion warnings in the second
-  repair's routes, so it was not routed in detail.
+  repair's routes, so it was not routed in detail. The header and body
+  port registers now stand on every other row: a global route alone on
+  that placement's clock tree database had no overflow (25 before), but it
+  has not been through the global route stage.
   The last routed top is the twelfth pass's, on the RTL before the reset
   repair: **SIGNOFF OPEN** (27 checks passing, only pending items open),
   setup +30.2 ps, port register skew 41.6 ps, hold -1.4 ps at FF on 2
