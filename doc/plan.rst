@@ -24,6 +24,9 @@ Key and trees
 
 The key crossbar in the top fills each of the 18 key bytes from one of the 48
 header bytes, by one of four stored profiles named in header bits [17:16].
+The profile number is decoded to one-hot at the header port register, which
+keeps four copies of it. Each copy picks the selects of four or five key
+bytes, so that no register drives all 108 select muxes.
 
 The trees follow the bit-selecting scheme of "KickTree: A Recursive
 Algorithmic Scheme for Packet Classification with Bounded Worst-Case
@@ -125,7 +128,7 @@ register (edge 17), both included.
 ====  ==================  ====================================================
 Edge  Level               Work
 ====  ==================  ====================================================
-1     top, west column    header port register
+1     top, west column    header port register, profile number decoded
 2     top, west column    key crossbar, lookup bus and side bus registers
 3     tree                lookup bus input register
 4     tree                root step, level-1 address into its memory

@@ -135,7 +135,7 @@ top     ``acl_ahb_slave.v:179``, the slave's reset    a STATUS write held behind
                                                       lost
 top     ``acl_status.v:47``, ``copy_turn`` stuck at   the status transfer register follows the      not visible
         1 for ``status_transfer``                     live status word on every ``clk`` cycle
-top     ``plaster_acl.v:209``, ``core_reset`` stuck   ``lookup_valid`` is not cleared on the first  not visible
+top     ``plaster_acl.v:220``, ``core_reset`` stuck   ``lookup_valid`` is not cleared on the first  not visible
         at 0 for ``lookup_valid``                     edge of a core reset
 top     ``acl_leaf_slot.v:97``, ``~staging_enable``   the leaf memory's clock gate also opens on    caught by the
         stuck at 1 in the leaf memory gate enable     cycles that load the staging register         staging proof

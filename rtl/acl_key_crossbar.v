@@ -5,6 +5,7 @@ module acl_key_crossbar (
   input          core_reset,
   input          scan_en,
   input  [383:0] header,
+  input  [15:0]  profile_hot,
   input          profile_write,
   input  [1:0]   profile_number,
   input  [107:0] profile_data,
@@ -51,19 +52,23 @@ module acl_key_crossbar (
     profile3 <= profile_next;
   end
 
-  // Pick the selects of the named profile before the byte muxes
-  wire [107:0] selects_low = header[16] ? profile1 : profile0;
-  wire [107:0] selects_high = header[16] ? profile3 : profile2;
-  wire [107:0] selects = header[17] ? selects_high : selects_low;
-
   // Key bytes
   genvar j;
 
   generate
     for (j = 0; j < 18; j = j + 1) begin : g_key_byte
+      localparam integer COPY = 4 * j / 18;
+
+      // Pick the select of the named profile
+      wire [3:0] hot = profile_hot[4*COPY+3:4*COPY];
+      wire [5:0] select = ({6{hot[0]}} & profile0[6*j+5:6*j])
+                        | ({6{hot[1]}} & profile1[6*j+5:6*j])
+                        | ({6{hot[2]}} & profile2[6*j+5:6*j])
+                        | ({6{hot[3]}} & profile3[6*j+5:6*j]);
+
       acl_byte_select u_byte_select (
         .header   (header),
-        .select   (selects[6*j+5:6*j]),
+        .select   (select),
         .key_byte (key[8*j+7:8*j])
       );
     end

@@ -46,7 +46,7 @@ proc crossbar_region {width centre} {
     set dbu [$block getDbUnitsPerMicron]
     set members [crossbar_cone]
     foreach inst [$block getInsts] {
-        foreach pattern {header* lookup_* side_* u_key_crossbar.profile*} {
+        foreach pattern {header* profile_hot* lookup_* side_* u_key_crossbar.profile*} {
             if {[string match $pattern [$inst getName]]} {
                 lappend members $inst
                 break

@@ -55,14 +55,16 @@ place_column engine $engine_x0 $y1 $engine_x1 [expr {$y1 + $width}] {
     u_update_engine.command_* u_update_engine.merge_* u_update_engine.counter_*
 }
 
-# Set the AHB slave's registers in the north region at the west end of the
-# AHB pins. Left free, its read mux and address decode were split between
-# the west column and the merge, and the read data missed setup by 225 ps
-# at placement.
+# Set the AHB slave's registers in the north region along the AHB pins,
+# on every other row. Left free, its read mux and address decode were split
+# between the west column and the merge, and the read data missed setup by
+# 225 ps at placement. Packed into the first 65 um of the pins' 200, they
+# left the worst global route congestion of the north region there on the
+# fourteenth pass.
 set tree2 [[$block findInst u_tree2] getBBox]
 set clock_x [expr {([$tree0 xMax] + [$tree2 xMin]) / 2}]
 set ahb_x0 [expr {$clock_x + 2 * $width}]
-place_column ahb $ahb_x0 [expr {[$core yMax] - $width}] [expr {$ahb_x0 + 6 * $width}] [$core yMax] {u_ahb_slave.*}
+place_column ahb $ahb_x0 [expr {[$core yMax] - $width}] [expr {$ahb_x0 + 18 * $width}] [$core yMax] {u_ahb_slave.*} $row_step
 
 # Set the merge command port registers and the merge done register along the
 # merge's north edge, beside the pins they serve. Left free, they followed
