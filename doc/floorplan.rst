@@ -221,9 +221,9 @@ merge (119.232 by 95.04 um each) are free for the rest of the top's logic.
 The key crossbar band spans the whole west column, centred on the middle
 channel where the lookup bus leaves. It is sized from the synthesised area
 of the crossbar (the input cone of the lookup bus registers), the header,
-profile, lookup bus and side bus registers, 1,661.6 um2 for 14,448 cells, at
+profile, lookup bus and side bus registers, 1,307.6 um2 for 10,100 cells, at
 a density of 0.5, which leaves room for the scan flops, the input buffers and
-timing repair: 43.2 by 77.76 um, from y = 88.56 to 166.32 um. The header
+timing repair: 43.2 by 62.64 um, from y = 97.20 to 159.84 um. The header
 registers are set in rows at its west side beside their pins, and the lookup
 bus and side bus registers at its east side, at the mouth of the middle
 channel, so the crossbar is placed between them. A placement region for the
@@ -257,7 +257,7 @@ east column.
 ================  ====================  ====================  ==============================================
 Region            x (um)                y (um)                Contents
 ================  ====================  ====================  ==============================================
-west column       2.160 to 45.360       2.160 to 306.720      key crossbar band (y 88.56 to 166.32), update
+west column       2.160 to 45.360       2.160 to 306.720      key crossbar band (y 97.20 to 159.84), update
                                                               engine registers north of it, body input
                                                               registers in the north
 clock channel     280.800 to 291.600    2.160 to 254.880      ``clk`` trunk
@@ -329,10 +329,10 @@ west edge north of it.
 =======================================  =====  =========================
 Pins                                     Edge   Span (um)
 =======================================  =====  =========================
-``hdr_valid``, ``hdr_vec``               west   88.56 to 166.32, M4, M6
-``body_in``                              west   170.64 to 304.88, M4, M6
+``hdr_valid``, ``hdr_vec``               west   97.20 to 159.84, M4, M6
+``body_in``                              west   164.16 to 304.88, M4, M6
 ``res_valid``, ``res_data``              east   77.2 to 179.84, M4, M6
-``body_out``                             east   170.64 to 304.88, M4, M6
+``body_out``                             east   164.16 to 304.88, M4, M6
 ``clk``, ``rst_n``                       north  283.2 to 289.2
 ``ahb_*``, ``hclk``, ``hresetn``         north  306.2 to 507.0
 ``scan_en``, ``scan_in``, ``scan_out``   south  266.2 to 306.2

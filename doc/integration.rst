@@ -45,10 +45,10 @@ pins on a horizontal edge.
 =======================================  =====  =================
 Pins                                     Edge   Span (um)
 =======================================  =====  =================
-``hdr_valid``, ``hdr_vec``               west   88.56 to 166.32
-``body_in``                              west   170.64 to 304.88
+``hdr_valid``, ``hdr_vec``               west   97.20 to 159.84
+``body_in``                              west   164.16 to 304.88
 ``res_valid``, ``res_data``              east   77.2 to 179.84
-``body_out``                             east   170.64 to 304.88
+``body_out``                             east   164.16 to 304.88
 ``clk``, ``rst_n``                       north  283.2 to 289.2
 ``ahb_*``, ``hclk``, ``hresetn``         north  306.2 to 507.0
 ``scan_en``, ``scan_in``, ``scan_out``   south  266.2 to 306.2

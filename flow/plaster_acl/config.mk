@@ -51,7 +51,7 @@ export MACRO_ROWS_HALO_Y   = 1.08
 export MACRO_PLACE_HALO    = 2.16 1.08
 export POST_FLOORPLAN_TCL  = $(BLOCK_DIR)/floorplan.tcl
 # The key crossbar band is sized at this density of its synthesised area
-# (77.76 um high at 0.5). Its M2 demand at global route reaches twice the
+# (62.64 um high at 0.5). Its M2 demand at global route reaches twice the
 # tracks in places, and the detailed router needs three iterations to get
 # below 2,000 violations there.
 export CROSSBAR_DENSITY    = 0.5
