@@ -304,11 +304,12 @@ the done flag and the merge command bus then take one long crossing a cycle
 each.
 
 The AHB slave's registers are set in the north region, in the top 10.8 um
-of rows from 21.6 to 86.4 um east of the clock channel's centre line, at
-the west end of the AHB pins. Left free once the update engine was set (a
-fourteenth pass trial), the slave's read mux and address decode were split
-between the west column and the merge, and the read data missed setup by
-225 ps at placement.
+of rows from 21.6 to 216.0 um east of the clock channel's centre line,
+along the AHB pins, on every other row. Left free once the update engine
+was set (a fourteenth pass trial), the slave's read mux and address decode
+were split between the west column and the merge, and the read data missed
+setup by 225 ps at placement. Packed into the first 65 um of the pins'
+span, they gave the worst congestion of the north region at global route.
 
 The merge command port registers and the merge done register are set along
 the merge's north edge, beside the pins they serve (the command port inputs

@@ -1409,6 +1409,17 @@ named. The DRC column counts the sign-off deck's judged markers.
      - not run
      - not routed
      - Fourteenth pass: the top's placement on the RTL with the reset repair
+   * - 2026-12-25
+     - plaster_acl
+     - xb, 1e5cdcb
+     - profile number decoded at the header port register, AHB slave registers along their pins; synthesis to the end of the global route stage (placement +0.7 ps, clock tree -22.9 ps, TNS -22.9 ps, 2,287 hold buffers); its misses are five func mode scan input paths to partition scan pins
+     - -64.0 (end of global route)
+     - -194.6 ps
+     - +10.0
+     - 0 (first route)
+     - not run
+     - not routed
+     - Fifteenth pass: the key crossbar's profile select decoded at the port register
 
 Tree engine global route
 ------------------------
