@@ -309,11 +309,11 @@ all                      both   6     554   0.773       67.053
 The left spares are 3.11% of the tree's 2,157.1 um2 of standard cells.
 
 The top's script (``eco/b1_plaster_acl.tcl``) sets the no-match flag with
-4 spares, a ``NOR2x1`` and an ``AO21x1`` before each of the two bit-2
-flops of the status word and its transfer register. Its wiring was proved
-equivalent to the B1 RTL by the sign-off command's equivalence check on
-the placed top. It has not run on the routed top, because the top's B1
-reads the partitions' B1 views, which were not all written on one pass.
+6 spares, a ``NOR2x1``, an ``AND2x2`` and an ``OR2x2`` before each of the
+two bit-2 flops of the status word and its transfer register. A single
+``AO21x1`` would do for the last two, but on the routed top every
+``AO21x1`` spare has the vias of its A2 and B tie-offs on one M2 track, 54
+nm apart, where the ECO cannot reach both pins.
 
 Not yet done
 ------------

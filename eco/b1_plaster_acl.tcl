@@ -112,21 +112,27 @@ puts "ECO: valid [plain [$valid getName]], hit [plain [$hit getName]], core rese
     inverted copy turn [plain [$turn_n getName]] at [plain [$gate getName]]"
 puts "ECO: D of the word [plain [$word_d getName]], of the transfer register [plain [$transfer_d getName]]"
 
-# Take a NOR2 and an AO21 beside each flop
+# Take a NOR2, an AND2 and an OR2 beside each flop. Every AO21x1 spare of
+# the routed top has the A0 vias of pins A2 and B on one M2 track, 54 nm
+# apart, so the set term takes two gates instead of one.
 set word_nor [take_spare NOR2x1_ASAP7_75t_R [spare_centre [list $word]] {A B Y}]
-set word_or [take_spare AO21x1_ASAP7_75t_R [spare_centre [list $word]] {A1 A2 B Y}]
+set word_and [take_spare AND2x2_ASAP7_75t_R [spare_centre [list $word]] {A B Y}]
+set word_or [take_spare OR2x2_ASAP7_75t_R [spare_centre [list $word]] {A B Y}]
 set transfer_nor [take_spare NOR2x1_ASAP7_75t_R [spare_centre [list $transfer]] {A B Y}]
-set transfer_or [take_spare AO21x1_ASAP7_75t_R [spare_centre [list $transfer]] {A1 A2 B Y}]
+set transfer_and [take_spare AND2x2_ASAP7_75t_R [spare_centre [list $transfer]] {A B Y}]
+set transfer_or [take_spare OR2x2_ASAP7_75t_R [spare_centre [list $transfer]] {A B Y}]
 
 # Set the word on a valid lookup without a hit, unless the core is in reset
 set miss [wire_spare $word_nor b1_word_miss [list A $hit B $reset]]
-set next [wire_spare $word_or b1_word_next [list A1 $valid A2 $miss B $word_d]]
+set set_term [wire_spare $word_and b1_word_set [list A $valid B $miss]]
+set next [wire_spare $word_or b1_word_next [list A $set_term B $word_d]]
 move_pin [$word findITerm D] $next
 
 # Set the transfer register the same way on a copy turn. A turn never
 # comes during a link hold, which clears the register.
 set miss [wire_spare $transfer_nor b1_transfer_miss [list A $hit B $turn_n]]
-set next [wire_spare $transfer_or b1_transfer_next [list A1 $valid A2 $miss B $transfer_d]]
+set set_term [wire_spare $transfer_and b1_transfer_set [list A $valid B $miss]]
+set next [wire_spare $transfer_or b1_transfer_next [list A $set_term B $transfer_d]]
 move_pin [$transfer findITerm D] $next
 
 route_and_write

@@ -73,3 +73,80 @@ helper would choose on this database too (mean ``clk`` arrival 589.9 ps at
 SS and 404.6 ps at FF, the register at 603.0 and 417.4 ps). These paths
 were not repaired before detailed routing; their cause is the pin side of
 the mirrored trees, which only a partition run can change.
+
+Detailed routing and ECOs
+-------------------------
+
+The stage ended with no overflow and every functional path met, so the top
+was routed in detail (12 threads, 48 minutes). The router reached 0
+violations in its ninth iteration (19,026, 6,762, 5,845, 696, 51, 17, 12,
+12, 0), and the mend step found none. On the extracted wires of the
+finished database::
+
+   setup  -47.30 ps  merge_port_data[79], the merge command bus (TNS -289.9 ps)
+   hold   -15.08 ps  u_tree1/lookup_data[115] at FF
+   slew   scan_out[9] 354.5 ps, scan_out[8] 354.2 ps (limit 320 ps)
+
+The merge command bus crosses from the update engine beside the crossbar
+band to the merge's north edge, about 530 um through 14 buffers, in one
+cycle. It met with 29.8 ps to spare on the global routes. The clock ECO
+made 115 threshold voltage swaps in the clock tree and left the port
+registers within 49.7 ps of the mean of every ``clk`` register (540.1 ps
+at SS), with both slacks unchanged. The swap-only timing ECO made 298
+swaps, which took setup to +30.2 ps (TNS 0), and its 30 hold rounds met
+the input registers' smaller misses but found no cell to slow on the
+lookup bus bits into ``u_tree0`` and ``u_tree1``::
+
+   Hold round 1: u_tree1/lookup_data[115] at -15.1 ps
+   Hold round 2: u_tree0/lookup_data[115] at -14.1 ps
+   ...
+   worst slack max 30.20
+   worst slack min -15.08
+
+A second timing ECO on a copy of the database (``xbh``), with buffers and
+resizing allowed (``ECO_SWAP_ONLY=0``), put in 17 hold buffers, but the
+legalization after them moved 574 cells, so 1,147 nets went back to the
+detailed router, which had 859 violations at 60% of its first pass when
+the make target's 30 minute limit stopped it. Its database was not kept.
+
+Sign-off
+--------
+
+Sign-off of the routed ``xb`` database (recorded, 25 checks pass)::
+
+   FAIL  electrical   13 of 15 items passed
+         fail pending/slew/func/SS: nothing fails under the pending row plaster_acl:electrical:slew/func/SS: remove the row
+         fail pending/slew/func/TT: nothing fails under the pending row plaster_acl:electrical:slew/func/TT: remove the row
+   FAIL  slack        32 of 36 items passed
+         fail hold/func/TT: -0.007145 ns (at least 0), lookup_data[115]$_DFF_P_/QN to u_tree1/lookup_data[115]; 2 of 6838 endpoints miss, by 0.01333 ns in all
+         fail hold/shift/TT: -0.007145 ns (at least 0), lookup_data[115]$_DFF_P_/QN to u_tree1/lookup_data[115]; 2 of 9881 endpoints miss, by 0.01333 ns in all
+         fail hold/shift/FF: -0.015083 ns (at least 0), lookup_data[115]$_DFF_P_/QN to u_tree1/lookup_data[115]; 23 of 9881 endpoints miss, by 0.09373 ns in all
+         fail hold/func/FF: -0.015083 ns (at least 0), lookup_data[115]$_DFF_P_/QN to u_tree1/lookup_data[115]; 23 of 6838 endpoints miss, by 0.09373 ns in all [open: ...]
+   FAIL  clocks       14 of 16 items passed
+         fail slew/func/TT: 176.86 ps (at most 60), spare_c45_sdfhx1_11/CLK; 4 of 3066 pins over
+         fail slew/shift/TT: 176.86 ps (at most 60), spare_c45_sdfhx1_11/CLK; 4 of 3066 pins over
+   FAIL  levels       0 of 2 items passed
+         fail acl_tree: build/signoff/acl_tree/report.json says PASS, but changed since: rtl/acl_key_crossbar.v, rtl/plaster_acl.v
+   SIGNOFF FAIL plaster_acl (not signed off): 25 passed; failed: slack, clocks, electrical, levels
+
+Setup passes at every corner and in both modes (+23.3 ps at SS, on the
+scan input path to ``u_tree0`` that missed by 64 ps at global route), and
+so do the port budgets, port register skew (46.2 ps against 50 ps at SS),
+slew and capacitance, static drop (1.157% on VDD and 1.162% on VSS against
+the top's 1.5%), DRC, LVS, routing, equivalence, the gate-level bench and
+mutants. The key crossbar has no slew miss left; the two pending rows for
+its slew in the twelfth pass are removed.
+
+The hold misses are the lookup bus bits into the west trees, whose lookup
+pins face the lookup bus registers across the mouth of the middle channel.
+The global route stage ended with +10.0 ps of hold after its repair with 45
+ps of margin at the partition pins, and the extracted wires read 25 ps
+less. The clock slew misses are four sinks of one clock net (18 sinks):
+the stage-2 reset copies for ``u_tree3`` and ``u_merge`` and two spare flops,
+set in the middle channel at x = 333 to 368 um, y = 124 to 133 um. The net
+is driven by a ``BUFx16f`` that repair put in the north region at (371,
+258) um, so it crosses ``u_tree2`` on the upper layers with no buffer.
+
+The levels check failed because the partitions' sign-off reports are older
+than the top's RTL change; both partitions were signed off again on their
+unchanged databases (below).

@@ -69,16 +69,16 @@ plaster_acl,bench_cycles,189386
 plaster_acl,bench_lookups_per_kcycle,1000
 plaster_acl,bench_traffic_end_ns,187465
 plaster_acl,bench_traffic_start_ns,175161
-plaster_acl,cell_area_um2,4920.43
+plaster_acl,cell_area_um2,4632.18
 plaster_acl,core_area_um2,202749
 plaster_acl,die_area_um2,206959
 plaster_acl,excepted_endpoints,1036
 plaster_acl,exceptions,8
-plaster_acl,hold_slack_ns,-0.001417
+plaster_acl,hold_slack_ns,-0.015083
 plaster_acl,max_delays_ns,1
 plaster_acl,period_ns,1
-plaster_acl,power_mw,215.501
-plaster_acl,setup_slack_ns,0.030153
-plaster_acl,synth_cells,20597
-plaster_acl,timed_endpoints,18080
-plaster_acl,wire_length_um,947976
+plaster_acl,power_mw,210.181
+plaster_acl,setup_slack_ns,0.023298
+plaster_acl,synth_cells,16311
+plaster_acl,timed_endpoints,18177
+plaster_acl,wire_length_um,907395

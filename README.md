@@ -11,63 +11,47 @@ counters. It is built in the ASAP7 kit as three hardened levels: the top
 `plaster_acl`, four tree engines `acl_tree` and one merge partition
 `acl_merge`, with 46 SRAM macros.
 
-![Top level after placement](runs/plaster_acl-small.png)
+![Top level after routing](runs/plaster_acl-small.png)
 
 The design is **not signed off**. No `make signoff` has run since the
 fourth pass (record "Fourth full pass", commit 39f0723, resumed at
-1460862). The fifth to fourteenth passes were run by stages with the same
-make targets. The reset crossing repair of the thirteenth pass (commits
-26f30ce and 2f24f57) and the merge done register of the fourteenth pass
-(commit 2676450) changed the top's RTL, so the top must be laid out again,
-and that layout has not been completed. The latest state (records
-"Fourteenth pass: the top's placement on the RTL with the reset repair",
-"Thirteenth pass: reset crossing repair, partitions rebuilt, top stopped at
-global route" and "Twelfth pass: slew ECO on the tree, hold and wire
-margins at the top"):
+1460862). The fifth to fifteenth passes were run by stages with the same
+make targets. The latest state (records "Fifteenth pass: the key
+crossbar's profile select decoded at the port register" and "Thirteenth
+pass: reset crossing repair, partitions rebuilt, top stopped at global
+route"):
 
-- `acl_merge`: **SIGNOFF PASS** (28 checks, recorded), thirteenth pass,
-  rebuilt from an empty work folder: setup +16.0 ps, hold +6.8 ps, as in
-  the tenth pass. Own checks pass: scan shift through both chains, spares,
-  B1 hooks, SLVT share, outline.
-- `acl_tree`: **SIGNOFF PASS** (28 checks, recorded), thirteenth pass,
-  rebuilt from an empty work folder with the timing ECO of commit 72b981d,
-  whose hold swaps search both corners, and the slew ECO. Setup +3.2 ps,
-  hold +1.4 ps at FF and +16.8 ps at SS, worst slew under 320 ps, clock
-  pin slew 55.6 ps at TT, static drop 0.87%. Own checks: B1 reserve at the
-  leaf select 210.5 ps, scan shift, SLVT share 11.9%, outline 1.95 and
-  starting utilization 51.8% pass; spares fail on one inverter (3 of the 4
-  INVx2 asked for lie within 10 um of the leaf select's logic, which moved
-  about 9 um after the cluster was placed).
-- `plaster_acl`: not laid out on the current RTL. The thirteenth pass's
-  runs overflowed at the west edge at global route (92 to 117), where
-  about two delay cells stand on each header and body input (the clock
-  tree stage also chose its port delay reference before the profile gate
-  pads moved the mean clock arrival, which cost 983 more), and the placer
-  had drawn the update engine beside the merge (setup -416 ps). The
-  fourteenth pass reads the SDC after the pads, sets the update engine, AHB slave and merge
-  port registers by hand and registers the merge's done flag. Its top
-  reached the end of the global route stage with 0 overflow at the stage's
-  full route but setup -117.31 ps on the key crossbar's profile select
-  (TNS -4,693.1 ps, 87 slew pins) and congestion warnings in the second
-  repair's routes, so it was not routed in detail. The header and body
-  port registers now stand on every other row: a global route alone on
-  that placement's clock tree database had no overflow (25 before), but it
-  has not been through the global route stage.
-  The last routed top is the twelfth pass's, on the RTL before the reset
-  repair: **SIGNOFF OPEN** (27 checks passing, only pending items open),
-  setup +30.2 ps, port register skew 41.6 ps, hold -1.4 ps at FF on 2
-  endpoints of the lookup bus, 27 pins over the slew limit at SS (worst
-  0.405 ns) in the key crossbar; clock insertion at the port registers
-  528.0 ps (clk) and 351.7 ps (hclk) against 300 ps; IR sum VDD 2.01%,
-  VSS 2.03%.
+- `acl_merge`: **SIGNOFF PASS** (recorded), thirteenth pass database,
+  rebuilt from an empty work folder: setup +16.0 ps, hold +6.8 ps. Own
+  checks pass: scan shift through both chains, spares, B1 hooks, SLVT
+  share, outline.
+- `acl_tree`: **SIGNOFF PASS** (recorded), thirteenth pass database,
+  rebuilt from an empty work folder with the timing and slew ECOs. Setup
+  +3.2 ps, hold +1.4 ps at FF and +16.8 ps at SS, clock pin slew 55.6 ps
+  at TT, static drop 0.87%. Own checks: B1 reserve at the leaf select
+  210.5 ps, scan shift, SLVT share 11.9%, outline 1.95 and starting
+  utilization 51.8% pass; spares fail on one inverter (3 of the 4 INVx2
+  asked for lie within 10 um of the leaf select's logic).
+- `plaster_acl`: laid out on the current RTL in the fifteenth pass, from
+  synthesis to the timing ECO (variant `xb`, commit 1e5cdcb), routed with
+  0 router violations. **SIGNOFF FAIL** (recorded, 25 checks pass): setup
+  passes at every corner (+23.3 ps at SS), port register skew 46.2 ps,
+  no slew or capacitance miss, static drop 1.16%, DRC and LVS clean. It
+  misses hold by 15.1 ps at FF on 23 lookup bus bits into `u_tree1` and
+  `u_tree0` (7.1 ps at TT on 2), in both modes, and the 60 ps clock pin
+  slew at TT on 4 registers of the middle channel (176.9 ps), whose clock
+  net crosses `u_tree2` unbuffered. Its levels check failed only because
+  the partitions' reports were older than the top's RTL change. Own
+  checks: scan shift through 13 chains, spares, B1 hooks, SLVT share
+  10.1%, outline 2.17 and channels 10.8 um pass; `clk` insertion at the
+  port registers is 554.8 ps against 300 ps (`hclk` 255.8 ps passes).
 - B1: the merge's ECO wires 5 gates with M1 unchanged and gives **SIGNOFF
-  PASS** (`acl_merge_b1`, 29 checks, recorded, thirteenth pass, setup
-  +20.0 ps). The tree's ECO on the signed-off tree wires 6 gates with M1
-  unchanged and routes clean, but its sign-off (thirteenth pass, recorded)
-  misses setup by 164.2 ps at the leaf select and slew on 6 pins, because the spares
+  PASS** (`acl_merge_b1`, recorded, thirteenth pass, setup +20.0 ps). The
+  tree's ECO on the signed-off tree wires 6 gates with M1 unchanged and
+  routes clean, but its sign-off (thirteenth pass, recorded) misses setup
+  by 164.2 ps at the leaf select and slew on 6 pins, because the spares
   beside the leaf select sit up to about 130 um from the slots' match and
-  class registers. The top's no-match ECO (4 gates) has no routed top to
-  run on.
+  class registers.
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
@@ -76,8 +60,10 @@ stage (commit e16c3d5) was added after it, with its reason in the fourth
 pass's routed timing and the review rows L1 to L9 in `doc/design_review.rst`.
 The reset crossing repair (commit 26f30ce) was added after it too, with the
 review rows X1 to X7, and the merge done register (commit 2676450), whose
-reason is in the fourteenth pass's placement. The twelfth pass's top, the
-top's pending rows and its picture are of the RTL before these changes.
+reason is in the fourteenth pass's placement, and the decoded profile
+select (commit 1e5cdcb), whose reason is in the fourteenth pass's global
+route. The top's figures and picture below are of the fifteenth pass, on
+the current RTL, unless a row names an earlier pass.
 
 ## Targets and results
 
@@ -98,7 +84,10 @@ rebuilt from an empty work folder, the tree with the timing ECO of commit
 is the fourteenth pass (record "Fourteenth pass: the top's placement on the
 RTL with the reset repair"): the top from placement on the flow of commit
 4355dc6 to the end of its global route stage, and the function runs on the
-RTL of commit 2676450. "Pass 12" is the twelfth pass (record "Twelfth pass: slew ECO on the tree,
+RTL of commit 2676450. "Pass 15" is the fifteenth pass (record "Fifteenth pass: the key
+crossbar's profile select decoded at the port register"): the top of
+commit 1e5cdcb from synthesis, finished, clock ECO and swap-only timing
+ECO, on the partitions of pass 13. "Pass 12" is the twelfth pass (record "Twelfth pass: slew ECO on the tree,
 hold and wire margins at the top"): the tree engine as run `t5`, which is
 `t2` with the slew ECO of commit 0e42106, and the top on the flow of that
 commit from the eleventh pass's clock tree stage, finished, clock ECO and
@@ -113,22 +102,22 @@ these figures are estimates.
 |---|---|---|---|
 | Lookup rate | 1.0 G lookups/s | 1000 results per 1000 cycles | bench `+test=workload` |
 | Latency, header to result | at most 20 cycles, fixed | 17, checked on every result | every bench run |
-| Core clock at SS, routed | 1.0 ns | merge +16.0 ps, tree +3.2 ps (pass 13); top +30.2 ps (pass 12, RTL before the reset repair) | sign-off |
-| Hold, routed | 8 ps uncertainty | merge +6.8 ps, tree +1.4 ps at FF (pass 13); top -1.4 ps at FF, 2 endpoints on the lookup bus (pass 12) | sign-off |
-| Port register skew | 50 ps | merge 17.1 ps, tree 26.7 ps (pass 10); top 41.6 ps (pass 12, after the clock ECO) | sign-off |
-| Clock pin slew at TT | 60 ps | merge 46.7 ps (pass 10), tree 55.6 ps (pass 12, t5); top 46.1 ps (pass 12) | sign-off |
-| Slew at SS | 320 ps | merge none over (pass 10), tree none over, worst 319.5 ps (pass 12, run t5); top 27 pins over, worst 0.405 ns, in the key crossbar (pass 12) | sign-off |
+| Core clock at SS, routed | 1.0 ns | merge +16.0 ps, tree +3.2 ps (pass 13); top +23.3 ps (pass 15) | sign-off |
+| Hold, routed | 8 ps uncertainty | merge +6.8 ps, tree +1.4 ps at FF (pass 13); top -15.1 ps at FF on 23 lookup bus bits, -7.1 ps at TT on 2 (pass 15) | sign-off |
+| Port register skew | 50 ps | merge 17.1 ps, tree 26.7 ps (pass 10); top 46.2 ps (pass 15, after the clock ECO) | sign-off |
+| Clock pin slew at TT | 60 ps | merge 46.7 ps (pass 10), tree 55.6 ps (pass 12, t5); top 176.9 ps on 4 registers of the middle channel (pass 15) | sign-off |
+| Slew at SS | 320 ps | merge none over (pass 10), tree none over, worst 319.5 ps (pass 12, run t5); top none over, worst 301.9 ps (pass 15) | sign-off |
 | Reserve on leaf select and merge compare | 200 ps | merge 263.7 ps, tree 210.5 ps (pass 10) | own check, routed |
-| SLVT share per level | at most 28% | merge 10.2%, tree 11.9% (pass 12, t5); top 16.9% (pass 12) | own check, routed |
+| SLVT share per level | at most 28% | merge 10.2%, tree 11.9% (pass 12, t5); top 10.1% (pass 15) | own check, routed |
 | Starting utilization | 52% tree, 46% merge | tree 51.8%, merge 45.7% (pass 10) | own check |
-| Outline | die at most 29,000, 7,600 and 207,000 um2; about 2:1 | tree 28,479 um2, 1.95; merge 7,468.7 um2, 1.90 (pass 10); top 206,959 um2, 2.17, channels 10.8 um (pass 11) | sign-off, own check |
-| Clock insertion at the top's port registers | 300 ps | clk 528.0 ps, hclk 351.7 ps (pass 12, after the clock ECO) | own check |
-| Global route | no overflow | tree 0, merge 0 (pass 13); top 0 (pass 12), 117 in the first run of pass 13, beside the west input pins; pass 14: 14 at the first route, 0 at the stage's full route, congestion warnings in the second repair's routes | flow |
-| Detailed route, DRC and LVS | no violation | tree: 0 router violations in 21 iterations, DRC and LVS clean; merge: 0, DRC and LVS clean; tree slew ECO: 0 (pass 12, t5); top: 0 router violations in 14 iterations, DRC and LVS clean (pass 12) | sign-off, router |
-| Spares | 2% of cell area, within 30 um | merge 2.98%, tree 3.14% (pass 10); tree check fails on one inverter beside the leaf select (passes 10 and 12); merge (pass 10) and top (pass 12) checks pass | own check, routed |
-| Mutants caught (all, control) | 85%, 70% | tree 29 of 30, 18 of 20; merge 30 of 30, 19 of 20; top 28 of 30, 18 of 20 (pass 13, again in pass 14) | sign-off |
-| Line and branch coverage | 90% | tree 100%, 100%; merge 100%, 100%; top 99.8%, 99.5% (pass 13, again in pass 14) | sign-off |
-| Static IR drop | 3% in all, 1.5% per level | merge 0.86%, tree 0.87% (pass 10); top 1.16% (pass 12); sum over the levels VDD 2.01%, VSS 2.03% (pass 12, scripts/ir_sum.py) | sign-off, own check |
+| Outline | die at most 29,000, 7,600 and 207,000 um2; about 2:1 | tree 28,479 um2, 1.95; merge 7,468.7 um2, 1.90 (pass 10); top 206,960 um2, 2.17, channels 10.8 um (pass 15) | sign-off, own check |
+| Clock insertion at the top's port registers | 300 ps | clk 554.8 ps, hclk 255.8 ps (pass 15, after the clock ECO) | own check |
+| Global route | no overflow | tree 0, merge 0 (pass 13); top 0 at the first route and through the stage (pass 15) | flow |
+| Detailed route, DRC and LVS | no violation | tree: 0 router violations in 21 iterations, DRC and LVS clean; merge: 0, DRC and LVS clean; tree slew ECO: 0 (pass 12, t5); top: 0 router violations in 9 iterations, DRC and LVS clean (pass 15) | sign-off, router |
+| Spares | 2% of cell area, within 30 um | merge 2.98%, tree 3.14% (pass 10); tree check fails on one inverter beside the leaf select (passes 10 and 12); merge (pass 10) and top (pass 15) checks pass | own check, routed |
+| Mutants caught (all, control) | 85%, 70% | tree 29 of 30, 18 of 20; merge 30 of 30, 19 of 20; top 28 of 30, 18 of 20 (pass 13, again in pass 15) | sign-off |
+| Line and branch coverage | 90% | tree 100%, 100%; merge 100%, 100%; top 99.8%, 99.5% (pass 13, again in pass 15) | sign-off |
+| Static IR drop | 3% in all, 1.5% per level | merge 0.86%, tree 0.87% (pass 10); top 1.16% (pass 15); sum over the levels VDD 2.01%, VSS 2.03% (pass 12, scripts/ir_sum.py; not yet run on pass 15) | sign-off, own check |
 | B1, deny override and no-match flag | 30 gates each, metal only | merge 5 gates, tree 6 (29 counting copies), top 4 (scripts); merge B1 SIGNOFF PASS on pass 10's merge (pass 11); the tree's B1 on t5 is routed with M1 unchanged and proved equivalent but misses setup by 164.2 ps and slew on 6 pins (pass 12); no top B1 database | sign-off |
 
 ## Layout of the repository
