@@ -13,9 +13,9 @@ constraints".
 The views are built for two revisions. A0 is the base design (flow variant
 ``base``). B1 is the metal-only revision of "Plaster-ACL B1 revision",
 written by its ECO script into the flow variant ``b1``. The partitions'
-A0 and B1 views can be built from their routed databases. The top has not
-yet been laid out on its current RTL, so its views and its B1 wait for that
-run. The status of each level's sign-off is given in the README.
+A0 and B1 views can be built from their routed databases, and so can the
+top's A0 views, from the fifteenth pass's routed top. The status of each
+level's sign-off, and of the top's B1, is given in the README.
 
 Levels
 ------
@@ -139,10 +139,10 @@ from a reset fanout pipeline of equal depth, so that the top and every
 partition leave reset on the same cycle.
 
 The clock insertion to the top's port registers is budgeted at 300 ps at the
-slow corner. The routed top of the twelfth pass, on the RTL before the
-reset repair, measures 528.0 ps on ``clk`` and 351.7 ps on ``hclk``. If you balance the chip clock to the 300 ps
-budget, the header and result registers are clocked 228 ps later than it
-assumes, so balance to the measured figure. Inside the partitions, the A0 timing models
+slow corner. The routed top of the fifteenth pass measures 554.8 ps on
+``clk`` and 255.8 ps on ``hclk``. If you balance the chip clock to the 300
+ps budget, the header and result registers are clocked 255 ps later than
+it assumes, so balance to the measured figure. Inside the partitions, the A0 timing models
 give these insertions from the ``clk`` pin to the registers, for a rising
 clock:
 
@@ -170,14 +170,15 @@ A partition sits inside the top's grid, so its drop adds to the top's, and
 =================  ========  =======================================================
 Level              Share     Measured
 =================  ========  =======================================================
-``plaster_acl``    1.5%      1.16% at sign-off (twelfth pass)
+``plaster_acl``    1.5%      1.16% at sign-off (fifteenth pass)
 ``acl_tree``       1.5%      0.87% at sign-off (thirteenth pass)
 ``acl_merge``      1.5%      0.86% at sign-off (thirteenth pass)
 =================  ========  =======================================================
 
 Every figure is an estimate, because the memories have typical views
 only. The sum of the top's drop and the worse partition's, from the
-sign-off runs of the twelfth pass, is 2.01% on VDD and 2.03% on VSS.
+sign-off runs of the fifteenth pass's top and the thirteenth pass's
+partitions, is 2.01% on VDD and 2.03% on VSS.
 
 Scan
 ----
@@ -193,8 +194,8 @@ Chains   Level                   Clock     Flops per chain
 0 to 7   ``u_tree0`` to          ``clk``   1173 and 1163 (chains 0 and 1 of
          ``u_tree3``                       the tree engine)
 8, 9     ``u_merge``             ``clk``   509 and 517
-10, 11   top                     ``clk``   1314 and 1357
-12       top                     ``hclk``  346
+10, 11   top                     ``clk``   1318 and 1362
+12       top                     ``hclk``  354
 =======  ======================  ========  ================================
 
 Tree *t* owns chains 2\ *t* and 2\ *t*\ +1, which run from ``scan_in`` of

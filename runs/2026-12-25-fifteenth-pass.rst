@@ -150,3 +150,60 @@ is driven by a ``BUFx16f`` that repair put in the north region at (371,
 The levels check failed because the partitions' sign-off reports are older
 than the top's RTL change; both partitions were signed off again on their
 unchanged databases (below).
+
+Both partitions were signed off again on their thirteenth pass databases
+(recorded, ``acl_tree`` and ``acl_merge`` SIGNOFF PASS, 28 checks each),
+and the top's levels check then passed in a run of that check alone
+(``--only levels``, not recorded).
+
+Own checks
+----------
+
+=====================================  ==========================  =======
+Check                                  Figure                      Verdict
+=====================================  ==========================  =======
+scan shift, 13 chains                  chains 10, 11, 12: 1,318,   pass
+                                       1,362 and 354 flops
+spares                                 every cell within reach     pass
+B1 hooks                               reserved status bits        pass
+SLVT share                             10.1% (3,112 of 30,785)     pass
+outline ratio, widest channel          2.17, 10.8 um               pass
+clk insertion at port registers, SS    554.8 ps (at most 300)      fail
+hclk insertion at port registers, SS   255.8 ps (at most 300)      pass
+flat timing, func SS                   setup -18.3 ps              fail
+flat timing, func and shift FF         hold -15.2 ps               fail
+flat timing, shift SS                  setup +219.7, hold +1.3 ps  pass
+IR sum (top, worse partition)          VDD 2.012%, VSS 2.029%      pass
+=====================================  ==========================  =======
+
+The flat timing's setup miss is the func mode scan path from ``scan_in[1]``
+into the first flop of ``u_tree0``'s chain 1, through a 221.8 ps hold delay
+cell inside the tree, which the tree's abstract times more loosely than
+the flat netlist: sign-off of the top passes the same path with +23.3 ps at
+the tree's pin. A first run of the flat timing and the IR sum overlapped
+the partitions' sign-off runs, which empty their folders, and was
+discarded; the figures above are from a second run after them.
+
+The A0 hand-off views of all three levels were written by ``make views
+VIEW_REVISIONS=A0`` (12 views of the top, in 244 s).
+
+What was not done
+-----------------
+
+- No ECO on the routed top repairs the hold misses. The swap-only ECO has
+  no cell left to slow on those bits, and the full ECO did not finish in
+  its time limit.
+- The clock pin slew miss needs a clock tree change: the middle channel's
+  registers should hang on the trees' taps there, not on a net from the
+  north region.
+- The func mode scan path into the north row's trees passes by 23.3 ps at
+  sign-off and fails flat timing by 18.3 ps. The north row's mirrored trees
+  bring their scan pins out on the north side, about 390 um of wire from
+  the scan pins on the south edge.
+
+Next steps, from these figures: raise the hold margin at the partition
+pins in the global route stage's second repair by the 25 ps that the
+extracted wires read less than the global routes; hang the middle
+channel's reset copies and spare flops on the trees' taps; and put the
+tree engine's scan pins on its lookup edge, which faces the middle channel
+in both rows.

@@ -117,7 +117,7 @@ these figures are estimates.
 | Spares | 2% of cell area, within 30 um | merge 2.98%, tree 3.14% (pass 10); tree check fails on one inverter beside the leaf select (passes 10 and 12); merge (pass 10) and top (pass 15) checks pass | own check, routed |
 | Mutants caught (all, control) | 85%, 70% | tree 29 of 30, 18 of 20; merge 30 of 30, 19 of 20; top 28 of 30, 18 of 20 (pass 13, again in pass 15) | sign-off |
 | Line and branch coverage | 90% | tree 100%, 100%; merge 100%, 100%; top 99.8%, 99.5% (pass 13, again in pass 15) | sign-off |
-| Static IR drop | 3% in all, 1.5% per level | merge 0.86%, tree 0.87% (pass 10); top 1.16% (pass 15); sum over the levels VDD 2.01%, VSS 2.03% (pass 12, scripts/ir_sum.py; not yet run on pass 15) | sign-off, own check |
+| Static IR drop | 3% in all, 1.5% per level | merge 0.86%, tree 0.87% (pass 10); top 1.16% (pass 15); sum over the levels VDD 2.01%, VSS 2.03% (pass 15 top, pass 13 partitions, scripts/ir_sum.py) | sign-off, own check |
 | B1, deny override and no-match flag | 30 gates each, metal only | merge 5 gates, tree 6 (29 counting copies), top 4 (scripts); merge B1 SIGNOFF PASS on pass 10's merge (pass 11); the tree's B1 on t5 is routed with M1 unchanged and proved equivalent but misses setup by 164.2 ps and slew on 6 pins (pass 12); no top B1 database | sign-off |
 
 ## Layout of the repository
