@@ -156,6 +156,22 @@ Both partitions were signed off again on their thirteenth pass databases
 and the top's levels check then passed in a run of that check alone
 (``--only levels``, not recorded).
 
+The pending rows are now keyed by the items that failed
+(``plaster_acl:slack:hold/func/FF``, ``hold/func/TT``, ``hold/shift/FF``,
+``hold/shift/TT``, ``plaster_acl:clocks:slew/func/TT`` and
+``slew/shift/TT``), and the two slew rows of the twelfth pass are removed.
+A run of the four checks alone on the same database with these rows (not
+recorded, ``--only slack,clocks,electrical,levels``) gives::
+
+   PASS  electrical   13 of 13 items passed
+   OPEN  slack        32 of 36 items passed
+   OPEN  clocks       14 of 16 items passed
+   PASS  levels       2 of 2 items passed
+
+In the recorded run above, the items of the same checks that had no row
+of their own (hold at TT and in shift mode) failed it, while the keyed
+``hold/func/FF`` row kept only its own item open.
+
 Own checks
 ----------
 
