@@ -202,9 +202,9 @@ Tree *t* owns chains 2\ *t* and 2\ *t*\ +1, which run from ``scan_in`` of
 the top straight to the tree and back to ``scan_out``. The partition counts
 include the spare flops, which are spliced into the chains. The reset
 synchronisers and the other synchronisers stay off the chains. The counts
-are those that the scan shift check traced on the thirteenth pass's placed
-top, built on the routed partitions. Chains 10 and 12 do not invert from
-``scan_in`` to ``scan_out``, the others do.
+are those that the scan shift check traced on the fifteenth pass's routed
+top. Chains 10, 11 and 12 do not invert from ``scan_in`` to ``scan_out``,
+the others do.
 
 Latency
 -------
@@ -267,11 +267,12 @@ before the top, whose timing models read theirs. Before anything is written
 the target checks that every selected level has its routed database
 (``build/flow/results/asap7/LEVEL/VARIANT/6_final.odb``) and a GDS no older
 than it, and that the top has its partitions' views. It fails with a list of
-what is missing, so with the top and B1 not yet routed, ``make views`` with
-no variables fails. The log of each level is in ``build/views/logs``.
+what is missing, so while the top's B1 has no routed database, ``make
+views`` with no variables fails. The log of each level is in ``build/views/logs``.
 
-The A0 views of ``acl_tree`` and ``acl_merge`` were built this way, with
-``VIEW_LEVELS="acl_tree acl_merge" VIEW_REVISIONS=A0``. Apart from their
+The A0 views of all three levels were built this way in the fifteenth
+pass, with ``VIEW_REVISIONS=A0``. Earlier, those of ``acl_tree`` and
+``acl_merge`` were compared with the flow's own files. Apart from their
 date lines, their timing models at all three corners, abstracts and
 netlists are the same as those the flow writes for the top from the same
 databases, and their SPEF is the same as the flow's final extraction.
