@@ -313,15 +313,18 @@ The top's script (``eco/b1_plaster_acl.tcl``) sets the no-match flag with
 two bit-2 flops of the status word and its transfer register. A single
 ``AO21x1`` would do for the last two, but on the routed top every
 ``AO21x1`` spare has the vias of its A2 and B tie-offs on one M2 track, 54
-nm apart, where the ECO cannot reach both pins.
+nm apart, where the ECO cannot reach both pins. On the fifteenth pass's
+routed top it wired its 6 spares in the north region (x = 370 to 441 um),
+and the detailed router finished the 21 touched nets with 0 violations and
+no M1 change against A0.
 
 Not yet done
 ------------
 
 - B1 timing at the tree engine (the leaf select's spares are too far from
   the registers they read).
-- The top's B1 database and sign-off.
 - The B1 hand-off views.
 
-A0 does not sign off at the tree engine and the top yet, and B1 starts
-from their routed databases.
+A0 does not sign off at the top yet (hold on the lookup bus and the clock
+pin slew in the middle channel), and the top's B1, which starts from A0's
+routed database, keeps those misses.

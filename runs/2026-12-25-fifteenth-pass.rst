@@ -139,9 +139,10 @@ its slew in the twelfth pass are removed.
 
 The hold misses are the lookup bus bits into the west trees, whose lookup
 pins face the lookup bus registers across the mouth of the middle channel.
-The global route stage ended with +10.0 ps of hold after its repair with 45
-ps of margin at the partition pins, and the extracted wires read 25 ps
-less. The clock slew misses are four sinks of one clock net (18 sinks):
+On the global route stage's database, after its repair with 45 ps of hold
+margin at the partition pins, these bits had at least +35.9 ps of hold
+(``u_tree1/lookup_data[14]``); the routed and extracted database reads
+about 50 ps less. The clock slew misses are four sinks of one clock net (18 sinks):
 the stage-2 reset copies for ``u_tree3`` and ``u_merge`` and two spare flops,
 set in the middle channel at x = 333 to 368 um, y = 124 to 133 um. The net
 is driven by a ``BUFx16f`` that repair put in the north region at (371,
@@ -217,9 +218,64 @@ What was not done
   bring their scan pins out on the north side, about 390 um of wire from
   the scan pins on the south edge.
 
+A trial of the global route stage from the same clock tree database with
+70 ps of hold margin at the partition pins (``xbm``,
+``PARTITION_HOLD_MARGIN=70``, a setting that this pass adds to
+``flow/plaster_acl/global_route_repair.tcl`` with 45 ps as before) ended
+with the same setup (-64.02 ps, TNS -194.6 ps, on the scan input paths)
+and +57.8 ps of hold on those bits instead of +35.9 ps. It was not routed
+in detail.
+
 Next steps, from these figures: raise the hold margin at the partition
-pins in the global route stage's second repair by the 25 ps that the
-extracted wires read less than the global routes; hang the middle
+pins in the global route stage's second repair by the 50 ps that the
+routed database reads less than the global routes; hang the middle
 channel's reset copies and spare flops on the trees' taps; and put the
 tree engine's scan pins on its lookup edge, which faces the middle channel
 in both rows.
+
+Top B1
+------
+
+The top's B1 script stopped on its first run: every ``AO21x1`` spare near
+the status word had the vias of its A2 and B tie-offs on one M2 track::
+
+   ECO: spare_c53_ao21x1_7 skipped, A0 vias of pins A2 and B, 54 nm apart on one M2 track
+   Error: b1_plaster_acl.tcl, 117 no usable AO21x1_ASAP7_75t_R spare near (387693.0, 294975.0)
+
+The set term of each flop is now an ``AND2x2`` and an ``OR2x2`` (6 gates
+in all, commit a9e7c9d). A second run at 4 threads needed about 30 minutes
+a router pass with every A0 net fixed and was stopped; the third, at 10
+threads, finished the 21 touched nets with 0 violations in its third pass
+(158, 2, 0) and 0 M1 changes against A0.
+
+Sign-off of the top's B1 (recorded, 26 checks pass, among them equivalence
+with the B1 RTL, the frozen layers against A0, DRC, LVS and the gate-level
+bench)::
+
+   FAIL  slack        31 of 36 items passed
+         fail setup/func/SS: -0.016591 ns (at least 0), u_merge/result_data[141] to u_status.status_transfer[2]$_SDFFE_PP0P_/D; 1 of 6841 endpoints miss, by 0.01659 ns in all
+   FAIL  clocks       14 of 16 items passed
+   FAIL  sdc          22 of 23 items passed
+         fail output_delay/func: scan_out[0], scan_out[10], scan_out[11] and 10 more: [0, 0.01] ns against the mean clock arrival at SS (min at most 0, max at least 0.4)
+   FAIL  levels       0 of 2 items passed
+   SIGNOFF FAIL plaster_acl_b1 (not signed off): 26 passed; failed: slack, clocks, sdc, levels
+
+The slack and clocks items other than the setup miss are A0's hold and
+clock pin slew misses, which a metal-only change keeps. The setup miss is
+the flag's own path from the lookup hit at the merge's pin through the
+three spares, which came from three clusters up to 70 um apart, because
+the nearer spares of those masters had crowded A0 vias or a pin reachable
+on one M2 track::
+
+   u_merge/result_data[141]           0.8833
+   spare_c56_nor2x1_3/Y  (440, 290)   1.2280   slew 195.7 ps
+   spare_c50_and2x2_5/Y  (370, 289)   1.3371
+   spare_c52_or2x2_6/Y   (404, 256)   1.4324
+   status_transfer[2]/D               1.4401   slack -16.6 ps
+
+The sdc item failed because the B1 configuration still gave the scan
+outputs the 0.4 ns func mode budget that A0's configuration had replaced
+by 10 ps, as its SDC sets them; the B1 configuration now matches A0's. The
+levels item failed on the tree's B1 sign-off, which fails (thirteenth
+pass), and on both partitions' B1 reports being older than the top's RTL
+change.

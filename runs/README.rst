@@ -1420,6 +1420,50 @@ named. The DRC column counts the sign-off deck's judged markers.
      - not run
      - not routed
      - Fifteenth pass: the key crossbar's profile select decoded at the port register
+   * - 2026-12-25
+     - plaster_acl
+     - xb, 1e5cdcb
+     - detailed route (0 violations in 9 iterations, 48 minutes at 12 threads), finish, clock ECO (115 swaps), swap-only timing ECO (298 swaps); sign-off FAIL (recorded): hold, clock pin slew at TT on 4 pins, levels (stale partition reports)
+     - +23.3 (sign-off)
+     - 0
+     - -15.1 at FF, 23 endpoints
+     - 0 (first route)
+     - 0 judged
+     - 4,632.2 um2 of cells
+     - Fifteenth pass: the key crossbar's profile select decoded at the port register
+   * - 2026-12-25
+     - plaster_acl
+     - xbh
+     - copy of xb's ECOed database; timing ECO with buffers (ECO_SWAP_ONLY=0): 17 hold buffers, 574 cells moved, 1,147 nets rerouted; stopped at the 30 minute limit in the detailed route (859 violations at 60% of the first pass); not kept
+     - +30.2 (before)
+     - 0
+     - -15.1 (before)
+     - not run
+     - not run
+     - not kept
+     - Fifteenth pass: the key crossbar's profile select decoded at the port register
+   * - 2026-12-25
+     - plaster_acl
+     - xbm
+     - global route stage from xb's clock tree database with 70 ps of hold margin at the partition pins; lookup bus hold on the global routes +57.8 ps (xb +35.9 ps); not routed in detail
+     - -64.0 (end of global route)
+     - -194.6 ps
+     - +9.6
+     - 0 (first route)
+     - not run
+     - not routed
+     - Fifteenth pass: the key crossbar's profile select decoded at the port register
+   * - 2026-12-25
+     - plaster_acl
+     - b1
+     - the top's B1 ECO on xb (6 spares, 21 nets, 0 router violations in 3 passes, 0 M1 changes); sign-off of plaster_acl_b1 recorded
+     - -16.6 (sign-off)
+     - -16.6 ps
+     - -15.1 at FF
+     - not run
+     - see record
+     - 6 spares wired
+     - Fifteenth pass: the key crossbar's profile select decoded at the port register
 
 Tree engine global route
 ------------------------

@@ -82,3 +82,20 @@ plaster_acl,setup_slack_ns,0.023298
 plaster_acl,synth_cells,16311
 plaster_acl,timed_endpoints,18177
 plaster_acl,wire_length_um,907395
+plaster_acl_b1,bench_cycles,189386
+plaster_acl_b1,bench_lookups_per_kcycle,1000
+plaster_acl_b1,bench_traffic_end_ns,187465
+plaster_acl_b1,bench_traffic_start_ns,175161
+plaster_acl_b1,cell_area_um2,4632.18
+plaster_acl_b1,core_area_um2,202749
+plaster_acl_b1,die_area_um2,206959
+plaster_acl_b1,excepted_endpoints,1036
+plaster_acl_b1,exceptions,8
+plaster_acl_b1,hold_slack_ns,-0.015094
+plaster_acl_b1,max_delays_ns,1
+plaster_acl_b1,period_ns,1
+plaster_acl_b1,power_mw,210.189
+plaster_acl_b1,setup_slack_ns,-0.016591
+plaster_acl_b1,synth_cells,16798
+plaster_acl_b1,timed_endpoints,18177
+plaster_acl_b1,wire_length_um,907878

@@ -39,12 +39,13 @@ lef = "$flow/results/asap7/acl_merge/b1/acl_merge.lef"
 gds = "$flow/results/asap7/acl_merge/b1/6_final.gds"
 lib = { slow = "$flow/results/asap7/acl_merge/b1/acl_merge_slow.lib", fast = "$flow/results/asap7/acl_merge/b1/acl_merge_fast.lib", typical = "$flow/results/asap7/acl_merge/b1/acl_merge_typical.lib" }
 
-# Scan ports in functional mode, which the specification leaves open
+# Scan ports in functional mode, which the specification leaves open. The
+# outputs get all but 10 ps of the cycle.
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
 input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+output_ns = [0.0, 0.01]
 
 [[mode]]
 name = "func"

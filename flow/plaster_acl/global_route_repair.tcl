@@ -43,7 +43,10 @@ report_electrical "After the second design repair"
 # and 11 ps less from body_in to its first registers. With 38 ps at the
 # partitions the twelfth pass still missed by 1.4 ps there, on two bits that
 # had no cell left to slow, so they get 45 ps. The clock's own 8 ps are
-# included, since a pin's uncertainty replaces the clock's.
+# included, since a pin's uncertainty replaces the clock's. The fifteenth
+# pass's routed top read about 50 ps less on the lookup bus than this stage
+# (-15.1 ps at FF), and PARTITION_HOLD_MARGIN sets another margin for a
+# trial.
 set partition_clock_pins [get_pins {u_tree*/clk u_merge/clk}]
 set input_ports [get_ports {hdr_* body_in*}]
 set input_register_pins [get_fanout -from $input_ports -endpoints_only -flat]
@@ -51,7 +54,8 @@ set input_registers [get_cells -of_objects $input_register_pins]
 set input_clock_pins [get_pins -of_objects $input_registers -filter "is_clock"]
 puts "Hold margin: [llength $partition_clock_pins] partition clock pins, [llength $input_clock_pins] input register clock pins"
 set_clock_uncertainty -hold 23 $input_clock_pins
-set_clock_uncertainty -hold 45 $partition_clock_pins
+set partition_hold_margin [expr {[info exists ::env(PARTITION_HOLD_MARGIN)] ? $::env(PARTITION_HOLD_MARGIN) : 45}]
+set_clock_uncertainty -hold $partition_hold_margin $partition_clock_pins
 
 # Repair setup and hold again on the new buffers
 global_route -start_incremental

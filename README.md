@@ -51,7 +51,11 @@ route"):
   routes clean, but its sign-off (thirteenth pass, recorded) misses setup
   by 164.2 ps at the leaf select and slew on 6 pins, because the spares
   beside the leaf select sit up to about 130 um from the slots' match and
-  class registers.
+  class registers. The top's no-match ECO on the fifteenth pass's routed
+  top wires 6 gates with 0 M1 changes; its sign-off (`plaster_acl_b1`,
+  recorded) misses setup by 16.6 ps on the flag's own path, whose three
+  gates come from clusters up to 70 um apart, and keeps A0's hold and
+  clock pin slew misses.
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
@@ -118,7 +122,7 @@ these figures are estimates.
 | Mutants caught (all, control) | 85%, 70% | tree 29 of 30, 18 of 20; merge 30 of 30, 19 of 20; top 28 of 30, 18 of 20 (pass 13, again in pass 15) | sign-off |
 | Line and branch coverage | 90% | tree 100%, 100%; merge 100%, 100%; top 99.8%, 99.5% (pass 13, again in pass 15) | sign-off |
 | Static IR drop | 3% in all, 1.5% per level | merge 0.86%, tree 0.87% (pass 10); top 1.16% (pass 15); sum over the levels VDD 2.01%, VSS 2.03% (pass 15 top, pass 13 partitions, scripts/ir_sum.py) | sign-off, own check |
-| B1, deny override and no-match flag | 30 gates each, metal only | merge 5 gates, tree 6 (29 counting copies), top 4 (scripts); merge B1 SIGNOFF PASS on pass 10's merge (pass 11); the tree's B1 on t5 is routed with M1 unchanged and proved equivalent but misses setup by 164.2 ps and slew on 6 pins (pass 12); no top B1 database | sign-off |
+| B1, deny override and no-match flag | 30 gates each, metal only | merge 5 gates, tree 6 (24 counting copies), top 6; merge B1 SIGNOFF PASS (pass 13); the tree's B1 is routed with M1 unchanged and proved equivalent but misses setup by 164.2 ps and slew on 6 pins (pass 13); the top's B1 is routed with M1 unchanged and misses setup by 16.6 ps on its own path (pass 15) | sign-off |
 
 ## Layout of the repository
 
