@@ -279,3 +279,10 @@ by 10 ps, as its SDC sets them; the B1 configuration now matches A0's. The
 levels item failed on the tree's B1 sign-off, which fails (thirteenth
 pass), and on both partitions' B1 reports being older than the top's RTL
 change.
+
+With the B1 configuration mended and the B1 rows keyed, a run of the slack,
+clocks and sdc checks alone on the same database (not recorded) gives sdc
+PASS and slack and clocks OPEN, with only the listed items open. The
+merge's B1 was signed off again on its thirteenth pass database
+(``acl_merge_b1`` SIGNOFF PASS, 29 checks, recorded), so of the top's B1
+levels items only the tree's, whose B1 fails, stands.
