@@ -84,11 +84,7 @@ views, with the clock ECO of commit b677d12 and the swap-only timing ECO.
 "Pass 13" is the thirteenth pass (record "Thirteenth pass: reset crossing
 repair, partitions rebuilt, top stopped at global route"): both partitions
 rebuilt from an empty work folder, the tree with the timing ECO of commit
-72b981d, and the function runs on the RTL with the reset repair. "Pass 14"
-is the fourteenth pass (record "Fourteenth pass: the top's placement on the
-RTL with the reset repair"): the top from placement on the flow of commit
-4355dc6 to the end of its global route stage, and the function runs on the
-RTL of commit 2676450. "Pass 15" is the fifteenth pass (record "Fifteenth pass: the key
+72b981d, and the function runs on the RTL with the reset repair. "Pass 15" is the fifteenth pass (record "Fifteenth pass: the key
 crossbar's profile select decoded at the port register"): the top of
 commit 1e5cdcb from synthesis, finished, clock ECO and swap-only timing
 ECO, on the partitions of pass 13. "Pass 12" is the twelfth pass (record "Twelfth pass: slew ECO on the tree,
